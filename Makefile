@@ -17,7 +17,7 @@ TILE_RTL = $(ROOT)/rtl/nlc_pkg.sv $(sort $(wildcard $(ROOT)/rtl/common/*.sv)) \
            $(sort $(wildcard $(ROOT)/rtl/tile/*.sv))
 
 .PHONY: tile-lint tile-synth tile-floorplan tile-place-gp tile-place tile-cts \
-        tile-route tile-final tile-report tile-images tile-elapsed tile clean-tile
+        tile-route tile-final tile-eco tile-report tile-images tile-elapsed tile clean-tile
 
 # The kit's clock gate is a black box to the linter.
 $(TILE_BUILD)/lint/ICGx1_ASAP7_75t_L.v:
@@ -62,6 +62,16 @@ tile-images:
 	klayout -b -r $(ROOT)/flow/common/layout_image.py \
 	  -rd shapes=$(TILE_BUILD)/objects/asap7/nlc_tile/base/$(REPORT_STAGE)_shapes.txt \
 	  -rd prefix=$(TILE_BUILD)/reports/asap7/nlc_tile/base/$(REPORT_STAGE)
+
+# Timing repair on the routed tile, as its own variant (eco). The flow's
+# final report and GDS merge then run on the repaired database.
+TILE_ECO_RESULTS := $(TILE_BUILD)/results/asap7/nlc_tile/eco
+tile-eco:
+	rm -f $(TILE_ECO_RESULTS)/6_1_fill.odb $(TILE_ECO_RESULTS)/6_final.odb
+	$(TILE_FLOW) FLOW_VARIANT=eco ECO_SOURCE=../base run RUN_SCRIPT=$(ROOT)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco
+	test -f $(TILE_ECO_RESULTS)/6_1_fill.odb
+	$(TILE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+	test -f $(TILE_ECO_RESULTS)/6_final.gds
 
 tile-elapsed:
 	$(TILE_FLOW) elapsed

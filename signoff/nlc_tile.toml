@@ -30,3 +30,15 @@ input_ns = [0.0, 0.450]
 output_ns = [0.0, 0.450]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# The window ports carry all 13 symbols for any triplet count up to 32. With
+# 16 triplets no product reaches the symbols at offsets -6, -5, +4, +5 and +6,
+# which enter only the window energy, by magnitude, so their sign bits are
+# unread.
+[[allow]]
+what = "unread_input"
+names = ["in_win_own[0]", "in_win_own[2]", "in_win_own[4]", "in_win_own[6]",
+         "in_win_own[40]", "in_win_own[42]", "in_win_own[44]", "in_win_own[46]", "in_win_own[48]", "in_win_own[50]",
+         "in_win_other[0]", "in_win_other[2]", "in_win_other[4]", "in_win_other[6]",
+         "in_win_other[40]", "in_win_other[42]", "in_win_other[44]", "in_win_other[46]", "in_win_other[48]", "in_win_other[50]"]
+reason = "the sign bits of the window's outer symbols feed no triplet product at 16 triplets"

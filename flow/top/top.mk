@@ -11,7 +11,7 @@ TOP_ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_
   $(if $(TILE_VIEWS),TILE_VIEWS=$(abspath $(TILE_VIEWS))) \
   $(if $(TOP_SDC),TOP_SDC=$(abspath $(TOP_SDC)))
 
-.PHONY: top-views-present top-synth top-floorplan top-place top-report top-images top-clean
+.PHONY: top-views-present top-synth top-floorplan top-place top-cts top-route top-final top-report top-images top-clean
 
 # The flow reads the tile only through its views.
 TOP_VIEWS := $(if $(TILE_VIEWS),$(abspath $(TILE_VIEWS)),$(CURDIR)/build/nlc_tile/views)
@@ -29,6 +29,15 @@ top-floorplan: top-views-present
 top-place: top-views-present
 	$(TOP_ORFS) place
 
+top-cts: top-views-present
+	$(TOP_ORFS) cts
+
+top-route: top-views-present
+	$(TOP_ORFS) route
+
+top-final: top-views-present
+	$(TOP_ORFS) finish
+
 top-report:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
 
@@ -40,10 +49,10 @@ top-clean:
 	rm -rf $(TOP_BUILD)/logs $(TOP_BUILD)/objects $(TOP_BUILD)/reports $(TOP_BUILD)/results
 
 # Tile views
-# Abstract and SS/FF timing views of the placed tile, each corner in a
+# Abstract and SS/TT/FF timing views of the routed tile, each corner in a
 # session of its own. TILE_ODB can name another database of the tile.
 TOP_TILE_BUILD := $(CURDIR)/build/nlc_tile
-TILE_ODB ?= $(firstword $(wildcard $(TOP_TILE_BUILD)/results/asap7/nlc_tile/*/3_place.odb))
+TILE_ODB ?= $(firstword $(wildcard $(TOP_TILE_BUILD)/results/asap7/nlc_tile/base/6_final.odb))
 TILE_VIEWS_OUT ?= $(TOP_TILE_BUILD)/views
 TILE_SDC ?= $(basename $(TILE_ODB)).sdc
 TILE_VIEW_RUN = TILE_ODB=$(abspath $(TILE_ODB)) TILE_SDC=$(abspath $(TILE_SDC)) \
@@ -54,17 +63,17 @@ TILE_VIEW_RUN = TILE_ODB=$(abspath $(TILE_ODB)) TILE_SDC=$(abspath $(TILE_SDC)) 
 tile-views: $(TILE_VIEWS_OUT)/nlc_tile.lef $(TILE_VIEWS_OUT)/nlc_tile_ff.lib $(TILE_VIEWS_OUT)/nlc_tile_tt.lib
 
 $(TILE_VIEWS_OUT)/nlc_tile.lef $(TILE_VIEWS_OUT)/nlc_tile_ss.lib &: $(TILE_ODB) flow/top/tile_views.tcl
-	@test -n "$(TILE_ODB)" || { echo "tile-views: no placed tile database under $(TOP_TILE_BUILD)" >&2; exit 1; }
+	@test -n "$(TILE_ODB)" || { echo "tile-views: no routed tile database under $(TOP_TILE_BUILD)" >&2; exit 1; }
 	mkdir -p $(TILE_VIEWS_OUT)
 	VIEW_CORNER=slow $(TILE_VIEW_RUN) > $(TILE_VIEWS_OUT)/views_slow.log 2>&1 || { tail -20 $(TILE_VIEWS_OUT)/views_slow.log; exit 1; }
 
 $(TILE_VIEWS_OUT)/nlc_tile_ff.lib: $(TILE_ODB) flow/top/tile_views.tcl
-	@test -n "$(TILE_ODB)" || { echo "tile-views: no placed tile database under $(TOP_TILE_BUILD)" >&2; exit 1; }
+	@test -n "$(TILE_ODB)" || { echo "tile-views: no routed tile database under $(TOP_TILE_BUILD)" >&2; exit 1; }
 	mkdir -p $(TILE_VIEWS_OUT)
 	VIEW_CORNER=fast $(TILE_VIEW_RUN) > $(TILE_VIEWS_OUT)/views_fast.log 2>&1 || { tail -20 $(TILE_VIEWS_OUT)/views_fast.log; exit 1; }
 
 # Sign-off also times the typical corner, so the tile needs that view too.
 $(TILE_VIEWS_OUT)/nlc_tile_tt.lib: $(TILE_ODB) flow/top/tile_views.tcl
-	@test -n "$(TILE_ODB)" || { echo "tile-views: no placed tile database under $(TOP_TILE_BUILD)" >&2; exit 1; }
+	@test -n "$(TILE_ODB)" || { echo "tile-views: no routed tile database under $(TOP_TILE_BUILD)" >&2; exit 1; }
 	mkdir -p $(TILE_VIEWS_OUT)
 	VIEW_CORNER=typical $(TILE_VIEW_RUN) > $(TILE_VIEWS_OUT)/views_typical.log 2>&1 || { tail -20 $(TILE_VIEWS_OUT)/views_typical.log; exit 1; }

@@ -1,0 +1,105 @@
+# Timing repair on a routed database, as an ECO stage
+#
+# Reads the routed, filled database of ECO_SOURCE with its extracted
+# parasitics, repairs setup and hold there, and reroutes only the nets whose
+# pins were added, resized or moved. The result is written as the 6_1_fill
+# stage of this variant, so that the flow's final report and GDS merge
+# follow unchanged.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set source_dir $::env(ECO_SOURCE)
+load_design [file join $source_dir 6_final.odb] [file join $source_dir 6_final.sdc]
+set_propagated_clock [all_clocks]
+
+# Extracted parasitics at every corner
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $::env(RESULTS_DIR) $source_dir 6_final.spef]
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+set block [ord::get_db_block]
+
+# Places and masters before the repair
+proc cell_state {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      continue
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+set before [cell_state $block]
+
+# Repair
+# Fill comes out first, so that new and resized cells find room. Unchanged
+# cells are locked around the legalizer, so that only new and resized cells
+# move.
+remove_fillers
+global_route -start_incremental
+repair_timing_helper -setup -setup_margin 5 -sequence "vt_swap,sizeup,swap" -skip_buffer_removal
+repair_timing_helper -hold
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set statuses $name [$inst getPlacementStatus]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  } else {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set status [dict get $statuses [$inst getName]]
+  if {$status in {FIRM LOCKED COVER}} {
+    set status PLACED
+  }
+  $inst setPlacementStatus $status
+}
+check_placement -verbose
+
+# Nets to reroute
+set after [cell_state $block]
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $after $name]} {
+    continue
+  }
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set removed 0
+dict for {name inst_state} $before {
+  if {![dict exists $after $name]} {
+    incr removed
+  }
+}
+utl::report "ECO: [expr {[dict size $after] - [dict size $before] + $removed}] cells added, $removed removed, [dict size $touched] nets to reroute"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Detailed route of the changed nets, then fill
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
