@@ -7,7 +7,8 @@ set ::clock_tree_built 1
 read_sdc $::env(NLC_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# NLC_REPAIR_ARGS adds a level's own repair options.
+repair_timing_helper {*}[expr {[info exists ::env(NLC_REPAIR_ARGS)] ? $::env(NLC_REPAIR_ARGS) : ""}]
 global_connect
 
 detailed_placement

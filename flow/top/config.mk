@@ -23,8 +23,8 @@ export ASAP7_USE_VT = LVT
 
 # The platform sets DONT_USE_CELLS after this file, so the list overrides
 # it. DFFHQx4 goes, because it has no scan twin and yosys would map every
-# flop to it.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# flop to it. SDF* stays usable, so that repair can size the scan flops.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
 # Synthesis
 export VERILOG_FILES = $(NLC_ROOT)/rtl/nlc_pkg.sv \
@@ -53,6 +53,7 @@ export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/band.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW_DIR)/post_pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.50
@@ -73,7 +74,24 @@ export GPL_TIMING_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/regions.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/refine.tcl
 
+# Clock tree and repair
+# The tree is built for the top's registers and clock gates, and each tile
+# is then fed from the point of it that clocks the tile's flops with the
+# top's (R4).
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/tile_clocks.tcl
+export NLC_SDC = $(TOP_SDC)
+
+# Hold repair keeps 20 ps, most of the 25 ps that flat timing asks of the
+# paths between the spine and the tiles. The tree's 80 ps spread among the
+# ungated registers leaves about 6,000 hold misses after it is built, more
+# than the resizer's default buffer allowance of 20% of the cells.
+export HOLD_SLACK_MARGIN = 20
+export NLC_REPAIR_ARGS = -max_buffer_percent 50
+
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

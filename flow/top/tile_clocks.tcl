@@ -1,0 +1,208 @@
+# Tile clock feeds, then the common repair
+
+# Each tile clocks its flops a fixed latency after its clk pin (the clock
+# tree path in its slow view). The tiles are fed from the clock port by a
+# trunk up each edge of the band, with a leaf buffer for every tile. The
+# feeds are padded to the latest one, and the register tree is
+# then delayed at its root until the tiles' flops and the top's registers
+# are clocked together. Arrivals are the slow corner's late ones. The fast
+# corner follows, because the tile's latency and the top's tree scale alike.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+read_sdc $::env(NLC_SDC)
+estimate_parasitics -placement
+
+set feed_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set ::tile_clock_buffers 0
+
+proc arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+proc add_buffer {master name input_net x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set output_net [odb::dbNet_create $block ${name}_net]
+  $output_net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  incr ::tile_clock_buffers
+  return $buffer
+}
+
+# Inside latency from the slow view
+set view_file [lsearch -inline -glob $::env(SLOW_LIB_FILES) *nlc_tile_ss.lib]
+set handle [open $view_file r]
+set view_text [read $handle]
+close $handle
+if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $view_text -> inside_latency]} {
+  utl::error FLW 9801 "Tile clocks: no clock tree path in $view_file"
+}
+
+# Band, clock port and the register tree's root
+set band_left 1e30
+set band_right -1e30
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set band_left [expr {min($band_left, [$box xMin])}]
+  set band_right [expr {max($band_right, [$box xMax])}]
+}
+set port [$block findBTerm clk]
+set port_net [$port getNet]
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set root_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+
+# Buffered feed of each tile
+# A root buffer beside the clock port drives two trunks, one up each edge of
+# the band. A trunk has a buffer at the height of each tile row's clock
+# pins, and there each of the row's two tiles on that side gets a leaf
+# buffer of its own. The outer tile's leaf drives the wire through the
+# channel into it.
+set tile_root [add_buffer $feed_master tile_clock_root $port_net $root_x [expr {$root_y + 3 * $dbu}]]
+set root_feed_net [[$tile_root findITerm Y] getNet]
+set sides [dict create]
+foreach entry $::tile_clock_pins {
+  set tile_name [lindex $entry 0]
+  set pin [[$block findInst $tile_name] findITerm clk]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set side [expr {$pin_x < $root_x ? "west" : "east"}]
+  dict lappend sides $side [list $pin_y $tile_name]
+}
+set feeds {}
+dict for {side tiles} $sides {
+  set edge_x [expr {$side eq "west" ? $band_left + 2 * $dbu : $band_right - 4 * $dbu}]
+  set trunk [add_buffer $feed_master tile_clock_trunk_${side}_start $root_feed_net $edge_x $root_y]
+  set trunk_net [[$trunk findITerm Y] getNet]
+  set row_y ""
+  foreach tile [lsort -integer -index 0 $tiles] {
+    lassign $tile pin_y tile_name
+    if {$row_y eq "" || abs($pin_y - $row_y) > $dbu} {
+      set row_y $pin_y
+      set trunk [add_buffer $feed_master tile_clock_trunk_${side}_[expr {int($pin_y / $dbu)}] $trunk_net $edge_x $pin_y]
+      set trunk_net [[$trunk findITerm Y] getNet]
+    }
+    set leaf [add_buffer $feed_master tile_clock_$tile_name $trunk_net $edge_x $pin_y]
+    [[$block findInst $tile_name] findITerm clk] connect [[$leaf findITerm Y] getNet]
+    lappend feeds [list $tile_name $leaf]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+foreach feed $feeds {
+  set tile_name [lindex $feed 0]
+  utl::report [format "Tile clocks: %s fed at %.1f ps" $tile_name [arrival $tile_name/clk]]
+}
+
+# Delay buffers ahead of a cell's input pin, placed beside the cell
+proc insert_pads {cell count prefix} {
+  set input [$cell findITerm A]
+  lassign [$cell getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$input getNet]
+    $input disconnect
+    incr ::tile_clock_pads
+    set pad [add_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] ${prefix}_$::tile_clock_pads $net $x $y]
+    $input connect [[$pad findITerm Y] getNet]
+  }
+}
+set ::tile_clock_pads 0
+
+# Feeds padded to the latest one
+# The pads go ahead of each tile's leaf buffer, which keeps driving the
+# wire into the tile. A pad is taken as 15 ps in the first round, and as
+# what the pads gave in the next.
+set pad_delay 15.0
+set pending [dict create]
+for {set round 0} {$round < 3} {incr round} {
+  set latest 0.0
+  foreach feed $feeds {
+    set latest [expr {max($latest, [arrival [lindex $feed 0]/clk])}]
+  }
+  set added 0
+  set gained 0.0
+  foreach feed $feeds {
+    lassign $feed tile_name last
+    set before [arrival $tile_name/clk]
+    set count [expr {int(($latest - $before) / $pad_delay)}]
+    if {$count > 0} {
+      insert_pads $last $count tile_clock_pad
+      incr added $count
+      dict set pending $tile_name $before
+    }
+  }
+  if {!$added} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  dict for {tile_name before} $pending {
+    set gained [expr {$gained + [arrival $tile_name/clk] - $before}]
+  }
+  set pad_delay [expr {max(5.0, $gained / $added)}]
+  set pending [dict create]
+}
+
+# Register tree delayed at its root
+proc register_mean {} {
+  set block [ord::get_db_block]
+  set total 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+        set total [expr {$total + [arrival [$inst getName]/[[$iterm getMTerm] getName]]}]
+        incr count
+      }
+    }
+  }
+  return [expr {$total / $count}]
+}
+proc tile_mean {inside_latency} {
+  set total 0.0
+  foreach entry $::tile_clock_pins {
+    set total [expr {$total + [arrival [lindex $entry 0]/clk] + $inside_latency}]
+  }
+  return [expr {$total / [llength $::tile_clock_pins]}]
+}
+# The register tree's root buffers are the clock port's sinks other than
+# the tiles' root buffer. Pads go ahead of each of them.
+set register_roots {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "tile_clock_root"} {
+    lappend register_roots [$iterm getInst]
+  }
+}
+set delays 0
+for {set round 0} {$round < 3} {incr round} {
+  set before [register_mean]
+  set count [expr {int(([tile_mean $inside_latency] - $before) / $pad_delay)}]
+  if {$count <= 0} {
+    break
+  }
+  foreach root $register_roots {
+    insert_pads $root $count register_clock_pad
+  }
+  incr delays $count
+  detailed_placement
+  estimate_parasitics -placement
+  set pad_delay [expr {max(5.0, ([register_mean] - $before) / $count)}]
+}
+
+utl::report [format "Tile clocks: %d buffers, %d on the register root, registers at %.1f ps on average, tiles' flops at %.1f ps" \
+  $::tile_clock_buffers $delays [register_mean] [tile_mean $inside_latency]]
+foreach entry $::tile_clock_pins {
+  set tile_name [lindex $entry 0]
+  utl::report [format "Tile clocks: %s pin at %.1f ps, flops at %.1f ps" $tile_name [arrival $tile_name/clk] [expr {[arrival $tile_name/clk] + $inside_latency}]]
+}
+
+source [file dirname [info script]]/../common/post_cts.tcl

@@ -1,0 +1,101 @@
+# Clock insertion delay and skew of one level, by clock branch
+#
+# Sourced in a session that holds the design with its clock tree built and
+# parasitics set. Every register clock pin and every hardened block's clock
+# pin is grouped by the clock gate it sits behind (or by the ungated tree),
+# and the late arrivals in each group are reported. A block's arrival counts its
+# own internal latency from its view (the clock tree path of its clock pin).
+# CLOCK_REPORT names the output file.
+
+set report_file $::env(CLOCK_REPORT)
+set corner_name $::env(CLOCK_REPORT_CORNER)
+set block [ord::get_db_block]
+
+# Clock gate that a clock pin sits behind, through buffers and inverters
+proc branch_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "ungated"
+    }
+    set master [[$driver getInst] getMaster]
+    if {[string match "ICG*" [$master getName]]} {
+      return [[$driver getInst] getName]
+    }
+    if {![string match "BUF*" [$master getName]] && ![string match "INV*" [$master getName]]} {
+      return "behind [[$driver getInst] getName]"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return "ungated"
+}
+
+# Internal clock latency of each hardened block at this corner, the largest
+# clock tree path value in its Liberty view (BLOCK_LIBS: master file ...)
+set block_latency [dict create]
+if {[info exists ::env(BLOCK_LIBS)]} {
+  foreach {master lib_file} $::env(BLOCK_LIBS) {
+    set handle [open $lib_file r]
+    set text [read $handle]
+    close $handle
+    set values {}
+    foreach {match value} [regexp -all -inline {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $text] {
+      lappend values $value
+    }
+    if {![llength $values]} {
+      utl::error FLW 9701 "Clock report: $lib_file has no clock tree path"
+    }
+    dict set block_latency $master [tcl::mathfunc::max {*}$values]
+  }
+}
+
+set groups [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match "ICG*" [$master getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$master isBlock]} {
+      if {[$mterm getName] ne "clk"} {
+        continue
+      }
+      if {![dict exists $block_latency [$master getName]]} {
+        utl::error FLW 9702 "Clock report: no view latency for [$master getName]"
+      }
+      set inside [dict get $block_latency [$master getName]]
+      set branch "block [$master getName] (+[format %.0f $inside] ps inside)"
+    } elseif {[$mterm getSigType] eq "CLOCK"} {
+      set inside 0.0
+      set branch [branch_of $iterm]
+    } else {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[$mterm getName]]
+    dict lappend groups $branch [expr {[get_property $pin arrival_max_rise] + $inside}]
+  }
+}
+
+set out [open $report_file w]
+puts $out "# late clock arrival at $corner_name by branch (ps; a block's pins count its inside latency), scripts/clock_report.tcl"
+puts $out [format "%-56s %6s %9s %9s %9s %9s" branch sinks first_ps mean_ps last_ps skew_ps]
+set all {}
+foreach branch [lsort [dict keys $groups]] {
+  set arrivals [dict get $groups $branch]
+  lappend all {*}$arrivals
+  set first [tcl::mathfunc::min {*}$arrivals]
+  set last [tcl::mathfunc::max {*}$arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts $out [format "%-56s %6d %9.1f %9.1f %9.1f %9.1f" $branch [llength $arrivals] $first $mean $last [expr {$last - $first}]]
+}
+set first [tcl::mathfunc::min {*}$all]
+set last [tcl::mathfunc::max {*}$all]
+set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+puts $out [format "%-56s %6d %9.1f %9.1f %9.1f %9.1f" all [llength $all] $first $mean $last [expr {$last - $first}]]
+close $out
+utl::report [format "Clock report at %s: %d sinks, insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps" $corner_name [llength $all] $first $last $mean [expr {$last - $first}]]
