@@ -70,6 +70,7 @@ tile-eco:
 	rm -f $(TILE_ECO_RESULTS)/6_1_fill.odb $(TILE_ECO_RESULTS)/6_final.odb
 	$(TILE_FLOW) FLOW_VARIANT=eco ECO_SOURCE=../base run RUN_SCRIPT=$(ROOT)/flow/common/eco_repair.tcl RUN_LOG_NAME_STEM=6_eco
 	test -f $(TILE_ECO_RESULTS)/6_1_fill.odb
+	cp $(TILE_ECO_RESULTS)/6_1_fill.sdc $(TILE_ECO_RESULTS)/6_final.sdc
 	$(TILE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	test -f $(TILE_ECO_RESULTS)/6_final.gds
 
@@ -86,3 +87,4 @@ clean-tile:
 include $(ROOT)/checks.mk
 include $(ROOT)/ci.mk
 include $(ROOT)/flat.mk
+include $(ROOT)/signoff.mk

@@ -219,6 +219,31 @@ exception. Because the gates pass no clock in ``shift``, the shift paths
 between gated flops are timed by a flat run of our own with ``scan_en`` free
 (design review, S1).
 
+Clock trees
+~~~~~~~~~~~
+
+The tile's tree is the flow's own, built after placement with the clock gates'
+branches balanced against the ungated flops. On the routed tile it puts the
+flops 243 ps after the ``clk`` pin at SS and 155 ps at FF. That latency is
+written into the tile's views as the clock tree path of ``clk``.
+
+At the top, the tile's flops must be clocked with the spine registers that
+talk to them (design review, R4), so each tile pin must see the clock 243 ps
+before the top's registers. The tree builder would put the tiles on one macro
+tree together with the clock gates and balance it against the registers only
+at the root, which left the tile pins 180 ps apart. The tiles are therefore
+taken off the clock net before the tree is built, and fed afterwards by a
+trunk of their own: a root buffer beside the clock port drives one trunk up
+each edge of the spine band, with a buffer at each tile row and a leaf buffer
+for each tile, whose wire runs to the pin, through the channel for an outer
+tile. The feeds are padded to the latest one, and the register tree is
+delayed at its root until the mean arrival at the top's registers equals the
+mean arrival at the tiles' flops. Both are slow-corner figures, and the fast
+corner follows because the tile's latency and the top's tree scale alike
+(155 / 243 = 0.64). Clock wires are estimated and routed on M5 to M7.
+``make clock-report LEVEL=tile`` (or ``top``) gives insertion and skew by
+clock branch at SS and FF.
+
 Floorplan
 ---------
 

@@ -4,8 +4,9 @@ design = "designs/nlc_tile.json"
 
 [files]
 synth = "build/nlc_tile/results/asap7/nlc_tile/base/1_2_yosys.v"
-odb = "build/nlc_tile/results/asap7/nlc_tile/base/6_final.odb"
-gds = "build/nlc_tile/results/asap7/nlc_tile/base/6_final.gds"
+# the routed tile after its ECO repair (make tile-eco)
+odb = "build/nlc_tile/results/asap7/nlc_tile/eco/6_final.odb"
+gds = "build/nlc_tile/results/asap7/nlc_tile/eco/6_final.gds"
 
 # modes
 [[mode]]

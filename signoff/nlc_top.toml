@@ -1,5 +1,5 @@
 # Enns-NLC top level: sign-off configuration of the implementation
-include = "signoff/nlc_top.limits.toml"
+include = ["signoff/nlc_top.limits.toml", "signoff/nlc_top_power.toml"]
 design = "designs/nlc_top.json"
 
 [files]
@@ -20,7 +20,7 @@ sdc = ["constraints/nlc_top_shift.sdc"]
 [[macro]]
 name = "nlc_tile"
 lef = "build/nlc_tile/views/nlc_tile.lef"
-gds = "build/nlc_tile/results/asap7/nlc_tile/base/6_final.gds"
+gds = "build/nlc_tile/results/asap7/nlc_tile/eco/6_final.gds"
 lib = { slow = "build/nlc_tile/views/nlc_tile_ss.lib", typical = "build/nlc_tile/views/nlc_tile_tt.lib", fast = "build/nlc_tile/views/nlc_tile_ff.lib" }
 
 # both resets enter two-flop synchronizers

@@ -40,6 +40,17 @@ set before [cell_state $block]
 # move.
 remove_fillers
 global_route -start_incremental
+
+# The slice registers (placed FIRM by the slice script) keep their cells and
+# sites, so that the slice placement holds after the repair.
+set slice_registers {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setDoNotTouch 1
+    lappend slice_registers $inst
+  }
+}
+utl::report "ECO: [llength $slice_registers] slice registers left untouched"
 repair_timing_helper -setup -setup_margin 5 -sequence "vt_swap,sizeup,swap" -skip_buffer_removal
 repair_timing_helper -hold
 set statuses [dict create]
@@ -54,11 +65,10 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 foreach inst [$block getInsts] {
-  set status [dict get $statuses [$inst getName]]
-  if {$status in {FIRM LOCKED COVER}} {
-    set status PLACED
-  }
-  $inst setPlacementStatus $status
+  $inst setPlacementStatus [dict get $statuses [$inst getName]]
+}
+foreach inst $slice_registers {
+  $inst setDoNotTouch 0
 }
 check_placement -verbose
 

@@ -38,6 +38,12 @@ top-route: top-views-present
 top-final: top-views-present
 	$(TOP_ORFS) finish
 
+# Sign-off's supply sources at the bumps, from the top's power grid
+.PHONY: top-power-sources
+top-power-sources:
+	TOP_ODB=$(TOP_BUILD)/results/asap7/nlc_top/base/2_floorplan.odb SOURCES_TOML=$(CURDIR)/signoff/nlc_top_power.toml \
+	  openroad -no_init -exit -threads 1 $(CURDIR)/flow/top/power_sources.tcl
+
 top-report:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/report_place.tcl RUN_LOG_NAME_STEM=3_place_report
 
@@ -52,7 +58,7 @@ top-clean:
 # Abstract and SS/TT/FF timing views of the routed tile, each corner in a
 # session of its own. TILE_ODB can name another database of the tile.
 TOP_TILE_BUILD := $(CURDIR)/build/nlc_tile
-TILE_ODB ?= $(firstword $(wildcard $(TOP_TILE_BUILD)/results/asap7/nlc_tile/base/6_final.odb))
+TILE_ODB ?= $(firstword $(wildcard $(TOP_TILE_BUILD)/results/asap7/nlc_tile/eco/6_final.odb))
 TILE_VIEWS_OUT ?= $(TOP_TILE_BUILD)/views
 TILE_SDC ?= $(basename $(TILE_ODB)).sdc
 TILE_VIEW_RUN = TILE_ODB=$(abspath $(TILE_ODB)) TILE_SDC=$(abspath $(TILE_SDC)) \

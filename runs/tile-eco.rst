@@ -1,0 +1,47 @@
+Tile ECO repair (run E1)
+========================
+
+The first sign-off run of the routed tile (R1 at d3f326e, sign-off run
+``tile_r1``) failed setup at SS on two endpoints, the same two that the
+flow's final report showed::
+
+  FAIL  slack   29 of 30 items passed
+    fail setup/func/SS: -0.014194 ns (at least 0),
+    u_slice[3].u_cluster.product[6]$_DFF_P_/QN to u_combine.combine[21]$_DFF_P_/D;
+    2 of 4599 endpoints miss, by 0.02137 ns in all
+
+Every other timing, layout and power check passed there, so the tile was not
+routed again. ``make tile-eco`` (``flow/common/eco_repair.tcl``) repairs the
+routed database instead. It reads ``6_final.odb`` with the extracted SPEF at
+both corners, removes the fill, repairs setup with a 5 ps margin and hold with
+the flow's 10 ps, legalizes only new and resized cells, destroys the wires of
+every net whose pins changed, and routes them again. The result is the
+``6_1_fill`` stage of the variant ``eco``, so the flow's own final report and
+GDS merge follow.
+
+Two attempts crashed inside the resizer (segmentation fault in
+``UnbufferMove`` and in buffer estimation on a net without routes). The stage
+therefore repairs setup by sizing, threshold swap and pin swap only
+(``-sequence vt_swap,sizeup,swap -skip_buffer_removal``). That was enough::
+
+  [INFO RSZ-0051] Resized 22 instances: 10 up, 0 up match, 0 down, 12 VT
+  [INFO RSZ-0043] Swapped pins on 1 instances.
+  [INFO RSZ-0032] Inserted 37 hold buffers.
+  ECO: 37 cells added, 0 removed, 128 nets to reroute
+
+Detailed routing ran all its passes over the die again, although only 128
+nets had lost their wires (580, 256, 246, 3 and 0 violations, 50 minutes at
+four threads).
+
+==========================  ==============  ===============
+figure                      R1              E1
+==========================  ==============  ===============
+setup WNS at SS             -14.2 ps        +6.4 ps
+setup TNS at SS             -28.5 ps        0
+router violations           0               0
+cells added                                 37 hold buffers
+==========================  ==============  ===============
+
+The figures are the flow's final reports, on parasitics extracted from the
+routed database. The slice placement check was run again on the repaired
+tile, because the resizer may move a slice register that it sizes up.

@@ -1,0 +1,58 @@
+Top clock tree (runs C1 to C4)
+==============================
+
+The top's first tree (C1) was the flow's own, with the routed tile's views,
+whose ``clk`` pin carries the tile's latency as a clock tree path (243 ps at
+SS, 155 ps at FF). The tree builder put the sixteen tiles and the thirteen
+clock gates on one macro tree::
+
+  [INFO CTS-0011]  Clock net "clk" for macros has 29 sinks.
+  [INFO CTS-0011]  Clock net "clk_regs" for registers has 1506 sinks.
+  [INFO CTS-0029]  Macro  sinks will be clustered in groups of up to 4 and
+                   with maximum cluster diameter of 239.9 um.
+
+The tile pins came out 335 to 515 ps after the clock port at SS, so the tiles'
+flops were spread over 180 ps, and the registers behind the gates sat up to
+22 buffers deep. Repair after the tree then stopped at the resizer's buffer
+limit with 4,798 hold buffers and hold still at -128.7 ps (RSZ-0060).
+
+The tiles are now taken off the clock net before the tree is built
+(``flow/top/pre_cts.tcl``) and fed afterwards by ``flow/top/tile_clocks.tcl``.
+Three feeds were tried, each judged from the arrivals the script prints:
+
+=====  ================================================  ==========  ==========
+run    feed                                              farthest    register
+                                                         tile pin    tree delay
+=====  ================================================  ==========  ==========
+C2     one BUFx12f every 60 um from the port, clock      421 ps      19 pads
+       wires at the platform's 51 ohm/um
+C3     one BUFx24 every 150 um, clock wires as M5        382 ps      22 pads
+C4     trunk up each band edge, one buffer a row, one    397 ps      20 pads
+       leaf buffer a tile, clock wires as M5
+=====  ================================================  ==========  ==========
+
+A feed is wire-bound at about 0.5 ps/um at SS on M5 whatever the spacing, so
+the farthest tile (outer, top row, about 440 um from the port) sets the
+latency. C4 shares the trunk between the tiles of a side and keeps the port's
+load to two buffers, so it was kept. Its balance at SS, from the clock report
+after the tree (placement parasitics)::
+
+  branch                                  sinks  first_ps   mean_ps   last_ps
+  block nlc_tile (+243 ps inside)            16     706.1     715.1     723.6
+  u_stage_gate.u_icg                        320     710.2     715.4     720.6
+  ungated                                  1506     652.0     700.4     732.4
+  all                                      4002     652.0     701.5     732.4
+
+The gated branches and the tiles agree within 25 ps. The ungated registers
+spread over 80 ps, because the tree's third level drives between 9 and 20
+leaf buffers each, over 58 to 135 um, and the leaves under the heaviest one
+(the ring node and register bank by the south pins) are clocked about 30 ps
+late. That spread is what remains for hold repair: 5,393 endpoints missed the
+20 ps hold margin after the tree, and the ring's input ports ended at -75.6 ps
+hold at FF and -28 to -40 ps setup at SS, where the hold buffers on the port
+paths took the setup slack.
+
+The latency is large (about 700 ps at SS) because every tile is fed from the
+port and the register tree is padded to the farthest tile. Sign-off's 5%
+derating falls on the whole of it on the paths between the spine and the
+tiles, which share only the port and the root buffer.
