@@ -88,3 +88,4 @@ include $(ROOT)/checks.mk
 include $(ROOT)/ci.mk
 include $(ROOT)/flat.mk
 include $(ROOT)/signoff.mk
+include $(ROOT)/handoff.mk

@@ -41,8 +41,9 @@ set before [cell_state $block]
 remove_fillers
 global_route -start_incremental
 
-# The slice registers (placed FIRM by the slice script) keep their cells and
-# sites, so that the slice placement holds after the repair.
+# The slice registers (placed FIRM by the slice script) keep their cells
+# through the setup repair and their sites through legalization, so that
+# the slice placement holds after the repair.
 set slice_registers {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM"} {
@@ -52,6 +53,12 @@ foreach inst [$block getInsts] {
 }
 utl::report "ECO: [llength $slice_registers] slice registers left untouched"
 repair_timing_helper -setup -setup_margin 5 -sequence "vt_swap,sizeup,swap" -skip_buffer_removal
+
+# Hold buffers may go after a slice register, which the resizer refuses
+# while the register is untouchable, so the registers are freed for it.
+foreach inst $slice_registers {
+  $inst setDoNotTouch 0
+}
 repair_timing_helper -hold
 set statuses [dict create]
 foreach inst [$block getInsts] {
@@ -66,9 +73,6 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst [$block getInsts] {
   $inst setPlacementStatus [dict get $statuses [$inst getName]]
-}
-foreach inst $slice_registers {
-  $inst setDoNotTouch 0
 }
 check_placement -verbose
 

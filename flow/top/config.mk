@@ -11,6 +11,8 @@ export DESIGN_NICKNAME = nlc_top
 TILE_VIEWS ?= $(NLC_ROOT)/build/nlc_tile/views
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/nlc_tile.lef
 export ADDITIONAL_LIBS = $(TILE_VIEWS)/nlc_tile_ss.lib
+TILE_GDS ?= $(NLC_ROOT)/build/nlc_tile/results/asap7/nlc_tile/eco/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
 
 # Corners
 # Synthesis maps at SS. Repair sees SS and FF, each with the tile's view
@@ -91,6 +93,11 @@ export HOLD_SLACK_MARGIN = 20
 export NLC_REPAIR_ARGS = -max_buffer_percent 50
 
 # Routing
+# The repair after global routing spent 40 minutes on 20 of 875 hold
+# endpoints, all on the ring's input ports, where hold buffers take the
+# setup slack, and was stopped. It is left out; what it would have repaired
+# stands in sign-off's lists.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

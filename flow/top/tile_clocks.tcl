@@ -148,6 +148,59 @@ for {set round 0} {$round < 3} {incr round} {
   set pending [dict create]
 }
 
+# Leaf buffers padded to the latest leaf
+# The tree's upper levels drive between 9 and 20 leaf buffers each, so the
+# leaves under the heaviest ones (by the south pins) clock their registers
+# up to 80 ps after the others. Each leaf buffer that drives registers gets
+# pads ahead of it until its registers' mean arrival is within one pad of
+# the latest leaf's.
+proc leaf_arrivals {} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match "ICG*" [$master getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    dict lappend leaves [[$driver getInst] getName] [arrival [$inst getName]/CLK]
+  }
+  set means [dict create]
+  dict for {leaf arrivals} $leaves {
+    dict set means $leaf [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  return $means
+}
+set leaf_pads 0
+for {set round 0} {$round < 3} {incr round} {
+  set means [leaf_arrivals]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set added 0
+  dict for {leaf mean} $means {
+    set count [expr {int(($latest - $mean) / $pad_delay)}]
+    if {$count > 0} {
+      insert_pads [$block findInst $leaf] $count leaf_clock_pad
+      incr added $count
+    }
+  }
+  incr leaf_pads $added
+  if {!$added} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+set means [leaf_arrivals]
+utl::report [format "Tile clocks: %d pads on %d leaf buffers, leaf means from %.1f to %.1f ps" $leaf_pads [dict size $means] \
+  [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
+
 # Register tree delayed at its root
 proc register_mean {} {
   set block [ord::get_db_block]

@@ -1,4 +1,4 @@
-# Abstract and timing view of nlc_tile, one corner a session
+# Abstract and timing view of a level, one corner a session
 
 set odb_file $::env(TILE_ODB)
 set views_dir $::env(VIEWS_DIR)
@@ -16,6 +16,13 @@ foreach vt {L R SL} {
                  SIMPLE_${vt}VT_${corner_tag}_nldm_211120.lib.gz \
                  SEQ_${vt}VT_${corner_tag}_nldm_220123.lib] {
     read_liberty $lib_dir/asap7sc7p5t_$lib
+  }
+}
+
+# hardened blocks inside the level, by their view of this corner
+if {[info exists ::env(VIEW_BLOCK_LIBS)]} {
+  foreach lib $::env(VIEW_BLOCK_LIBS) {
+    read_liberty [string map [list CORNER [string tolower $corner_tag]] $lib]
   }
 }
 

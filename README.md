@@ -51,9 +51,14 @@ read_slang, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make. Only
 | `make ci` | the test command (about 18 minutes): model self-test, bench, mutants and coverage through `signoff`, the tile through global placement with the project's placement gate and floorplan check, the own scan shift, reset and Vt checks, and `signoff run --early` on both levels |
 | `make flat-timing` | flat timing of the top with its sixteen tiles in func, shift and scan_free (scan_en free) at SS and FF, with the boundary hold margin |
 | `make checks LEVEL=tile` (or `top`), `make check-slices` | the project's own checks of a level's database: scan shift through every chain, no control output unknown after reset, SLVT share, slice placement |
-| `make tile-place`, `make tile-cts`, `make tile-route` | the tile through ORFS with the project's hooks |
-| `make tile-views` | the tile's LEF abstract and SS and FF Liberty, each corner in a session of its own |
-| `make top-synth`, `make top-place` | the top, with the tile as a macro |
+| `make tile-place`, `make tile-cts`, `make tile-route`, `make tile-final` | the tile through ORFS with the project's hooks |
+| `make tile-eco` | timing repair on the routed tile (the `eco` variant), then its final report and GDS |
+| `make tile-views` | the routed tile's LEF abstract and SS, TT and FF Liberty, each corner in a session of its own |
+| `make top-synth`, `make top-place`, `make top-cts`, `make top-route`, `make top-final` | the top, with the tile as a macro |
+| `make top-power-sources` | writes sign-off's bump sources (`signoff/nlc_top_power.toml`) from the top's grid |
+| `make clock-report LEVEL=tile` (or `top`) | clock insertion and skew by branch at SS and FF |
+| `make handoff` | GDS, LEF, SS/TT/FF Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make signoff` | rebuilds both levels from a clean checkout to GDS, ECO included, and runs `signoff run` on each, the own checks and flat timing (hours, outside CI) |
 | `signoff run signoff/nlc_top.toml` | sign-off of the top; `signoff/nlc_tile.toml` for the tile |
 
 `build/` holds every result and is not kept in the repository.
