@@ -49,11 +49,13 @@ requirements, is entered as S1 to S3.
        alone, about 2,000 bits. With the tile's flops clocked 85 ps after the
        top's, as a stock tree did, FF hold was 65 ps short on every bit.
      - medium
-     - The top's tree is built with the tile's clock latency from its Liberty
-       views on every tile clock pin, and boundary paths keep 25 ps of hold
+     - The tiles are fed by a trunk of their own after the top's tree is
+       built, and the register tree is delayed at its root until the tiles'
+       flops (pin arrival plus the latency in the tile's view) and the top's
+       registers are clocked together at SS. Boundary paths keep 25 ps of hold
        margin at FF in flat timing.
-     - flat timing across the levels at SS and FF, both modes (first estimate
-       only)
+     - ``make clock-report LEVEL=top``; flat timing across the levels at SS
+       and FF, both modes
    * - R5
      - Every stage register was clock-gated and without reset, the transmit
        port register too, so ``tx_data`` kept the last beat, or X after reset.

@@ -1,7 +1,7 @@
-Top clock tree (runs C1 to C4)
+Top clock tree (runs T3 to T7)
 ==============================
 
-The top's first tree (C1) was the flow's own, with the routed tile's views,
+The top's first tree (T3) was the flow's own, with the routed tile's views,
 whose ``clk`` pin carries the tile's latency as a clock tree path (243 ps at
 SS, 155 ps at FF). The tree builder put the sixteen tiles and the thirteen
 clock gates on one macro tree::
@@ -24,16 +24,16 @@ Three feeds were tried, each judged from the arrivals the script prints:
 run    feed                                              farthest    register
                                                          tile pin    tree delay
 =====  ================================================  ==========  ==========
-C2     one BUFx12f every 60 um from the port, clock      421 ps      19 pads
+T4     one BUFx12f every 60 um from the port, clock      421 ps      19 pads
        wires at the platform's 51 ohm/um
-C3     one BUFx24 every 150 um, clock wires as M5        382 ps      22 pads
-C4     trunk up each band edge, one buffer a row, one    397 ps      20 pads
+T5     one BUFx24 every 150 um, clock wires as M5        382 ps      22 pads
+T6     trunk up each band edge, one buffer a row, one    397 ps      20 pads
        leaf buffer a tile, clock wires as M5
 =====  ================================================  ==========  ==========
 
 A feed is wire-bound at about 0.5 ps/um at SS on M5 whatever the spacing, so
 the farthest tile (outer, top row, about 440 um from the port) sets the
-latency. C4 shares the trunk between the tiles of a side and keeps the port's
+latency. T6 shares the trunk between the tiles of a side and keeps the port's
 load to two buffers, so it was kept. Its balance at SS, from the clock report
 after the tree (placement parasitics)::
 
@@ -56,3 +56,26 @@ The latency is large (about 700 ps at SS) because every tile is fed from the
 port and the register tree is padded to the farthest tile. Sign-off's 5%
 derating falls on the whole of it on the paths between the spine and the
 tiles, which share only the port and the root buffer.
+
+Leaf balancing (T7)
+-------------------
+
+T7 adds one step to T6: before the register tree is delayed, every leaf
+buffer that drives registers gets pads ahead of it until its registers' mean
+arrival is within one pad of the latest leaf's. It took 413 pads on 253 leaf
+buffers and left the leaf means between 355.8 and 375.6 ps at SS, before the
+root delay::
+
+  Tile clocks: 413 pads on 253 leaf buffers, leaf means from 355.8 to 375.6 ps
+  Tile clocks: 644 buffers, 19 on the register root, registers at 705.5 ps
+               on average, tiles' flops at 715.1 ps
+
+Hold endpoints after the tree fell from 5,393 to 4,942, and the repair after
+the tree ended at -62.3 ps hold (TNS -747 ps) and -20.6 ps setup, against
+-75.6 and -28.0 ps in T6. The remaining misses are again the ring's input
+ports. The balance is made at SS only. The pads and the register tree are
+cell delays and the tile feeds are mostly wire, so the two scale apart
+between corners, and the feeds come out relatively later at FF. The repair
+after global routing was stopped after 40 minutes on 20 endpoints of the
+ring ports and is left out of the flow (``SKIP_INCREMENTAL_REPAIR``). T7 is
+the tree that was routed.

@@ -11,7 +11,7 @@ TOP_ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_
   $(if $(TILE_VIEWS),TILE_VIEWS=$(abspath $(TILE_VIEWS))) \
   $(if $(TOP_SDC),TOP_SDC=$(abspath $(TOP_SDC)))
 
-.PHONY: top-views-present top-synth top-floorplan top-place top-cts top-route top-final top-report top-images top-clean
+.PHONY: top-views-present top-synth top-floorplan top-place top-cts top-route top-final top-report top-images top-images-routed top-clean
 
 # The flow reads the tile only through its views.
 TOP_VIEWS := $(if $(TILE_VIEWS),$(abspath $(TILE_VIEWS)),$(CURDIR)/build/nlc_tile/views)
@@ -49,6 +49,10 @@ top-report:
 
 top-images:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/images.tcl RUN_LOG_NAME_STEM=3_place_images \
+	  OPENROAD_EXE="env QT_QPA_PLATFORM=offscreen $$(command -v openroad) -gui"
+
+top-images-routed:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/images_routed.tcl RUN_LOG_NAME_STEM=6_images \
 	  OPENROAD_EXE="env QT_QPA_PLATFORM=offscreen $$(command -v openroad) -gui"
 
 top-clean:
