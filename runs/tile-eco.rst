@@ -43,5 +43,30 @@ cells added                                 37 hold buffers
 ==========================  ==============  ===============
 
 The figures are the flow's final reports, on parasitics extracted from the
-routed database. The slice placement check was run again on the repaired
-tile, because the resizer may move a slice register that it sizes up.
+routed database.
+
+Slice registers (E2, E3)
+------------------------
+
+The slice check on E1 failed: three product registers that the repair had
+sized up were moved by the legalizer, up to 4.3 um and out of bit order::
+
+  FAIL slice3 product.I: ... bit 6 at (32.724 44.550) is outside region
+       slice3; bit 6 is 4.320 um from its place; bits 6 and 7 out of order
+
+E2 kept every register that the slice script places untouchable during the
+setup repair. The slices held, but the repair could not then size the
+product registers, which drive six loads each from an SDFHx1, and the
+repaired tile read -5.1 ps setup at SS after extraction
+(``u_slice[0].u_cluster.product[0]`` to ``u_combine.combine[21]``). Hold
+repair also stopped once on an untouchable register (RSZ-3009), so
+registers are freed for it.
+
+E3 lets the repair size slice registers, with a 15 ps setup margin for the
+difference between the ECO's estimate and the extraction (about 10 ps in
+E2). A register that it sizes up keeps its origin when the larger cell does
+not reach the next slice register in its row, and is sized back otherwise;
+the other cells that it now overlaps are legalized around it::
+
+  ECO: 18 slice registers sized up in place, 1 sized back
+  ECO: 35 cells added, 0 removed, 167 nets to reroute

@@ -41,30 +41,67 @@ set before [cell_state $block]
 remove_fillers
 global_route -start_incremental
 
-# The slice registers (placed FIRM by the slice script) keep their cells
-# through the setup repair and their sites through legalization, so that
-# the slice placement holds after the repair.
-set slice_registers {}
+# The slice registers (placed FIRM by the slice script) keep their sites.
+# One that the repair sizes up stays at its origin if the larger cell does
+# not reach the next slice register in its row, and is sized back otherwise.
+set slice_registers [dict create]
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "FIRM"} {
-    $inst setDoNotTouch 1
-    lappend slice_registers $inst
+    dict set slice_registers [$inst getName] [$inst getMaster]
   }
 }
-utl::report "ECO: [llength $slice_registers] slice registers left untouched"
-repair_timing_helper -setup -setup_margin 5 -sequence "vt_swap,sizeup,swap" -skip_buffer_removal
-
-# Hold buffers may go after a slice register, which the resizer refuses
-# while the register is untouchable, so the registers are freed for it.
-foreach inst $slice_registers {
-  $inst setDoNotTouch 0
-}
+utl::report "ECO: [dict size $slice_registers] slice registers keep their sites"
+repair_timing_helper -setup -setup_margin 15 -sequence "vt_swap,sizeup,swap" -skip_buffer_removal
 repair_timing_helper -hold
+
+proc overlaps {first second} {
+  return [expr {[$first xMin] < [$second xMax] && [$second xMin] < [$first xMax] &&
+                [$first yMin] < [$second yMax] && [$second yMin] < [$first yMax]}]
+}
+set kept 0
+set reverted 0
+set neighbours [dict create]
+dict for {name master} $slice_registers {
+  set inst [$block findInst $name]
+  if {[$inst getMaster] eq $master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set blocked 0
+  set near {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || ![overlaps $box [$other getBBox]]} {
+      continue
+    }
+    if {[dict exists $slice_registers [$other getName]]} {
+      set blocked 1
+    } else {
+      lappend near $other
+    }
+  }
+  if {$blocked} {
+    $inst swapMaster $master
+    incr reverted
+  } else {
+    foreach other $near {
+      dict set neighbours [$other getName] 1
+    }
+    incr kept
+  }
+}
+utl::report "ECO: $kept slice registers sized up in place, $reverted sized back"
+
+# Legalization moves only new and resized cells, and the cells that a
+# slice register sized up in place now overlaps.
 set statuses [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   dict set statuses $name [$inst getPlacementStatus]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $slice_registers $name]} {
+    $inst setPlacementStatus LOCKED
+  } elseif {[dict exists $neighbours $name]} {
+    $inst setPlacementStatus PLACED
+  } elseif {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   } else {
     $inst setPlacementStatus PLACED
