@@ -76,3 +76,34 @@ check-slices:
 	NLC_DB=$(CHECK_TILE_DB) NLC_SLICES=$(CHECK_SLICES) openroad -exit -no_init $(CHECKS_ROOT)/scripts/check_slices.tcl \
 	  > $(CHECKS_OUT)/tile_slices.log 2>&1 || { grep -E '^(PASS|FAIL)|Error' $(CHECKS_OUT)/tile_slices.log; exit 1; }
 	grep -E 'passed' $(CHECKS_OUT)/tile_slices.log
+
+# IR drop split between the levels, from both sign-off reports
+IR_TILE_REPORT ?= $(CHECKS_ROOT)/build/signoff/nlc_tile/report.json
+IR_TOP_REPORT ?= $(CHECKS_ROOT)/build/signoff/nlc_top/report.json
+.PHONY: ir-split ir-split-bad
+ir-split:
+	python3 $(CHECKS_ROOT)/scripts/ir_split.py --tile $(IR_TILE_REPORT) --top $(IR_TOP_REPORT)
+
+# A top report whose drop is over its share must fail.
+ir-split-bad:
+	mkdir -p $(CHECKS_OUT)/bad
+	printf '%s\n' '{"checks": {"ir": {"status": "fail", "figures": {"ir_drop_pct": {"value": 2.5}}}}}' > $(CHECKS_OUT)/bad/top_ir.json
+	! python3 $(CHECKS_ROOT)/scripts/ir_split.py --tile $(IR_TILE_REPORT) --top $(CHECKS_OUT)/bad/top_ir.json > $(CHECKS_OUT)/bad/ir_split.log 2>&1
+	grep -q '^FAIL top: 2.500%' $(CHECKS_OUT)/bad/ir_split.log
+	@echo "ir-split-bad: a top drop of 2.5% fails, as it must"
+
+# Floorplan and scan targets on a level's database: utilization, outline,
+# pin sides and order, channels, supply pins, routing layers and chains
+CHECK_FLOOR_FLOW_tile = $(CHECKS_ROOT)/flow/tile/config.mk
+CHECK_FLOOR_FLOW_top = $(CHECKS_ROOT)/flow/top/config.mk
+CHECK_FLOOR_STAT_tile = $(CHECKS_ROOT)/build/nlc_tile/reports/asap7/nlc_tile/base/synth_stat.txt
+CHECK_FLOOR_STAT_top = $(CHECKS_ROOT)/build/nlc_top/reports/asap7/nlc_top/base/synth_stat.txt
+.PHONY: check-floorplan
+check-floorplan: check-level
+	mkdir -p $(CHECKS_OUT)
+	NLC_LEVEL=nlc_$(LEVEL) NLC_DB=$(CHECK_DB_$(LEVEL)) \
+	  NLC_MAX_LAYER=$$(sed -n 's/^export MAX_ROUTING_LAYER *= *//p' $(CHECK_FLOOR_FLOW_$(LEVEL))) \
+	  NLC_SYNTH_AREA=$$(awk '/Chip area/ {area = $$NF} END {print area}' $(CHECK_FLOOR_STAT_$(LEVEL))) \
+	  openroad -exit -no_init $(CHECKS_ROOT)/scripts/check_floorplan.tcl > $(CHECKS_OUT)/$(LEVEL)_floorplan.log 2>&1 \
+	    || { grep -E '^(PASS|FAIL)|Error' $(CHECKS_OUT)/$(LEVEL)_floorplan.log; exit 1; }
+	grep -E '^(PASS|FAIL)|passed' $(CHECKS_OUT)/$(LEVEL)_floorplan.log

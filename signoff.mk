@@ -35,7 +35,7 @@ signoff-tile:
 	$(call signoff_step,tile_eco,$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_THREADS) tile-eco)
 	$(call signoff_step,tile_views,$(MAKE) --no-print-directory tile-views)
 	$(call signoff_verdict,tile_signoff,signoff/nlc_tile.toml)
-	$(call signoff_step,tile_checks,$(MAKE) --no-print-directory checks check-slices LEVEL=tile CHECK_TILE_DB=$(TILE_ECO_DB))
+	$(call signoff_step,tile_checks,$(MAKE) --no-print-directory checks check-slices check-floorplan LEVEL=tile CHECK_TILE_DB=$(TILE_ECO_DB))
 	$(call signoff_step,tile_clock,$(MAKE) --no-print-directory clock-report LEVEL=tile)
 
 signoff-top:
@@ -43,7 +43,8 @@ signoff-top:
 	$(call signoff_step,top_flow,$(MAKE) --no-print-directory TOP_THREADS=$(SIGNOFF_THREADS) top-floorplan top-final)
 	$(call signoff_step,top_power_sources,$(MAKE) --no-print-directory top-power-sources)
 	$(call signoff_verdict,top_signoff,signoff/nlc_top.toml)
-	$(call signoff_step,top_checks,$(MAKE) --no-print-directory checks LEVEL=top CHECK_TOP_STAGE=6_final CHECK_TILE_DB=$(TILE_ECO_DB))
+	$(call signoff_step,top_checks,$(MAKE) --no-print-directory checks check-floorplan LEVEL=top CHECK_TOP_STAGE=6_final CHECK_TILE_DB=$(TILE_ECO_DB))
+	$(call signoff_step,ir_split,$(MAKE) --no-print-directory ir-split ir-split-bad)
 	$(call signoff_step,top_clock,$(MAKE) --no-print-directory clock-report LEVEL=top)
 	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing FLAT_TILE_DB=$(TILE_ECO_DB))
 
