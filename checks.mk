@@ -25,7 +25,7 @@ CHECK_DB_top = $(CHECK_TOP_DB)
 CHECK_NETLISTS_tile = --db $(CHECK_TILE_DB)
 CHECK_NETLISTS_top = --db $(CHECK_TOP_DB) --db $(CHECK_TILE_DB) --liberty $(CHECK_TILE_LIB)
 CHECK_SCAN_ARGS_tile = --chains $(CHECK_TILE_CHAINS)
-CHECK_SCAN_ARGS_top =
+CHECK_SCAN_ARGS_top = --timeout 5400
 
 .PHONY: check-level check-scan check-reset check-vt checks checks-bad check-slices
 

@@ -1,5 +1,9 @@
 # Full rebuild and sign-off of both levels: `make signoff`, outside CI
 #
+# The tile's floorplan targets are checked on its placed database, because
+# the slice regions are released before the clock tree; the routed tile's
+# slice placement is held by check-slices.
+#
 # The tile is built to GDS, repaired by its ECO stage and signed off, its
 # views are written, then the top is built on those views and signed off.
 # The project's own checks follow at each level. A failing step does not stop
@@ -35,7 +39,8 @@ signoff-tile:
 	$(call signoff_step,tile_eco,$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_THREADS) tile-eco)
 	$(call signoff_step,tile_views,$(MAKE) --no-print-directory tile-views)
 	$(call signoff_verdict,tile_signoff,signoff/nlc_tile.toml)
-	$(call signoff_step,tile_checks,$(MAKE) --no-print-directory checks check-slices check-floorplan LEVEL=tile CHECK_TILE_DB=$(TILE_ECO_DB))
+	$(call signoff_step,tile_checks,$(MAKE) --no-print-directory checks check-slices LEVEL=tile CHECK_TILE_DB=$(TILE_ECO_DB))
+	$(call signoff_step,tile_floorplan,$(MAKE) --no-print-directory check-floorplan LEVEL=tile CHECK_STAGE=3_place)
 	$(call signoff_step,tile_clock,$(MAKE) --no-print-directory clock-report LEVEL=tile)
 
 signoff-top:

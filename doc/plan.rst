@@ -314,3 +314,25 @@ drop is shared out as 2% to the top and 1% to the tile, 3% in all, because the
 two drops add. Sign-off feeds the top at bump sites on M9, each rail's bumps
 on a 50 um pitch, VDD and VSS alternating, with the source points along the M9
 straps under each 16 um pad.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 992a507, and ``rtl/`` has not changed since. The
+outlines that join the limits are those of the first full pass:
+
+======  ==========================  ============  ==================
+level   die                         area          runs
+======  ==========================  ============  ==================
+tile    119.934 x 61.020 um (2:1)   7,318.4 um2   P2 to R1, E1 to E3
+top     672.408 x 278.640 um        187,359.8 um2 T1 to T7
+        (2.41:1)
+======  ==========================  ============  ==================
+
+A later RTL change needs a reason from a report, a review or a failing test,
+and is listed here with it. The first such change that the full pass asks for
+is to gate the top's ``scan_out`` ports with ``scan_en``: in ``func`` they
+carry the last flop of each chain, and sign-off times that path from the far
+tiles to the south edge at 889 ps (-329 ps at SS). Gated, the ports are
+constant in ``func`` and are timed only in ``shift``. It is not made yet,
+because the layout would then be older than the RTL.

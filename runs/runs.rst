@@ -3,7 +3,8 @@ Runs
 
 Each row is a run that decided something. Timing is setup at SS and hold at
 FF, from the flow's own reports (placement parasitics, ideal clocks before the
-tree). Sign-off has not timed either level yet.
+tree, extracted parasitics after routing). Sign-off's own figures are in the
+records named, and in ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +141,58 @@ tree). Sign-off has not timed either level yet.
      -
      -
      - verification
+   * - E1
+     - 7b4f4d3
+     - tile
+     - ECO on routed R1
+     - +6.4
+     - 0
+     -
+     -
+     - 0
+     - 37 hold buffers added
+     - tile-eco
+   * - E2
+     - 7b4f4d3
+     - tile
+     - ECO, slice registers untouched
+     - -5.1
+     - -5.1
+     -
+     -
+     - 0
+     - 37 hold buffers added
+     - tile-eco
+   * - T3
+     - 04ee9e8
+     - top
+     - clock tree, flow's own
+     - -36.5
+     -
+     - -128.7
+     -
+     -
+     - 4,798 hold buffers, stopped
+     - top-clock-tree
+   * - T6
+     - 04ee9e8
+     - top
+     - clock tree, trunk feed
+     - -28.0
+     - -368.0
+     - -75.6
+     -
+     -
+     -
+     - top-clock-tree
+   * - T7
+     - 7b4f4d3
+     - top
+     - clock tree, trunk feed and leaf pads
+     - -20.6
+     - -381.8
+     - -62.3
+     - 0 at global route
+     -
+     -
+     - top-clock-tree

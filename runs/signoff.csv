@@ -1,0 +1,16 @@
+name,figure,value
+nlc_tile,bench_cycles,2320
+nlc_tile,bench_latency_cycles,18
+nlc_tile,bench_symbols_per_cycle,8
+nlc_tile,cell_area_um2,4320.75
+nlc_tile,core_area_um2,6932.18
+nlc_tile,die_area_um2,7318.37
+nlc_tile,excepted_endpoints,0
+nlc_tile,exceptions,2
+nlc_tile,hold_slack_ns,0.00692
+nlc_tile,period_ns,0.889
+nlc_tile,power_mw,22.359
+nlc_tile,setup_slack_ns,0.004071
+nlc_tile,synth_cells,31313
+nlc_tile,timed_endpoints,9244
+nlc_tile,wire_length_um,142943
