@@ -66,7 +66,7 @@ clock-report: check-level
 	  CLOCK_REPORT_CORNER=$$corner PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LEVEL_ODB=$(CLOCK_DB_$(LEVEL)) \
 	  LEVEL_SDC=$(ROOT)/constraints/nlc_$(LEVEL).sdc LEVEL_SPEF=$$([ -f $$spef ] && echo $$spef) \
 	  BLOCK_LIBS="$(call CLOCK_BLOCKS_$(LEVEL),$$tag)" CLOCK_REPORT=$(CHECKS_OUT)/$(LEVEL)_clock_$$corner.rpt \
-	  openroad -no_init -exit -threads 4 $(ROOT)/scripts/clock_session.tcl > $(CHECKS_OUT)/$(LEVEL)_clock_$$corner.log 2>&1 \
+	  openroad -no_init -exit -threads 2 $(ROOT)/scripts/clock_session.tcl > $(CHECKS_OUT)/$(LEVEL)_clock_$$corner.log 2>&1 \
 	    || { tail -5 $(CHECKS_OUT)/$(LEVEL)_clock_$$corner.log; exit 1; }; \
 	  grep '^Clock report' $(CHECKS_OUT)/$(LEVEL)_clock_$$corner.log; \
 	done

@@ -196,3 +196,25 @@ records named, and in ``runs/signoff.csv``.
      -
      -
      - top-clock-tree
+   * - E3
+     - abb26ed
+     - tile
+     - ECO, slice registers sized in place
+     - +0.5 (sign-off +4.1)
+     - 0
+     - +6.9 (sign-off)
+     -
+     - 0
+     - 32,187 cells, 4,320.8 um2
+     - tile-eco, signoff-first-pass
+   * - T7R
+     - 7b4f4d3
+     - top
+     - routed, GDS
+     - -21.1 (ring ports)
+     - -685.8
+     - -65.4 (ring ports)
+     - 0
+     - 0
+     - 28,436 cells and 16 tiles
+     - signoff-first-pass

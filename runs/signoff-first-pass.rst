@@ -79,3 +79,45 @@ Every other check passed in that run: lock, size, design, structure,
 parasitics, corners, placement, crossings, grid, exceptions, clocks,
 constrained, bench, macros, sdc, gatesim, coverage, power, routing, mutants
 and lvs.
+
+Top, second run
+---------------
+
+The second run (``nlc_top``, with ``--record``) was made after the tile's
+own run had passed, so it counts each tile's power from that run. Timing,
+slew and the comparisons failed exactly as in the first run. The drop now
+includes the tiles' current and is worst at the tiles' pins::
+
+  FAIL  ir  drop/VDD: 6.051 % (at most 2), 42.4 mV at u_tile_0 (192.861, 33.297)
+            drop/VSS: 5.1071 % (at most 2), 35.8 mV at u_tile_1 (64.287, 32.913)
+
+The top's grid reaches each tile only through M7 straps of 0.544 um every
+10.8 um onto the tile's M6 pins, and the M9 bumps stand 50 um apart per
+rail, so the tiles' 358 mW (16 x 22.36 mW) crosses about 100 um of M7 and
+M8 to the nearest bump. Wider and denser M7 straps over the tiles, and M8
+straps under each bump row, are the first changes to try at the next
+floorplan.
+
+Own checks of the top
+---------------------
+
+On the routed top (T7) with the tiles of E3:
+
+- Scan shift through all 32 chains passes (1,270 flops a chain with its
+  tile, 65 of 65 bits right at each output). It needs about 40 minutes, so
+  its time-out is 90 minutes.
+- No control output is unknown after reset (15,949 output bits sampled).
+- SLVT 0% of 28,436 standard cells.
+- Floorplan: outline 2.42:1, 846 pins on the south edge, tiles R0 and MY,
+  channels 8.68 um, signals up to M7, 32 chains with 3,986 scan flops; the
+  supply pins are on M8 and M9, because this layout's floorplan predates
+  ``flow/top/post_pdn.tcl``.
+
+Flat timing (``make flat-timing``) on both levels' sign-off netlists and
+SPEF ran, and is not conclusive: every session fails its parasitics check,
+because 2,360 of the top's loaded drivers (nets in the spine rows, whose
+names contain the row's hierarchy) are not annotated from the top's SPEF.
+With those nets at zero wire delay it reads spine-to-tile hold of -103.1 ps
+at SS and -132.9 ps at FF in func (outer tile ``u_tile_3``) and -54.3 ps at
+FF in shift, against the 25 ps margin. The tiles' late clock above points
+the same way, but the figures wait for a complete annotation.

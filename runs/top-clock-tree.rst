@@ -79,3 +79,24 @@ between corners, and the feeds come out relatively later at FF. The repair
 after global routing was stopped after 40 minutes on 20 endpoints of the
 ring ports and is left out of the flow (``SKIP_INCREMENTAL_REPAIR``). T7 is
 the tree that was routed.
+
+After routing
+-------------
+
+On sign-off's extracted parasitics the register tree kept its shape (ungated
+registers from 647.4 to 670.5 ps at SS), but the tile feeds came out slower
+than their estimate, so the tiles' flops are now clocked after the top's
+registers (``make clock-report LEVEL=top``)::
+
+  corner  branch                          sinks   first    mean    last
+  SS      block nlc_tile (+243 ps inside)    16   672.1   707.5   773.3
+  SS      ungated                          1506   647.4   659.6   670.5
+  FF      block nlc_tile (+155 ps inside)    16   421.7   465.7   526.5
+  FF      ungated                          1506   399.0   413.4   437.9
+
+The tiles' flops are 48 ps late on average at SS and 52 ps at FF, and the
+farthest tile 103 ps and 113 ps. The feeds' estimate used M5's resistance
+over straight distances, while the routed feeds run around the tiles. The
+next tree should be balanced on the routed feeds (an ECO that pads the
+register root again from extracted arrivals) or use feeds whose delay is
+mostly cells, which also follow the registers between corners.
