@@ -217,4 +217,4 @@ records named, and in ``runs/signoff.csv``.
      - 0
      - 0
      - 28,436 cells and 16 tiles
-     - signoff-first-pass
+     - top-routing, signoff-first-pass
