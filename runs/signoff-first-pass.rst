@@ -85,7 +85,12 @@ Top, second run
 
 The second run (``nlc_top``, with ``--record``) was made after the tile's
 own run had passed, so it counts each tile's power from that run. Timing,
-slew and the comparisons failed exactly as in the first run. The drop now
+slew and the comparisons failed exactly as in the first run, and lock, size,
+design, structure, parasitics, corners, placement, crossings, grid,
+exceptions, clocks, constrained, bench, macros, sdc, gatesim, coverage,
+power, routing, lvs and mutants passed. Its ``drc`` was still running after
+45 minutes, so ``levels`` and the record of its figures were not reached in
+this pass. The drop now
 includes the tiles' current and is worst at the tiles' pins::
 
   FAIL  ir  drop/VDD: 6.051 % (at most 2), 42.4 mV at u_tile_0 (192.861, 33.297)

@@ -27,5 +27,5 @@ tiles' feeds running along the inner tiles' edges.
 
 Sign-off's router check passes (``routing``, 6 of 6 items), and so does its
 trace of the layout to the cells' pins (``lvs``). The layout deck (``drc``)
-had not finished when this record was written; see the closing figures in
-``runs/signoff-first-pass.rst``.
+was still running after 45 minutes, with 247 windows judged, when this
+record was written, so the top has no DRC figure from this pass.

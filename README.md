@@ -16,7 +16,8 @@ The design is not signed off. The tile passes sign-off (SIGNOFF PASS, run
 `nlc_tile` on E3, built at abb26ed). The top (T7, built at 7b4f4d3) is routed
 without router violations and through GDS, and sign-off fails it on slew,
 timing at the ring ports and on `scan_out` in `func`, the comparison of the
-rewired tile scan inputs and static IR drop. Each miss stands in
+rewired tile scan inputs and static IR drop; its layout deck had not
+finished in this pass. Each miss stands in
 `signoff/pending` with its figure and cause, and `runs/signoff-first-pass.rst`
 gives the reports. The RTL is frozen at 992a507.
 
