@@ -88,9 +88,30 @@ own run had passed, so it counts each tile's power from that run. Timing,
 slew and the comparisons failed exactly as in the first run, and lock, size,
 design, structure, parasitics, corners, placement, crossings, grid,
 exceptions, clocks, constrained, bench, macros, sdc, gatesim, coverage,
-power, routing, lvs and mutants passed. Its ``drc`` was still running after
-45 minutes, so ``levels`` and the record of its figures were not reached in
-this pass. The drop now
+power, routing, lvs, mutants, levels and goals passed (23 in all; its
+figures are in ``runs/signoff.csv``). The layout deck took 91 minutes on 381
+of the die's 1,904 windows and found one class that stock blocks do not
+have::
+
+  FAIL  drc  rule/V6.S.1-2-3: 46403 of 'Min. spacing between V6 : 45nm' at
+        (262.03, 7.02) in nlc_top ...; stock blocks have none (in the grid's
+        via arrays, give add_pdn_connect a wider -cut_pitch)
+
+The band's rails join the M7 straps through one ``add_pdn_connect`` from M2
+to M7, whose V6 arrays use pdngen's default pitch. Only the tiles' M6 to M7
+connect was given a wider cut pitch. The fix is in the top's grid script, at
+the next floorplan.
+
+==========================  ==============================================
+figure (top)                value
+==========================  ==============================================
+setup, func, SS             -27.2 ps (123 endpoints, -1,356 ps in all)
+output setup, func          -328.7 ps SS, -141.2 ps FF (scan_out)
+hold, func and shift        -66.1 ps SS, -73.7 ps FF (ring ports)
+power (workload, TT)        391.9 mW, 34.2 mW in the top's own cells
+static IR drop              6.05% VDD, 5.11% VSS (2% share)
+die                         672.408 x 278.640 um, 187,359.8 um2
+==========================  ============================================== The drop now
 includes the tiles' current and is worst at the tiles' pins::
 
   FAIL  ir  drop/VDD: 6.051 % (at most 2), 42.4 mV at u_tile_0 (192.861, 33.297)

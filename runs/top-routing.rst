@@ -26,6 +26,6 @@ and the two trunks up the band's edges with a feed to each tile, the outer
 tiles' feeds running along the inner tiles' edges.
 
 Sign-off's router check passes (``routing``, 6 of 6 items), and so does its
-trace of the layout to the cells' pins (``lvs``). The layout deck (``drc``)
-was still running after 45 minutes, with 247 windows judged, when this
-record was written, so the top has no DRC figure from this pass.
+trace of the layout to the cells' pins (``lvs``). The layout deck
+(``drc``) found 46,403 V6 spacing markers in the grid's via stacks and no
+other class beyond a stock block's (see the sign-off record).

@@ -16,8 +16,8 @@ The design is not signed off. The tile passes sign-off (SIGNOFF PASS, run
 `nlc_tile` on E3, built at abb26ed). The top (T7, built at 7b4f4d3) is routed
 without router violations and through GDS, and sign-off fails it on slew,
 timing at the ring ports and on `scan_out` in `func`, the comparison of the
-rewired tile scan inputs and static IR drop; its layout deck had not
-finished in this pass. Each miss stands in
+rewired tile scan inputs, static IR drop and V6 spacing in its power grid's
+via stacks. Each miss stands in
 `signoff/pending` with its figure and cause, and `runs/signoff-first-pass.rst`
 gives the reports. The RTL is frozen at 992a507.
 
@@ -37,10 +37,10 @@ gives the reports. The RTL is frozen at 992a507.
 | layers | tile to M6, top to M7, M8 and M9 grid only | tile routes M2 to M6, supply pins M6; top routes M2 to M7, supply pins M9 and, in this layout, M8 at the east and west edges (pending) | E3, T7 |
 | Vt mix | SLVT at most 25% of cells at each level | tile 7.5%, top 0% | E3, T7 |
 | IR drop | 3% per rail (2% top, 1% tile) | tile 0.94% (sign-off); top 6.05% VDD, 5.11% VSS at the tiles' pins, fed at M9 bumps 50 um apart per rail (sign-off) | E3; T7 |
-| power | from the sustained workload | tile 22.36 mW at TT; top's own cells 34.2 mW, with the sixteen tiles about 392 mW (sign-off) | E3; T7 |
+| power | from the sustained workload | tile 22.36 mW at TT; top 391.9 mW with the sixteen tiles, 34.2 mW of it in the top's own cells (sign-off) | E3; T7 |
 | slice placement | registers in bit order, within 2 um, on the routed tile | 34 of 34 groups in order and in place | E3 |
 | clock trees | built from a plan, latency matched across the levels | tile: 218.5 to 254.9 ps at SS (skew 36.5 ps); top: balanced after the tree (tiles' flops 706 to 724 ps, registers 701 ps at SS), but routed the tiles' flops are 48 ps late on average at SS and 52 ps at FF (`make clock-report`) | E3; T7 |
-| sign-off | SIGNOFF PASS at both levels | tile PASS; top fails (see `signoff/pending`); mutants, coverage (100%), bench and gate-level bench pass at both | nlc_tile at 8dadad1, nlc_top at 2fd8e33 |
+| sign-off | SIGNOFF PASS at both levels | tile PASS; top FAIL on slack, electrical, equiv, rtl, ir and drc (46,403 V6 spacing markers in the grid), 23 checks pass; mutants, coverage (100%), bench and gate-level bench pass at both | nlc_tile at 8dadad1, nlc_top at 2fd8e33 |
 | flat timing | boundary hold 25 ps at SS and FF, both modes | not conclusive: the top's SPEF leaves 2,360 drivers unannotated; read as -103.1 ps (SS) and -132.9 ps (FF) spine-to-tile hold in func | T7 with E3 |
 
 Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
