@@ -4,54 +4,85 @@
 # the slice regions are released before the clock tree; the routed tile's
 # slice placement is held by check-slices.
 #
-# The tile is built to GDS, repaired by its ECO stage and signed off, its
-# views are written, then the top is built on those views and signed off.
-# The project's own checks follow at each level. A failing step does not stop
-# the others; the summary at the end lists every verdict, and make fails when
-# any of them is not a pass.
+# The tile is built to GDS, repaired by its ECO stage and its views are
+# written; the top is then built on those views while the tile is signed
+# off, and signed off itself. The project's own checks follow at each level,
+# side by side with the sign-off runs (make -j4 over the steps below). A
+# failing step does not stop the others; the summary at the end lists every
+# verdict, and make fails when any of them is not a pass.
 
-SIGNOFF_THREADS ?= 8
+# Thread counts are pinned, since the router's result follows them. The
+# tile's are those of its signed-off runs (R1 and the third ECO round), so
+# that the rebuild repeats them; the top is built while the tile is judged,
+# and judged while its own scripts run.
+TILE_FLOW_THREADS ?= 6
+TILE_ECO_THREADS ?= 8
+TOP_FLOW_THREADS ?= 10
+TILE_SIGNOFF_JOBS ?= 4
+TOP_SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := $(ROOT)/build/signoff_logs
 TILE_ECO_DB := $(ROOT)/build/nlc_tile/results/asap7/nlc_tile/eco/6_final.odb
 TOP_FINAL_DB := $(ROOT)/build/nlc_top/results/asap7/nlc_top/base/6_final.odb
 
 # One step: its log, and a line in the summary. A sign-off run passes only
-# on SIGNOFF PASS; OPEN and PARTIAL exit 0 but are listed as misses.
+# on SIGNOFF PASS; OPEN and PARTIAL exit 0 but are listed as misses. A step
+# never stops make, so the steps after it run and report for themselves.
 signoff_step = { $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1 && echo "PASS $(1)" || echo "FAIL $(1) (build/signoff_logs/$(1).log)"; } | tee -a $(SIGNOFF_LOGS)/summary.txt
-signoff_verdict = { signoff run $(2) -j $(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+signoff_verdict = { signoff run $(2) -j $(3) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
   verdict="$$(tail -1 $(SIGNOFF_LOGS)/$(1).log)"; \
   case "$$verdict" in "SIGNOFF PASS"*) echo "PASS $(1): $$verdict";; *) echo "FAIL $(1): $$verdict";; esac; } | tee -a $(SIGNOFF_LOGS)/summary.txt
+# each step's own make runs its targets one at a time
+STEP_MAKE = $(MAKE) -j1 --no-print-directory
 
-.PHONY: signoff signoff-tile signoff-top clock-report
+SIGNOFF_STEPS := so-tile-flow so-tile-eco so-tile-views so-tile-signoff so-tile-checks so-tile-floorplan \
+  so-tile-clock so-top-flow so-top-power so-top-signoff so-top-checks so-ir-split so-top-clock so-flat-timing
+
+.PHONY: signoff signoff-steps clock-report $(SIGNOFF_STEPS)
 
 signoff:
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) --no-print-directory signoff-tile
-	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) -j4 --no-print-directory signoff-steps
 	@echo "make signoff:"
 	@cat $(SIGNOFF_LOGS)/summary.txt
 	@! grep -q '^FAIL' $(SIGNOFF_LOGS)/summary.txt
 
-signoff-tile:
-	mkdir -p $(SIGNOFF_LOGS)
-	$(call signoff_step,tile_flow,$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_THREADS) tile-floorplan tile-final)
-	$(call signoff_step,tile_eco,$(MAKE) --no-print-directory NUM_CORES=$(SIGNOFF_THREADS) tile-eco)
-	$(call signoff_step,tile_views,$(MAKE) --no-print-directory tile-views)
-	$(call signoff_verdict,tile_signoff,signoff/nlc_tile.toml)
-	$(call signoff_step,tile_checks,$(MAKE) --no-print-directory checks check-slices LEVEL=tile CHECK_TILE_DB=$(TILE_ECO_DB))
-	$(call signoff_step,tile_floorplan,$(MAKE) --no-print-directory check-floorplan LEVEL=tile CHECK_STAGE=3_place)
-	$(call signoff_step,tile_clock,$(MAKE) --no-print-directory clock-report LEVEL=tile)
+signoff-steps: $(SIGNOFF_STEPS)
 
-signoff-top:
-	mkdir -p $(SIGNOFF_LOGS)
-	$(call signoff_step,top_flow,$(MAKE) --no-print-directory TOP_THREADS=$(SIGNOFF_THREADS) top-floorplan top-final)
-	$(call signoff_step,top_power_sources,$(MAKE) --no-print-directory top-power-sources)
-	$(call signoff_verdict,top_signoff,signoff/nlc_top.toml)
-	$(call signoff_step,top_checks,$(MAKE) --no-print-directory checks check-floorplan LEVEL=top CHECK_TOP_STAGE=6_final CHECK_TILE_DB=$(TILE_ECO_DB))
-	$(call signoff_step,ir_split,$(MAKE) --no-print-directory ir-split ir-split-bad)
-	$(call signoff_step,top_clock,$(MAKE) --no-print-directory clock-report LEVEL=top)
-	$(call signoff_step,flat_timing,$(MAKE) --no-print-directory flat-timing FLAT_TILE_DB=$(TILE_ECO_DB))
+# Tile: built to GDS, repaired by its ECO stage, its views written
+so-tile-flow:
+	$(call signoff_step,tile_flow,$(STEP_MAKE) NUM_CORES=$(TILE_FLOW_THREADS) tile-floorplan tile-final)
+so-tile-eco: so-tile-flow
+	$(call signoff_step,tile_eco,$(STEP_MAKE) NUM_CORES=$(TILE_ECO_THREADS) tile-eco)
+so-tile-views: so-tile-eco
+	$(call signoff_step,tile_views,$(STEP_MAKE) TOP_THREADS=4 tile-views)
+
+# Tile: judged while the top is built
+so-tile-signoff: so-tile-views
+	$(call signoff_verdict,tile_signoff,signoff/nlc_tile.toml,$(TILE_SIGNOFF_JOBS))
+so-tile-checks: so-tile-views
+	$(call signoff_step,tile_checks,$(STEP_MAKE) checks check-slices LEVEL=tile CHECK_TILE_DB=$(TILE_ECO_DB))
+so-tile-floorplan: so-tile-flow
+	$(call signoff_step,tile_floorplan,$(STEP_MAKE) check-floorplan LEVEL=tile CHECK_STAGE=3_place)
+so-tile-clock: so-tile-signoff
+	$(call signoff_step,tile_clock,$(STEP_MAKE) clock-report LEVEL=tile)
+
+# Top: built on the tile's views, then judged; its power counts each tile
+# with the tile's own sign-off run
+so-top-flow: so-tile-views
+	$(call signoff_step,top_flow,$(STEP_MAKE) TOP_THREADS=$(TOP_FLOW_THREADS) top-floorplan top-final)
+so-top-power: so-top-flow
+	$(call signoff_step,top_power_sources,$(STEP_MAKE) top-power-sources)
+so-top-signoff: so-top-power so-tile-signoff
+	$(call signoff_verdict,top_signoff,signoff/nlc_top.toml,$(TOP_SIGNOFF_JOBS))
+so-top-checks: so-top-flow
+	$(call signoff_step,top_checks,$(STEP_MAKE) checks check-floorplan LEVEL=top CHECK_TOP_STAGE=6_final CHECK_TILE_DB=$(TILE_ECO_DB))
+so-ir-split: so-top-signoff so-tile-signoff
+	$(call signoff_step,ir_split,$(STEP_MAKE) ir-split ir-split-bad)
+so-top-clock: so-top-signoff
+	$(call signoff_step,top_clock,$(STEP_MAKE) clock-report LEVEL=top)
+so-flat-timing: so-top-signoff
+	$(call signoff_step,flat_timing,$(STEP_MAKE) flat-timing FLAT_TILE_DB=$(TILE_ECO_DB))
 
 # Clock insertion and skew by branch, at SS and FF, one corner a session,
 # with sign-off's extracted parasitics where they exist

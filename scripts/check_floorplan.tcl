@@ -42,7 +42,8 @@ proc port_edges {} {
   return $edges
 }
 
-# Scan chains: from each scan_in, through buffers and scan flops, to scan_out.
+# Scan chains: from each scan_in, through buffers and scan flops, to scan_out
+# (at the top through the scan_out gate).
 # Repair may put buffers between a flop and the next scan input, so each hop
 # searches through buffers and inverters; only scan paths reach an SI pin.
 proc next_hop {net index} {
@@ -71,6 +72,10 @@ proc next_hop {net index} {
         return [list tile [[$inst findITerm "scan_out\[$tile_chain\]"] getNet]]
       }
       if {[regexp {^(BUF|INV|HB)} [$master getName]] && [$iterm isInputSignal]} {
+        lappend nets [[$inst getFirstOutput] getNet]
+      }
+      # the top's AND of a chain's end with scan_en, ahead of scan_out
+      if {[string match "scan_out_gate*" [$inst getName]] && $pin eq "A"} {
         lappend nets [[$inst getFirstOutput] getNet]
       }
     }

@@ -29,12 +29,15 @@ scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 reason = "block and ring resets are asynchronous pins, each synchronized by nlc_reset_sync"
 
-# scan chains stitched after placement
+# scan chains stitched after placement; each top chain ends on a tile's
+# scan_in pin, which the RTL wires to the scan_in port and which only the
+# tile's scan flops read, through their scan input, so it is held like the
+# enable
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile_*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement, through the top's flops into the tiles' scan_in pins, and gated onto scan_out by scan_en"
 
 # shift mode keeps the functional budgets, which are wire and register delays
 [[timing.port]]

@@ -15,10 +15,17 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
+# M8 and M9 carry nothing else in the top, and they decide the drop from
+# the bumps to the tiles (signoff reads about 0.4 ohm a square on both):
+# with one strap of each net every 21.6 um the tiles' pins dropped 6%
+# (first full pass), so each net has a 1.6 um strap every 5.4 um.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The via stacks from the rails to the M7 straps end in V6 arrays, whose
+# default cuts stand 34 nm apart where the deck wants 45 (46,403 V6
+# markers in the first full pass), so the cuts are spread to 78 nm.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 
 # pdngen's default V8 arrays fail the layout deck's cut spacing, so the

@@ -1,9 +1,10 @@
 # Bump sites of nlc_top as sign-off's supply sources
 
 # Each rail's bumps stand on a 50 um lattice, and the VSS lattice is shifted
-# by half a pitch in both directions, so VDD and VSS alternate. A bump sits
-# on the M9 strap of its net nearest to its lattice site, and its 16 um pad
-# feeds that strap at points 2 um apart along the pad.
+# by half a pitch in both directions, so VDD and VSS alternate. A bump's
+# 16 um pad, centred on its lattice site, feeds every M9 strap of its net
+# that runs under the pad (the nearest one where none does) at points 2 um
+# apart along the pad.
 read_db $::env(TOP_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -53,10 +54,20 @@ foreach net_name {VDD VSS} {
   set bumps 0
   for {set y $start} {$y + $pad_size / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
     for {set x $start} {$x <= $die_width} {set x [expr {$x + $bump_pitch}]} {
-      set strap_x [nearest $straps($net_name) $x]
+      set under_pad {}
+      foreach strap_x $straps($net_name) {
+        if {abs($strap_x - $x) <= $pad_size / 2} {
+          lappend under_pad $strap_x
+        }
+      }
+      if {![llength $under_pad]} {
+        set under_pad [list [nearest $straps($net_name) $x]]
+      }
       incr bumps
-      for {set point_y [expr {$y - $pad_size / 2 + $point_step / 2}]} {$point_y < $y + $pad_size / 2} {set point_y [expr {$point_y + $point_step}]} {
-        lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+      foreach strap_x $under_pad {
+        for {set point_y [expr {$y - $pad_size / 2 + $point_step / 2}]} {$point_y < $y + $pad_size / 2} {set point_y [expr {$point_y + $point_step}]} {
+          lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
+        }
       }
     }
   }
