@@ -34,7 +34,7 @@ port                           dir    width   meaning
 ``ring_ret_out_data``          out    32
 ``scan_en``                    in     1       scan shift enable, 0 in operation
 ``scan_in``                    in     32      scan chain inputs
-``scan_out``                   out    32      scan chain outputs, low until the chains are stitched
+``scan_out``                   out    32      scan chain outputs, low while ``scan_en`` is 0
 =============================  =====  ======  ==========================================================
 
 Bus packing

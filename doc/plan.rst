@@ -200,8 +200,9 @@ Every flop is a scan flop without asynchronous reset. Clock gates are the
 kit's integrated clock gate behind the ``nlc_clock_gate`` wrapper, with the
 test enable tied to ``scan_en``, so every gate is open during shift. Each tile
 has two scan chains of 1,145 flops, and top chain k (0 to 31) runs through 124
-or 125 of the top's own 3,986 flops and then chain k mod 2 of tile k div 2.
-The kit's scan flop has only an inverted output, so every stage inverts the
+or 125 of the top's own 3,986 flops and then chain k mod 2 of tile k div 2,
+whose ``scan_out`` pin reaches the top's ``scan_out[k]`` through an AND with
+``scan_en`` beside the port, so that the ports stay low outside shift. The kit's scan flop has only an inverted output, so every stage inverts the
 shifted value. Scan flops replace the plain ones after the floorplan, and the
 chains are stitched by location after global placement, so placed timing
 counts both.
@@ -330,9 +331,10 @@ top     672.408 x 278.640 um        187,359.8 um2 T1 to T7
 ======  ==========================  ============  ==================
 
 A later RTL change needs a reason from a report, a review or a failing test,
-and is listed here with it. The first such change that the full pass asks for
-is to gate the top's ``scan_out`` ports with ``scan_en``: in ``func`` they
-carry the last flop of each chain, and sign-off times that path from the far
-tiles to the south edge at 889 ps (-329 ps at SS). Gated, the ports are
-constant in ``func`` and are timed only in ``shift``. It is not made yet,
-because the layout would then be older than the RTL.
+and is listed here with it. None has been made. The full pass showed that the
+top's ``scan_out`` ports carry the last flop of each chain in ``func``, where
+sign-off timed that path from the far tiles to the south edge at 889 ps
+(-329 ps at SS). Since the RTL ties the ports and the chains exist only after
+scan insertion, the fix belongs to the scan stitch, not to the RTL: the top's
+stitch puts an AND with ``scan_en`` beside each ``scan_out`` port, so the
+ports are constant in ``func`` and are timed only in ``shift``.

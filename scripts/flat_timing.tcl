@@ -44,7 +44,12 @@ proc endpoints_below {side limit selection} {
   return [expr {$count >= $cap ? ">=$count" : $count}]
 }
 
-# The SPEF names its own hierarchy divider, which OpenSTA must be told.
+# The SPEF names its own hierarchy divider. The extractor writes '|' when
+# the netlist is flat and its names hold '/' (the kept spine rows' cells and
+# nets, the clock buffers named after them); OpenSTA reads such a name as a
+# path, and left 2,360 of the top's loaded drivers unannotated. Those files
+# are read from a copy with '/' as the divider and every literal '/' escaped,
+# which is how the flat netlist's escaped names read in OpenSTA.
 proc read_spef_file {path options} {
   set divider /
   set handle [open $path]
@@ -54,9 +59,25 @@ proc read_spef_file {path options} {
     }
   }
   close $handle
-  sta::set_path_divider $divider
+  set copy ""
+  if {$divider ne "/"} {
+    set out [file tempfile copy flat_timing.spef]
+    set handle [open $path]
+    while {[gets $handle line] >= 0} {
+      if {[string match {\*DIVIDER*} $line]} {
+        puts $out "*DIVIDER /"
+      } else {
+        puts $out [string map [list / \\/ $divider /] $line]
+      }
+    }
+    close $handle
+    close $out
+    set path $copy
+  }
   set error [catch {read_spef {*}$options $path} message]
-  sta::set_path_divider /
+  if {$copy ne ""} {
+    file delete $copy
+  }
   if {$error} {
     error $message
   }
