@@ -11,12 +11,13 @@
 # failing step does not stop the others; the summary at the end lists every
 # verdict, and make fails when any of them is not a pass.
 
-# Thread counts are pinned, since the router's result follows them. The
-# tile's are those of its signed-off runs (R1 and the third ECO round), so
-# that the rebuild repeats them; the top is built while the tile is judged,
-# and judged while its own scripts run.
-TILE_FLOW_THREADS ?= 6
-TILE_ECO_THREADS ?= 8
+# Thread counts are pinned, since the router's result follows them. At the
+# thread count of the tile's signed-off runs, a rebuild still parted from
+# R1 in detailed placement (one instance mirrored otherwise), so the tile
+# takes 12 threads; the top is built while the tile is judged, and judged
+# while its own scripts run.
+TILE_FLOW_THREADS ?= 12
+TILE_ECO_THREADS ?= 12
 TOP_FLOW_THREADS ?= 10
 TILE_SIGNOFF_JOBS ?= 4
 TOP_SIGNOFF_JOBS ?= 8

@@ -3,3 +3,15 @@
 # The tree was built with M5's resistance, and the tile feeds run up to
 # 350 um across the band and the channels, so they must not take M2 to M4.
 set_routing_layers -clock M5-M7
+
+# Repair after global routing, when NLC_GRT_REPAIR is "design": the flow's
+# slew and capacitance repair on global-route parasitics runs, and its
+# timing repair is left out. That repair spent 40 minutes on 20 hold
+# endpoints at the ring's input ports and was stopped; the long band nets
+# still need buffering for their routed length (116 slew misses at sign-off
+# in the first full pass). SKIP_INCREMENTAL_REPAIR must then be 0.
+if {[info exists ::env(NLC_GRT_REPAIR)] && $::env(NLC_GRT_REPAIR) eq "design"} {
+  proc ::repair_timing_helper {args} {
+    utl::report "repair_timing after global routing left out (NLC_GRT_REPAIR = design)"
+  }
+}
