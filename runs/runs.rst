@@ -218,3 +218,25 @@ records named, and in ``runs/signoff.csv``.
      - 0
      - 28,436 cells and 16 tiles
      - top-routing, signoff-first-pass
+   * - G1
+     - c8e5003
+     - top
+     - global route, no repair after it (trial)
+     - -50.3 (estimate)
+     - -6,766.5
+     - -69.4 (ring ports)
+     - 0
+     -
+     - 16 slew misses
+     - top-routing
+   * - G3
+     - c8e5003
+     - top
+     - global route, design repair with 30% slew margin (trial)
+     - -50.8 (estimate)
+     - -6,791.5
+     - -69.4 (ring ports)
+     - 0
+     -
+     - 0 slew misses, 316 buffers
+     - top-routing

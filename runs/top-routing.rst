@@ -29,3 +29,32 @@ Sign-off's router check passes (``routing``, 6 of 6 items), and so does its
 trace of the layout to the cells' pins (``lvs``). The layout deck
 (``drc``) found 46,403 V6 spacing markers in the grid's via stacks and no
 other class beyond a stock block's (see the sign-off record).
+
+Slew repair after global routing (G1 to G3)
+===========================================
+
+Trials on the top of commit c8e5003 (scan_out gated, the denser M8/M9 grid),
+placed and given its tree with the tile views of E3, each global-routed on
+three or four threads and read at global route with the flow's parasitics
+estimates (a script of the session, not a project check). They decided the
+repair after global routing that ``flow/top/config.mk`` now sets; that
+setting has not been through detailed routing or sign-off yet, and the
+sign-off rebuild (M1) was started before it.
+
+===  ==========================================  ===========  ============  ===============
+run  repair after global routing                 slew misses  setup, SS     cells added
+===  ==========================================  ===========  ============  ===============
+G1   none (as T7R and M1)                        16           -50.3 ps      0
+G2   design only, the flow's margins             0 at repair  not read      25 buffers, 16 nets
+G3   design only, 30% slew and 20% cap margin    0            -50.8 ps      316 buffers, 94 resized, 710 nets
+===  ==========================================  ===========  ============  ===============
+
+The 16 misses of G1 are the spine rows' ``return_soft`` inputs and the long
+wire buffers before them, the nets that sign-off found 116 misses on in T7R
+(worst 0.530 ns against 0.32 ns). Global-route estimates see only the worst
+of them, so G2's repair at the flow's own margins would leave most of
+sign-off's; G3 keeps 30% of the slew limit in hand and buffers 710 nets in
+263 seconds, with setup at global route unchanged (TNS -6,766.5 ps before,
+-6,791.5 ps after; hold -69.4 ps, the ring's input ports, in both). Setup at
+global route reads about 30 ps worse than the routed, extracted figure of
+T7R.

@@ -95,9 +95,10 @@ export NLC_REPAIR_ARGS = -max_buffer_percent 50
 # Routing
 # The repair after global routing spent 40 minutes on 20 of 875 hold
 # endpoints, all on the ring's input ports, where hold buffers take the
-# setup slack, and was stopped. It is left out; what it would have repaired
-# stands in sign-off's lists.
-export SKIP_INCREMENTAL_REPAIR = 1
+# setup slack, and was stopped. Its timing repair is left out, and only its
+# slew and capacitance repair runs (flow/top/global_route.tcl).
+export SKIP_INCREMENTAL_REPAIR = 0
+export NLC_GRT_REPAIR = design
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
