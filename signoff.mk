@@ -11,11 +11,11 @@
 # failing step does not stop the others; the summary at the end lists every
 # verdict, and make fails when any of them is not a pass.
 
-# Thread counts are pinned, since the router's result follows them. At the
-# thread count of the tile's signed-off runs, a rebuild still parted from
-# R1 in detailed placement (one instance mirrored otherwise), so the tile
-# takes 12 threads; the top is built while the tile is judged, and judged
-# while its own scripts run.
+# Thread counts are pinned, since the router's result may follow them. The
+# tile's rebuild on 12 threads (M1) gave the same database as R1 (6 threads)
+# from the clock tree to the detailed route; its detailed placement alone
+# differed, by one mirrored instance. The top is built while the tile is
+# judged, and judged while its own scripts run.
 TILE_FLOW_THREADS ?= 12
 TILE_ECO_THREADS ?= 12
 TOP_FLOW_THREADS ?= 10

@@ -320,15 +320,17 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 992a507, and ``rtl/`` has not changed since. The
-outlines that join the limits are those of the first full pass:
+outlines that join the limits are those of the first full pass, which the
+sign-off rebuild M1 kept:
 
-======  ==========================  ============  ==================
-level   die                         area          runs
-======  ==========================  ============  ==================
-tile    119.934 x 61.020 um (2:1)   7,318.4 um2   P2 to R1, E1 to E3
-top     672.408 x 278.640 um        187,359.8 um2 T1 to T7
+======  ==========================  =============  ====================
+level   die                         area           runs
+======  ==========================  =============  ====================
+tile    119.934 x 61.020 um (2:1)   7,318.4 um2    P2 to R1, E1 to E3,
+                                                   M1
+top     672.408 x 278.640 um        187,359.8 um2  T1 to T7, M1
         (2.41:1)
-======  ==========================  ============  ==================
+======  ==========================  =============  ====================
 
 A later RTL change needs a reason from a report, a review or a failing test,
 and is listed here with it. None has been made. The full pass showed that the

@@ -240,3 +240,25 @@ records named, and in ``runs/signoff.csv``.
      -
      - 0 slew misses, 316 buffers
      - top-routing
+   * - M1
+     - 5432bb3
+     - tile
+     - make signoff: routed, ECO, GDS, sign-off (rebuild of E3)
+     - +4.1 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - 0
+     - 0
+     - 32,187 cells, 4,320.8 um2
+     - signoff-rebuild
+   * - M1
+     - 5432bb3
+     - top
+     - make signoff: routed, GDS, sign-off
+     - -37.9 (sign-off, ring ports)
+     - -3,757 (sign-off)
+     - -66.6 (sign-off, ring ports)
+     - 0
+     - 0
+     - 28,338 cells and 16 tiles
+     - signoff-rebuild

@@ -111,7 +111,9 @@ hold, func and shift        -66.1 ps SS, -73.7 ps FF (ring ports)
 power (workload, TT)        391.9 mW, 34.2 mW in the top's own cells
 static IR drop              6.05% VDD, 5.11% VSS (2% share)
 die                         672.408 x 278.640 um, 187,359.8 um2
-==========================  ============================================== The drop now
+==========================  ==============================================
+
+The drop now
 includes the tiles' current and is worst at the tiles' pins::
 
   FAIL  ir  drop/VDD: 6.051 % (at most 2), 42.4 mV at u_tile_0 (192.861, 33.297)

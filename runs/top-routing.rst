@@ -20,10 +20,11 @@ flow's final report on extracted parasitics reads setup -21.1 ps (TNS
 estimate 3.96% (its default activity, the tiles without power). The GDS
 merges the tile's GDS of E3.
 
-``runs/top_routed.png`` shows the routing with the supplies hidden, and
-``runs/top_clock.png`` the clock nets alone: the register tree in the band,
+The routing and clock pictures of T7R showed the register tree in the band,
 and the two trunks up the band's edges with a feed to each tile, the outer
-tiles' feeds running along the inner tiles' edges.
+tiles' feeds running along the inner tiles' edges. ``runs/top_routed.png``
+and ``runs/top_clock.png`` now show the same views of M1 (the sign-off
+rebuild), which has the same tree and routing layers.
 
 Sign-off's router check passes (``routing``, 6 of 6 items), and so does its
 trace of the layout to the cells' pins (``lvs``). The layout deck

@@ -27,3 +27,16 @@ save_image -area $die_area -resolution $resolution $image_dir/nlc_top_routed.png
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Nets/Clock" visible true
 save_image -area $die_area -resolution $resolution $image_dir/nlc_top_clock.png
+
+# Supply grid alone, M7 to M9, over the south-west corner (the first tile
+# and the band's edge), 120 x 60 um: at the die's scale the straps merge
+set grid_area [list [lindex $die_area 0] [lindex $die_area 1] \
+  [expr {[lindex $die_area 0] + 120}] [expr {[lindex $die_area 1] + 60}]]
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Nets/Power" visible true
+gui::set_display_controls "Nets/Ground" visible true
+gui::set_display_controls "Layers/*" visible false
+foreach layer {M7 V7 M8 V8 M9} {
+  gui::set_display_controls "Layers/$layer" visible true
+}
+save_image -area $grid_area -resolution [expr {120.0 / 1800}] $image_dir/nlc_top_grid.png

@@ -10,47 +10,43 @@ copies of the hardened tile `nlc_tile`, one per lane and polarization, inside
 the top `nlc_top` with the slicer, the spine, a control ring node and the
 register bank.
 
-![routed top, run T7: sixteen tiles in four rows beside the spine band, with the band's routing and the tiles' pin channels](runs/top_routed.png)
+![routed top, run M1: sixteen tiles in four rows beside the spine band, with the band's routing and the tiles' pin channels](runs/top_routed.png)
 
-The design is not signed off. The tile passes sign-off (SIGNOFF PASS, run
-`nlc_tile` on E3, built at abb26ed). The top (T7, built at 7b4f4d3) is routed
-without router violations and through GDS, and sign-off fails it on slew,
-timing at the ring ports and on `scan_out` in `func`, the comparison of the
-rewired tile scan inputs, static IR drop and V6 spacing in its power grid's
-via stacks. Each miss stands in
-`signoff/pending` with its figure and cause, and `runs/signoff-first-pass.rst`
-gives the reports. The RTL is frozen at 992a507.
+The design is not signed off. `make signoff` has rebuilt both levels from a
+clean checkout of 5432bb3 (run M1, `runs/signoff-rebuild.rst`). The tile
+passes sign-off there (SIGNOFF PASS, run `nlc_tile`; the rebuild repeats
+E3's database exactly). The top is routed without router violations and
+through GDS, and sign-off fails it on slew, timing at the ring ports and
+static IR drop; its layout deck finds no judged marker (the first pass's 46,403 V6 spacing markers are gone). Each miss stands in `signoff/pending` with
+its figure and cause. The RTL is frozen at 992a507.
+
+Since M1, the top flow also repairs slew after global routing (42854fc,
+trials G1 to G3 in `runs/top-routing.rst`); that change has not been through
+detailed routing or sign-off.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 889 ps at SS, hold at SS and FF, both modes, 27/8 ps uncertainty, 5% OCV | tile: setup +4.1 ps, hold +6.9 ps (sign-off, all corners and modes); top: setup -27.2 ps at SS (ring ports, 123 endpoints), hold -73.7 ps at FF (ring ports, 31 endpoints), `scan_out` in func -329 ps | tile E3; top T7 (sign-off run nlc_top at 2fd8e33) |
-| throughput | 8 symbols per polarization per cycle | 8 | sign-off bench, both levels |
-| latency | constant, at most 22 cycles | 18, constant | sign-off bench, both levels |
-| modes | func and shift, full scan, clock gating | tile: 2,290 scan flops in two chains, shift simulated through both; top: 3,986 scan flops in 32 chains, each through one tile chain | E3; T7 |
+| clock | 889 ps at SS, hold at SS and FF, both modes, 27/8 ps uncertainty, 5% OCV | tile: setup +4.1 ps (TNS 0), hold +6.9 ps (sign-off, all corners and modes); top: setup -37.9 ps at SS (ring ports, 211 endpoints, TNS -3,757 ps), hold -59.1 ps SS and -66.6 ps FF (ring ports, 10 and 32 endpoints), `scan_out` met in func | M1 at 5432bb3 (sign-off runs nlc_tile and nlc_top) |
+| throughput | 8 symbols per polarization per cycle | 8 | sign-off bench, both levels, M1 |
+| latency | constant, at most 22 cycles | 18, constant | sign-off bench, both levels, M1 |
+| modes | func and shift, full scan, clock gating | tile: 2,290 scan flops in two chains, shift simulated through both; top: 3,986 scan flops in 32 chains, each through one tile chain and a gate with `scan_en` onto its port, shift simulated through all 32 | M1 |
 | triplets | 16 to 32, nearest 28,000 cells a tile | 16 (31,313 cells synthesized, 38,505 at 24) | S1, S2 at 45b2660 |
-| cells | about 464,000 placed | 543,428 routed (16 x 32,187 + 28,436) | E3, T7 |
-| tile outline | 2:1 at 58% starting utilization | die 119.934 x 61.020 um (7,318.4 um2), core 2.001:1 at 56.9% | P2 to E3 |
-| top outline | about 2.5:1, channels of 10 um at most | die 672.408 x 278.640 um (187,359.8 um2), 2.41:1, channels 8.68 um | T1 to T7 |
-| edges | buses and ring on the south edge, interleaved; tile pins facing the spine | 846 pins on the south edge inside the band; tiles R0 left, MY right | T7 |
-| layers | tile to M6, top to M7, M8 and M9 grid only | tile routes M2 to M6, supply pins M6; top routes M2 to M7, supply pins M9 and, in this layout, M8 at the east and west edges (pending) | E3, T7 |
-| Vt mix | SLVT at most 25% of cells at each level | tile 7.5%, top 0% | E3, T7 |
-| IR drop | 3% per rail (2% top, 1% tile) | tile 0.94% (sign-off); top 6.05% VDD, 5.11% VSS at the tiles' pins, fed at M9 bumps 50 um apart per rail (sign-off) | E3; T7 |
-| power | from the sustained workload | tile 22.36 mW at TT; top 391.9 mW with the sixteen tiles, 34.2 mW of it in the top's own cells (sign-off) | E3; T7 |
-| slice placement | registers in bit order, within 2 um, on the routed tile | 34 of 34 groups in order and in place | E3 |
-| clock trees | built from a plan, latency matched across the levels | tile: 218.5 to 254.9 ps at SS (skew 36.5 ps); top: balanced after the tree (tiles' flops 706 to 724 ps, registers 701 ps at SS), but routed the tiles' flops are 48 ps late on average at SS and 52 ps at FF (`make clock-report`) | E3; T7 |
-| sign-off | SIGNOFF PASS at both levels | tile PASS; top FAIL on slack, electrical, equiv, rtl, ir and drc (46,403 V6 spacing markers in the grid), 23 checks pass; mutants, coverage (100%), bench and gate-level bench pass at both | nlc_tile at 8dadad1, nlc_top at 2fd8e33 |
-| flat timing | boundary hold 25 ps at SS and FF, both modes | not conclusive: the top's SPEF leaves 2,360 drivers unannotated; read as -103.1 ps (SS) and -132.9 ps (FF) spine-to-tile hold in func | T7 with E3 |
+| cells | about 464,000 placed | 543,330 routed (16 x 32,187 + 28,338, taps and fill aside) | M1 |
+| tile outline | 2:1 at 58% starting utilization | die 119.934 x 61.020 um (7,318.4 um2), core 2.001:1 at 56.9% | P2 to M1 |
+| top outline | about 2.5:1, channels of 10 um at most | die 672.408 x 278.640 um (187,359.8 um2), 2.41:1, channels 8.68 um | T1 to M1 |
+| edges | buses and ring on the south edge, interleaved; tile pins facing the spine | 846 pins on the south edge inside the band; tiles R0 left, MY right | M1 |
+| layers | tile to M6, top to M7, M8 and M9 grid only | tile routes M2 to M6, supply pins M6; top routes M2 to M7, supply pins M9 only | M1 |
+| Vt mix | SLVT at most 25% of cells at each level | tile 7.5%, top 0% | M1 |
+| IR drop | 3% per rail (2% top, 1% tile) | tile 0.94% (sign-off); top 3.16% VDD, 2.51% VSS (sign-off), worst in the spine band; the tiles' pins 2.31% and 2.16%; fed at M9 bumps 50 um apart per rail; split 0.94% tile, 3.16% top, 4.10% in all against 3% (`make ir-split`, fails) | M1 |
+| power | from the sustained workload | tile 22.36 mW at TT; top 392.0 mW with the sixteen tiles, 34.2 mW of it in the top's own cells (sign-off) | M1 |
+| slice placement | registers in bit order, within 2 um, on the routed tile | 34 of 34 groups in order and in place | M1 |
+| clock trees | built from a plan, latency matched across the levels | tile: 218.5 to 254.9 ps at SS (skew 36.5 ps), 138.3 to 162.4 ps at FF; top: registers 635.0 to 677.3 ps at SS (mean 651.1), tiles' flops 668.1 to 783.7 ps (mean 701.6, 51 ps later); at FF registers 392.1 to 430.5 ps (mean 408.6), tiles' flops 419.6 to 537.1 ps (mean 459.7, 51 ps later) (`make clock-report`) | M1 |
+| sign-off | SIGNOFF PASS at both levels | tile PASS; top FAIL: slack (ring ports), electrical (slew) and ir; its drc and record items failed only on a pending row that no marker falls under any more and on the first pass's recorded setup figure, both renewed since; 24 checks pass, equiv and rtl among them; mutants, coverage (100%), bench and gate-level bench pass at both | M1 at 5432bb3 |
+| flat timing | boundary hold margin 25 ps at FF (met at SS), both modes, at SS and FF | fails, now with every driver annotated: spine-to-tile hold at FF -49.8 ps in func (473 endpoints under 25 ps) and -35.5 ps in shift; +8.0 ps at SS; scan hold at the tiles' SI pins -28.2 ps at FF with scan_en free; the func item for `scan_out` fails as 'no timed path', since the gate now blocks that path (a fault of the script, listed) | M1 |
 
 Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
-
-One pending item is a limit of `signoff` itself (rows starting with `tool:`):
-the comparisons `equiv` and `rtl` count the inputs of a hardened block, and
-every tile's `scan_in` is rewired by scan to the end of a top chain, while
-`[[inserted]]` accepts only the top's own ports. The top's scan shift
-simulation through all 32 chains and sign-off's gate-level bench on the final
-netlist stand in for it.
 
 ## Tools
 
@@ -74,7 +70,7 @@ read_slang, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make. Only
 | `make clock-report LEVEL=tile` (or `top`) | clock insertion and skew by branch at SS and FF |
 | `make check-floorplan LEVEL=tile` (or `top`), `make ir-split` | floorplan and scan targets of a level's database; the IR split between the levels from both sign-off reports |
 | `make handoff` | GDS, LEF, SS/TT/FF Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
-| `make signoff` | rebuilds both levels from a clean checkout to GDS, ECO included, and runs `signoff run` on each, the own checks and flat timing (hours, outside CI) |
+| `make signoff` | rebuilds both levels from a clean checkout to GDS, ECO included, and runs `signoff run` on each, the own checks and flat timing, four steps at a time (about 5 h 30 min on 15 cores, outside CI) |
 | `signoff run signoff/nlc_top.toml` | sign-off of the top; `signoff/nlc_tile.toml` for the tile |
 
 `build/` holds every result and is not kept in the repository.
