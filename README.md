@@ -44,7 +44,7 @@ detailed routing or sign-off.
 | slice placement | registers in bit order, within 2 um, on the routed tile | 34 of 34 groups in order and in place | M1 |
 | clock trees | built from a plan, latency matched across the levels | tile: 218.5 to 254.9 ps at SS (skew 36.5 ps), 138.3 to 162.4 ps at FF; top: registers 635.0 to 677.3 ps at SS (mean 651.1), tiles' flops 668.1 to 783.7 ps (mean 701.6, 51 ps later); at FF registers 392.1 to 430.5 ps (mean 408.6), tiles' flops 419.6 to 537.1 ps (mean 459.7, 51 ps later) (`make clock-report`) | M1 |
 | sign-off | SIGNOFF PASS at both levels | tile PASS; top FAIL: slack (ring ports), electrical (slew) and ir; its drc and record items failed only on a pending row that no marker falls under any more and on the first pass's recorded setup figure, both renewed since; 24 checks pass, equiv and rtl among them; mutants, coverage (100%), bench and gate-level bench pass at both | M1 at 5432bb3 |
-| flat timing | boundary hold margin 25 ps at FF (met at SS), both modes, at SS and FF | fails, now with every driver annotated: spine-to-tile hold at FF -49.8 ps in func (473 endpoints under 25 ps) and -35.5 ps in shift; +8.0 ps at SS; scan hold at the tiles' SI pins -28.2 ps at FF with scan_en free; the func item for `scan_out` fails as 'no timed path', since the gate now blocks that path (a fault of the script, listed) | M1 |
+| flat timing | boundary hold margin 25 ps at FF, both modes | fails, now with every driver annotated: spine-to-tile hold at FF -49.8 ps in func (473 endpoints under 25 ps) and -35.5 ps in shift; +8.0 ps at SS; scan hold at the tiles' SI pins -28.2 ps at FF with scan_en free; the func item for `scan_out` fails as 'no timed path', since the gate now blocks that path (a fault of the script, listed) | M1 |
 
 Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
 
