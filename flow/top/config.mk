@@ -21,7 +21,13 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/nlc_tile_ss.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/nlc_tile_ff.lib
-export ASAP7_USE_VT = LVT
+# LVT comes first, so flops, clock buffers, ties and fill are LVT. SLVT is
+# allowed as in the tile: with LVT alone the ring node's path from
+# ring_ret_out_ready through the send decision into ring_ret_out_data (444 ps
+# after the port's budget, six gates and five buffers) missed setup by
+# 37.9 ps at SS in sign-off (run M1), with the top at 0% SLVT against the
+# specification's 25% per level.
+export ASAP7_USE_VT = LVT SLVT
 
 # The platform sets DONT_USE_CELLS after this file, so the list overrides
 # it. DFFHQx4 goes, because it has no scan twin and yosys would map every
