@@ -15,10 +15,12 @@
 # tile's rebuild on 12 threads (M1) gave the same database as R1 (6 threads)
 # from the clock tree to the detailed route; its detailed placement alone
 # differed, by one mirrored instance. The top is built while the tile is
-# judged, and judged while its own scripts run.
+# judged, and judged while its own scripts run. The top's detailed route is
+# most of its build and runs after the tile's sign-off has ended, so it gets
+# 14 threads.
 TILE_FLOW_THREADS ?= 12
 TILE_ECO_THREADS ?= 12
-TOP_FLOW_THREADS ?= 10
+TOP_FLOW_THREADS ?= 14
 TILE_SIGNOFF_JOBS ?= 4
 TOP_SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := $(ROOT)/build/signoff_logs

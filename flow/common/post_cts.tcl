@@ -9,6 +9,10 @@ estimate_parasitics -placement
 
 # NLC_REPAIR_ARGS adds a level's own repair options.
 repair_timing_helper {*}[expr {[info exists ::env(NLC_REPAIR_ARGS)] ? $::env(NLC_REPAIR_ARGS) : ""}]
+# A level can name a delay cell for the hold misses that the repair leaves.
+if {[info exists ::env(NLC_HOLD_CELL)] && $::env(NLC_HOLD_CELL) ne ""} {
+  source [file join [file dirname [info script]] hold_paths.tcl]
+}
 global_connect
 
 detailed_placement

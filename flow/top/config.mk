@@ -98,6 +98,13 @@ export NLC_SDC = $(TOP_SDC)
 export HOLD_SLACK_MARGIN = 20
 export NLC_REPAIR_ARGS = -max_buffer_percent 50
 
+# repair_timing left the ring node's hold misses (-62 ps after the tree in
+# M1), whose registers' D pins also end the long paths from
+# ring_ret_out_ready. The misses that it leaves get BUFx2 delays on the
+# cell input nearest the register that keeps 40 ps of setup, usually a mux's
+# data input (flow/common/hold_paths.tcl).
+export NLC_HOLD_CELL = BUFx2_ASAP7_75t_L
+
 # Routing
 # The repair after global routing spent 40 minutes on 20 of 875 hold
 # endpoints, all on the ring's input ports, where hold buffers take the

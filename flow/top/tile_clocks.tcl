@@ -30,7 +30,32 @@ proc add_buffer {master name input_net x y} {
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
   incr ::tile_clock_buffers
+  lappend ::new_buffers $buffer
   return $buffer
+}
+set ::new_buffers {}
+
+# Legalization moves only the buffers added since the last one. Left free,
+# it pushed leaf buffers of the tree aside for the pads stacked on them,
+# and some leaves then came out far later than their pads account for.
+proc legalize_new {} {
+  set block [ord::get_db_block]
+  set fresh [dict create]
+  foreach buffer $::new_buffers {
+    dict set fresh [$buffer getName] 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $fresh [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set ::new_buffers {}
 }
 
 # Inside latency from the slow view
@@ -92,7 +117,7 @@ dict for {side tiles} $sides {
     lappend feeds [list $tile_name $leaf]
   }
 }
-detailed_placement
+legalize_new
 estimate_parasitics -placement
 foreach feed $feeds {
   set tile_name [lindex $feed 0]
@@ -139,7 +164,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {!$added} {
     break
   }
-  detailed_placement
+  legalize_new
   estimate_parasitics -placement
   dict for {tile_name before} $pending {
     set gained [expr {$gained + [arrival $tile_name/clk] - $before}]
@@ -153,7 +178,36 @@ for {set round 0} {$round < 3} {incr round} {
 # leaves under the heaviest ones (by the south pins) clock their registers
 # up to 80 ps after the others. Each leaf buffer that drives registers gets
 # pads ahead of it until its registers' mean arrival is within one pad of
-# the latest leaf's.
+# the latest leaf's. The target is the latest leaf before any pad, and the
+# pad's delay is measured again after each round: chasing the latest leaf
+# of each round with a delay taken from the tile feeds overshot, and the
+# target climbed (2,838 pads and leaf means from 520 to 631 ps in trial C1).
+# A leaf below another leaf (behind a clock gate on a leaf's net) waits for
+# the round after the upper one is padded, since those pads delay it too.
+# Pads moved apart by legalization give some leaves far more delay than
+# others, so a leaf gets at most two pads a round. A leaf above others
+# takes only the pads that its lowest follower still has room for.
+proc upper_leaves {inst leaves} {
+  set uppers {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[dict exists $leaves [$inst getName]]} {
+      lappend uppers [$inst getName]
+    }
+  }
+  return $uppers
+}
 proc leaf_arrivals {} {
   set block [ord::get_db_block]
   set leaves [dict create]
@@ -178,26 +232,60 @@ proc leaf_arrivals {} {
   }
   return $means
 }
+set means [leaf_arrivals]
+set leaf_target [tcl::mathfunc::max {*}[dict values $means]]
+utl::report [format "Tile clocks: %d leaf buffers, leaf means from %.1f to %.1f ps, pads taken as %.1f ps" [dict size $means] \
+  [tcl::mathfunc::min {*}[dict values $means]] $leaf_target $pad_delay]
 set leaf_pads 0
-for {set round 0} {$round < 3} {incr round} {
-  set means [leaf_arrivals]
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
+for {set round 0} {$round < 10} {incr round} {
   set added 0
+  set padded [dict create]
+  set uppers [dict create]
+  set room [dict create]
   dict for {leaf mean} $means {
-    set count [expr {int(($latest - $mean) / $pad_delay)}]
+    dict set room $leaf [expr {$leaf_target - $mean}]
+  }
+  dict for {leaf mean} $means {
+    dict set uppers $leaf [upper_leaves [$block findInst $leaf] $means]
+    foreach upper [dict get $uppers $leaf] {
+      dict set room $upper [expr {min([dict get $room $upper], $leaf_target - $mean)}]
+    }
+  }
+  set wanted [dict create]
+  dict for {leaf mean} $means {
+    set count [expr {min(2, int([dict get $room $leaf] / $pad_delay))}]
     if {$count > 0} {
+      dict set wanted $leaf $count
+    }
+  }
+  dict for {leaf count} $wanted {
+    set waiting 0
+    foreach upper [dict get $uppers $leaf] {
+      if {[dict exists $wanted $upper]} {
+        set waiting 1
+      }
+    }
+    if {!$waiting} {
       insert_pads [$block findInst $leaf] $count leaf_clock_pad
       incr added $count
+      dict set padded $leaf [dict get $means $leaf]
     }
   }
   incr leaf_pads $added
   if {!$added} {
     break
   }
-  detailed_placement
+  legalize_new
   estimate_parasitics -placement
+  set means [leaf_arrivals]
+  set gained 0.0
+  dict for {leaf before} $padded {
+    set gained [expr {$gained + [dict get $means $leaf] - $before}]
+  }
+  set pad_delay [expr {max(5.0, $gained / $added)}]
+  utl::report [format "Tile clocks: leaf round %d, %d pads, %.1f ps a pad, leaf means from %.1f to %.1f ps" $round $added $pad_delay \
+    [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
 }
-set means [leaf_arrivals]
 utl::report [format "Tile clocks: %d pads on %d leaf buffers, leaf means from %.1f to %.1f ps" $leaf_pads [dict size $means] \
   [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
 
@@ -236,9 +324,10 @@ foreach iterm [$port_net getITerms] {
   }
 }
 set delays 0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
   set before [register_mean]
-  set count [expr {int(([tile_mean $inside_latency] - $before) / $pad_delay)}]
+  set share [expr {$round ? 1.0 : 0.7}]
+  set count [expr {int($share * ([tile_mean $inside_latency] - $before) / $pad_delay)}]
   if {$count <= 0} {
     break
   }
@@ -246,7 +335,7 @@ for {set round 0} {$round < 3} {incr round} {
     insert_pads $root $count register_clock_pad
   }
   incr delays $count
-  detailed_placement
+  legalize_new
   estimate_parasitics -placement
   set pad_delay [expr {max(5.0, ([register_mean] - $before) / $count)}]
 }
