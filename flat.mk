@@ -104,7 +104,9 @@ flat-timing: flat-netlists
 
 # Broken inputs: a missing netlist, a tile netlist whose module has another
 # name, a scan flop with its clock pin cut off in a copy of the tile's
-# netlist, and a boundary hold margin of 1000 ps. Before the top's tree the
+# netlist, a boundary hold margin of 1000 ps, and a copy of the top's
+# netlist whose first scan_out gate is an OR, which passes the tile's
+# scan_out in func. Before the top's tree the
 # ideal clock fails the boundary hold already, so these runs are timed
 # balanced.
 FLAT_BAD := $(FLAT_OUT)/bad
@@ -122,5 +124,9 @@ flat-bad: flat-netlists
 	grep -qE '^FAIL scan_clocked/scan_free/ff: [0-9]+ of [0-9]+ scan flops clocked' $(FLAT_BAD)/clock_cut.log
 	! $(call flat_session,func,ff,$(FLAT_BAD)/margin.log,NLC_BOUNDARY_MARGIN=1000)
 	grep -q '^FAIL boundary/spine_to_tile/func/ff: .* below 1000 ps' $(FLAT_BAD)/margin.log
-	grep -h -E '^(FAIL|[0-9]+ passed)' $(FLAT_BAD)/missing.log $(FLAT_BAD)/link.log $(FLAT_BAD)/clock_cut.log $(FLAT_BAD)/margin.log
-	@echo "flat-bad: the flat run fails on a missing netlist, a failed link, an unclocked scan flop and a 1000 ps boundary margin, as it must"
+	sed -E 's/^( *)AND2x2_ASAP7_75t_([A-Z]+) (scan_out_gate0 )/\1OR2x2_ASAP7_75t_\2 \3/' $(FLAT_TOP_NETLIST) > $(FLAT_BAD)/nlc_top_gate_open.v
+	grep -qE '^ *OR2x2_ASAP7_75t_[A-Z]+ scan_out_gate0 ' $(FLAT_BAD)/nlc_top_gate_open.v
+	! $(call flat_session,func,ff,$(FLAT_BAD)/gate_open.log,NLC_TOP_NETLIST=$(FLAT_BAD)/nlc_top_gate_open.v)
+	grep -q '^FAIL boundary/scan_out_of_tile/func/ff: timed paths with scan_en held 0' $(FLAT_BAD)/gate_open.log
+	grep -h -E '^(FAIL|[0-9]+ passed)' $(FLAT_BAD)/missing.log $(FLAT_BAD)/link.log $(FLAT_BAD)/clock_cut.log $(FLAT_BAD)/margin.log $(FLAT_BAD)/gate_open.log
+	@echo "flat-bad: the flat run fails on a missing netlist, a failed link, an unclocked scan flop, a 1000 ps boundary margin and a scan_out gate that passes scan data in func, as it must"

@@ -411,6 +411,13 @@ set boundaries [list \
 foreach {name selection} $boundaries {
   set setup [worst_path max $selection]
   set hold [worst_path min $selection]
+  # In func, scan_en is 0 and the top's scan_out gates hold the ports low,
+  # so the path from a tile's scan_out to the ports must not be timed there.
+  if {$name eq "scan_out_of_tile" && $mode eq "func"} {
+    verdict boundary/$name/$mode/$corner [expr {![llength $setup] && ![llength $hold]}] \
+      "timed paths with scan_en held 0: setup [describe $setup], hold [describe $hold] (none expected, the scan_out gates block them)"
+    continue
+  }
   if {![llength $setup] || ![llength $hold]} {
     if {$mode eq "shift"} {
       puts "info boundary/$name/$mode/$corner: no timed path, because the gated flops get no clock edge in shift; scan_free times them"
