@@ -237,9 +237,11 @@ taken off the clock net before the tree is built, and fed afterwards by a
 trunk of their own: a root buffer beside the clock port drives one trunk up
 each edge of the spine band, with a buffer at each tile row and a leaf buffer
 for each tile, whose wire runs to the pin, through the channel for an outer
-tile. The feeds are padded to the latest one, and the register tree is
-delayed at its root until the mean arrival at the top's registers equals the
-mean arrival at the tiles' flops. Both are slow-corner figures, and the fast
+tile. The feeds are padded to the latest one. The leaf buffers of the
+register tree are padded from below, at most two pads a round, until each
+leaf's registers are clocked within one pad of the latest leaf's, and the
+register tree is then delayed at its root until the mean arrival at the top's
+registers equals the mean arrival at the tiles' flops. Both are slow-corner figures, and the fast
 corner follows because the tile's latency and the top's tree scale alike
 (155 / 243 = 0.64). Clock wires are estimated and routed on M5 to M7.
 ``make clock-report LEVEL=tile`` (or ``top``) gives insertion and skew by

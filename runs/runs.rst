@@ -262,3 +262,36 @@ records named, and in ``runs/signoff.csv``.
      - 0
      - 28,338 cells and 16 tiles
      - signoff-rebuild
+   * - C1
+     - 6e475e5
+     - top
+     - clock tree, SLVT netlist, leaf balancing of T7 (trial)
+     - -63.4 (estimate)
+     - -6,488.2
+     - -38.6
+     -
+     -
+     - 2,838 leaf pads, leaf means 520.2 to 631.3 ps
+     - top-clock-tree
+   * - C7
+     - 7433702
+     - top
+     - clock tree, leaf balancing from below (trial)
+     - -43.4 (estimate)
+     - -2,906.8
+     - -41.4
+     -
+     -
+     - 599 leaf pads, leaf means 317.5 to 376.8 ps
+     - top-clock-tree
+   * - T8
+     - 7433702
+     - top
+     - routed, GRT design repair, hold paths after the tree, GDS
+     - -45.2 (extracted)
+     - -3,341.6
+     - -2.1 (2 endpoints)
+     - 0
+     - 0
+     - 111 slew misses in the flow's report
+     - top-second-pass

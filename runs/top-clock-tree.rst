@@ -100,3 +100,50 @@ over straight distances, while the routed feeds run around the tiles. The
 next tree should be balanced on the routed feeds (an ECO that pads the
 register root again from extracted arrivals) or use feeds whose delay is
 mostly cells, which also follow the registers between corners.
+
+Leaf balancing on the SLVT netlist (C1 to C7)
+---------------------------------------------
+
+With SLVT allowed in the top (6e475e5) the netlist and its tree changed, and
+the leaf balancing of T7 ran away. It padded every leaf to the latest leaf of
+each round with a pad delay taken from the tile feeds, so a leaf that
+overshot became the next round's target::
+
+  C1  Tile clocks: 2838 pads on 250 leaf buffers, leaf means from 520.2 to 631.3 ps
+      after the repair: setup -63.4 ps (TNS -6,488 ps), hold -38.6 ps, 505 hold buffers
+
+The fix was found one trial at a time on the clock tree stage alone (about
+six minutes each), with the leaves' means, pads and upper levels printed by
+a scratch script:
+
+=====  ==========================================================  ==================
+trial  change                                                      leaf means, ps
+=====  ==========================================================  ==================
+C2     target fixed at the first latest leaf, pad delay measured   333.1 to 470.4
+C3     a leaf below another waits for it, first round closes 70%   320.1 to 425.6
+C4     each leaf's own pad delay                                   346.0 to 559.4
+C5     at most two pads a leaf a round                             353.1 to 426.5
+C6     legalization moves only the new buffers                     358.4 to 426.0
+C7     a leaf above others takes only its lowest follower's room   317.5 to 376.8
+=====  ==========================================================  ==================
+
+The latest leaf before padding was at 368.8 ps. Up to C6 the leaves that
+overshot were those below another leaf that had been padded in the same or
+a later round, and C7's rule ends that. The leaves left early in C7 are
+buffers on the tree's upper levels that clock one register each beside the
+leaves below them (``clkbuf_3_4_0_clk_regs`` clocks a single flop about
+40 ps early), so they are left as they are.
+
+After the repair, C7 still left the ring node's hold misses (-41.4 ps),
+whose registers' D pins also end the long paths from ``ring_ret_out_ready``.
+``flow/common/hold_paths.tcl`` now gives each endpoint under the margin a
+BUFx2 on the cell input nearest it, along its shortest path, that keeps
+40 ps of setup, which is usually the data input of the register's mux. On
+C7's database with placement estimates it took the worst hold from -48.8 to
++14.1 ps with 339 buffers, and setup from -39.4 to -39.6 ps. In the flow
+(run T8, after repair_timing) it added 13 buffers and left::
+
+  Hold paths: 13 buffers of asap7sc7p5t_INVBUF_LVT_SS_nldm_211120/BUFx2_ASAP7_75t_L at endpoints
+  tns max -2929.32
+  wns max -43.91
+  worst slack min 19.62

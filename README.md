@@ -14,37 +14,38 @@ register bank.
 
 The design is not signed off. `make signoff` has rebuilt both levels from a
 clean checkout of 5432bb3 (run M1, `runs/signoff-rebuild.rst`). The tile
-passes sign-off there (SIGNOFF PASS, run `nlc_tile`; the rebuild repeats
-E3's database exactly). The top is routed without router violations and
-through GDS, and sign-off fails it on slew, timing at the ring ports and
-static IR drop; its layout deck finds no judged marker (the first pass's 46,403 V6 spacing markers are gone). Each miss stands in `signoff/pending` with
-its figure and cause. The RTL is frozen at 992a507.
-
-Since M1, the top flow also repairs slew after global routing (42854fc,
-trials G1 to G3 in `runs/top-routing.rst`); that change has not been through
-detailed routing or sign-off.
+passes sign-off (SIGNOFF PASS, run `nlc_tile`), and it was rebuilt to the same
+database on a new machine in this pass, where it passes again with 27 checks.
+The top's second pass (run T8 at 7433702, `runs/top-second-pass.rst`) allows
+SLVT, balances the register tree's leaves from below and mends the hold misses
+that repair leaves on their shortest paths. It is routed without router
+violations and through GDS, and a sign-off run without the layout deck and the
+RTL-level groups leaves it open on setup at the ring ports (-52.2 ps), slew
+(111 pins) and static IR drop (3.27%), with hold met but for one path
+(-0.1 ps). Each miss stands in `signoff/pending` with its figure and cause. The
+RTL is frozen at 992a507.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 889 ps at SS, hold at SS and FF, both modes, 27/8 ps uncertainty, 5% OCV | tile: setup +4.1 ps (TNS 0), hold +6.9 ps (sign-off, all corners and modes); top: setup -37.9 ps at SS (ring ports, 211 endpoints, TNS -3,757 ps), hold -59.1 ps SS and -66.6 ps FF (ring ports, 10 and 32 endpoints), `scan_out` met in func | M1 at 5432bb3 (sign-off runs nlc_tile and nlc_top) |
+| clock | 889 ps at SS, hold at SS and FF, both modes, 27/8 ps uncertainty, 5% OCV | tile: setup +4.1 ps (TNS 0), hold +6.9 ps (sign-off, all corners and modes); top: setup -52.2 ps at SS (ring ports, 179 endpoints, TNS -4,552 ps), +80.0 ps TT, +152.5 ps FF; hold +11.9 ps SS, +15.5 ps TT, -0.1 ps FF (one spine-to-tile path) | tile M1 at 5432bb3, again at 7433702; top T8 at 7433702 (sign-off without drc) |
 | throughput | 8 symbols per polarization per cycle | 8 | sign-off bench, both levels, M1 |
 | latency | constant, at most 22 cycles | 18, constant | sign-off bench, both levels, M1 |
 | modes | func and shift, full scan, clock gating | tile: 2,290 scan flops in two chains, shift simulated through both; top: 3,986 scan flops in 32 chains, each through one tile chain and a gate with `scan_en` onto its port, shift simulated through all 32 | M1 |
 | triplets | 16 to 32, nearest 28,000 cells a tile | 16 (31,313 cells synthesized, 38,505 at 24) | S1, S2 at 45b2660 |
-| cells | about 464,000 placed | 543,330 routed (16 x 32,187 + 28,338, taps and fill aside) | M1 |
+| cells | about 464,000 placed | 543,959 routed (16 x 32,187 + 28,967, taps and fill aside) | T8 |
 | tile outline | 2:1 at 58% starting utilization | die 119.934 x 61.020 um (7,318.4 um2), core 2.001:1 at 56.9% | P2 to M1 |
 | top outline | about 2.5:1, channels of 10 um at most | die 672.408 x 278.640 um (187,359.8 um2), 2.41:1, channels 8.68 um | T1 to M1 |
 | edges | buses and ring on the south edge, interleaved; tile pins facing the spine | 846 pins on the south edge inside the band; tiles R0 left, MY right | M1 |
 | layers | tile to M6, top to M7, M8 and M9 grid only | tile routes M2 to M6, supply pins M6; top routes M2 to M7, supply pins M9 only | M1 |
-| Vt mix | SLVT at most 25% of cells at each level | tile 7.5%, top 0% | M1 |
-| IR drop | 3% per rail (2% top, 1% tile) | tile 0.94% (sign-off); top 3.16% VDD, 2.51% VSS (sign-off), worst in the spine band; the tiles' pins 2.31% and 2.16%; fed at M9 bumps 50 um apart per rail; split 0.94% tile, 3.16% top, 4.10% in all against 3% (`make ir-split`, fails) | M1 |
-| power | from the sustained workload | tile 22.36 mW at TT; top 392.0 mW with the sixteen tiles, 34.2 mW of it in the top's own cells (sign-off) | M1 |
+| Vt mix | SLVT at most 25% of cells at each level | tile 7.5% (M1); top 4.6% of 28,967 cells (T8) | M1, T8 |
+| IR drop | 3% per rail (2% top, 1% tile) | tile 0.94% (sign-off, M1); top 3.27% VDD, 2.16% VSS (sign-off, T8), worst VDD in the spine band (`u_spine_row_0`), the tiles' pins 2.31%; fed at M9 bumps 50 um apart per rail; split 0.94% tile, 3.27% top, 4.21% in all against 3% (`make ir-split`, fails) | M1, T8 |
+| power | from the sustained workload | tile 22.36 mW at TT (M1); top 392.9 mW with the sixteen tiles, 35.1 mW of it in the top's own cells (sign-off, T8) | M1, T8 |
 | slice placement | registers in bit order, within 2 um, on the routed tile | 34 of 34 groups in order and in place | M1 |
-| clock trees | built from a plan, latency matched across the levels | tile: 218.5 to 254.9 ps at SS (skew 36.5 ps), 138.3 to 162.4 ps at FF; top: registers 635.0 to 677.3 ps at SS (mean 651.1), tiles' flops 668.1 to 783.7 ps (mean 701.6, 51 ps later); at FF registers 392.1 to 430.5 ps (mean 408.6), tiles' flops 419.6 to 537.1 ps (mean 459.7, 51 ps later) (`make clock-report`) | M1 |
-| sign-off | SIGNOFF PASS at both levels | tile PASS; top FAIL: slack (ring ports), electrical (slew) and ir; its drc and record items failed only on a pending row that no marker falls under any more and on the first pass's recorded setup figure, both renewed since; 24 checks pass, equiv and rtl among them; mutants, coverage (100%), bench and gate-level bench pass at both | M1 at 5432bb3 |
-| flat timing | boundary hold margin 25 ps at FF, both modes | fails, now with every driver annotated: spine-to-tile hold at FF -49.8 ps in func (473 endpoints under 25 ps) and -35.5 ps in shift; +8.0 ps at SS; scan hold at the tiles' SI pins -28.2 ps at FF with scan_en free; the func item for `scan_out` fails as 'no timed path', since the gate now blocks that path (a fault of the script, listed) | M1 |
+| clock trees | built from a plan, latency matched across the levels | tile: 218.5 to 254.9 ps at SS (skew 36.5 ps), 138.3 to 162.4 ps at FF; top (T8): ungated registers 620.5 to 674.5 ps at SS (mean 663.1), tiles' flops 679.8 to 741.9 ps (mean 703.8, 41 ps later); at FF registers 385.2 to 423.9 ps (mean 413.2), tiles' flops 425.1 to 508.6 ps (mean 461.1, 48 ps later) (`make clock-report`) | tile M1 and 7433702, top T8 |
+| sign-off | SIGNOFF PASS at both levels | tile PASS (27 passed, run `nlc_tile` at 7433702); top not signed off: T8's run without drc, bench, gatesim, mutants and coverage leaves slack, electrical (slew) and ir open, and its goals item failed only because the bench that measures its figures was left out; 20 checks pass there, equiv, lvs and routing among them. In M1 the full run passed drc (no judged marker), bench, gate-level bench, mutants and coverage (100%) | tile 7433702, top T8 and M1 |
+| flat timing | boundary hold margin 25 ps at FF, both modes | fails: spine-to-tile hold at FF -17.2 ps in func and scan_free (350 endpoints under 25 ps; -49.8 ps in M1) and in shift (297); tile-to-spine +36.8 ps; top into tile scan input +3.7 ps (8 under 25 ps); the func item for `scan_out` passes with no timed path, as the gate requires; setup at SS -68.1 ps at the ring ports (func-ff, scan_free-ff, shift-ff and func-ss cases only) | T8 |
 
 Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
 
