@@ -128,7 +128,10 @@ against -49.8 ps in M1, from ``u_spine_row_2/tile_coef[8]`` into
 ``u_tile_9``. Tile-to-spine hold is +36.8 ps, the scan hand-off into the
 tiles +3.7 ps (8 endpoints under 25 ps), and the func item for ``scan_out``
 now passes with no timed path. Setup at SS in func is -68.1 ps at the ring
-ports. The cases shift-ss and scan_free-ss, and the top's scan shift
-simulation, had not finished when the session closed.
+ports. The cases shift-ss and scan_free-ss had not finished when the session
+closed.
 
-The Vt check passes: 1,333 of 28,967 standard cells (4.6%) are SLVT.
+The Vt check passes: 1,333 of 28,967 standard cells (4.6%) are SLVT. The
+scan shift simulation passes through all 32 chains (33 passed, 0 failed, in
+40 minutes). The reset and floorplan checks had not finished when the
+session closed.
