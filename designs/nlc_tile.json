@@ -30,6 +30,7 @@
   "bench": {
     "top": "nlc_top_tb",
     "files": [
+      "rtl/top/nlc_band.sv",
       "rtl/top/nlc_decoder.sv",
       "rtl/top/nlc_output_buffer.sv",
       "rtl/top/nlc_register_bank.sv",

@@ -13,6 +13,7 @@
     "rtl/tile/nlc_phase_rotate.sv",
     "rtl/tile/nlc_tile.sv",
     "rtl/tile/nlc_triplet_array.sv",
+    "rtl/top/nlc_band.sv",
     "rtl/top/nlc_decoder.sv",
     "rtl/top/nlc_output_buffer.sv",
     "rtl/top/nlc_register_bank.sv",

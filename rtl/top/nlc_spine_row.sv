@@ -1,41 +1,41 @@
-// Spine registers of one tile row. They hold the row's window, soft symbols and configuration on the way
-// to its four tiles (cycle 3), and the four results on the way back (cycle 16). Row r covers lanes 2 r and
-// 2 r + 1, so its window spans the 14 symbols from 2 r - 6 to 2 r + 7 of each polarization, and each tile
-// takes its 13 symbols and valid bits from these registers by wiring alone.
+// Spine registers of one tile row in its band. They hold the lane's window, soft symbols and configuration
+// on the way to the row's two tiles (cycle 3), and the two results on the way back (cycle 16). The X tile
+// stands on one side of the band and the Y tile on the other, and each takes its window from these
+// registers by wiring alone.
 module nlc_spine_row (
   input  logic        clk,
   input  logic        reset,
   input  logic        block_reset_sync,
   input  logic        scan_en,
 
-  // beat from the decision history
+  // beat from the band's decision history
   input  logic        beat_valid,
-  input  logic [13:0] window_valid,
-  input  logic [55:0] window_x,
-  input  logic [55:0] window_y,
-  input  logic [79:0] soft_symbols,
+  input  logic [12:0] window_valid,
+  input  logic [51:0] window_x,
+  input  logic [51:0] window_y,
+  input  logic [39:0] soft_symbols,
 
-  // staging registers
+  // configuration from the register bank
   input  logic [7:0]                     phase,
   input  logic [2*nlc_pkg::TRIPLETS-1:0] map,
   input  logic [63:0]                    coef,
 
-  // tiles, in the order left inner, left outer, right inner, right outer
+  // tiles, X then Y
   output logic                           tile_rst_n,
   output logic                           tile_valid,
-  output logic [3:0][12:0]               tile_win_valid,
-  output logic [3:0][51:0]               tile_win_own,
-  output logic [3:0][51:0]               tile_win_other,
-  output logic [3:0][19:0]               tile_soft,
+  output logic [1:0][12:0]               tile_win_valid,
+  output logic [1:0][51:0]               tile_win_own,
+  output logic [1:0][51:0]               tile_win_other,
+  output logic [1:0][19:0]               tile_soft,
   output logic [7:0]                     tile_phase,
   output logic [2*nlc_pkg::TRIPLETS-1:0] tile_map,
   output logic [63:0]                    tile_coef,
-  input  logic [3:0]                     tile_out_valid,
-  input  logic [3:0][19:0]               tile_out_soft,
+  input  logic [1:0]                     tile_out_valid,
+  input  logic [1:0][19:0]               tile_out_soft,
 
-  // results towards the transmit staging register
+  // results towards the band's transmit staging register
   output logic                           return_valid,
-  output logic [79:0]                    return_soft
+  output logic [39:0]                    return_soft
 );
 
   // tile reset
@@ -49,7 +49,7 @@ module nlc_spine_row (
 
   // beat and window valid bits
   logic        valid_q;
-  logic [13:0] window_valid_q;
+  logic [12:0] window_valid_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -63,9 +63,9 @@ module nlc_spine_row (
 
   // window and soft symbols
   logic        beat_clk;
-  logic [55:0] window_x_q;
-  logic [55:0] window_y_q;
-  logic [79:0] soft_q;
+  logic [51:0] window_x_q;
+  logic [51:0] window_y_q;
+  logic [39:0] soft_q;
 
   nlc_clock_gate u_beat_gate (
     .clk      (clk),
@@ -102,22 +102,20 @@ module nlc_spine_row (
   assign tile_map = map_q;
   assign tile_coef = coef_q;
 
-  // Tile k is lane 2 r + k % 2 of polarization k / 2, so the outer tiles see the row's window one
-  // symbol further on.
-  for (genvar k = 0; k < 4; k++) begin : g_tile
-    localparam int OFFSET = k % 2;
-
-    assign tile_soft[k] = soft_q[40 * OFFSET + 20 * (k / 2) +: 20];
-    assign tile_win_valid[k] = window_valid_q[OFFSET +: 13];
-    assign tile_win_own[k] = (k / 2 == 0) ? window_x_q[4 * OFFSET +: 52] : window_y_q[4 * OFFSET +: 52];
-    assign tile_win_other[k] = (k / 2 == 0) ? window_y_q[4 * OFFSET +: 52] : window_x_q[4 * OFFSET +: 52];
-  end
+  assign tile_soft[0] = soft_q[0 +: 20];
+  assign tile_soft[1] = soft_q[20 +: 20];
+  assign tile_win_valid[0] = window_valid_q;
+  assign tile_win_valid[1] = window_valid_q;
+  assign tile_win_own[0] = window_x_q;
+  assign tile_win_own[1] = window_y_q;
+  assign tile_win_other[0] = window_y_q;
+  assign tile_win_other[1] = window_x_q;
 
   // return registers
   logic        result_valid;
   logic        return_valid_q;
   logic        return_clk;
-  logic [79:0] return_soft_q;
+  logic [39:0] return_soft_q;
 
   assign result_valid = &tile_out_valid;
 
@@ -137,9 +135,7 @@ module nlc_spine_row (
   end
 
   always_ff @(posedge return_clk) begin
-    for (int k = 0; k < 4; k++) begin
-      return_soft_q[40 * (k % 2) + 20 * (k / 2) +: 20] <= tile_out_soft[k];
-    end
+    return_soft_q <= tile_out_soft;
   end
 
   assign return_valid = return_valid_q;
