@@ -4,35 +4,63 @@ source [file join [file dirname [info script]] geometry.tcl]
 
 set block [ord::get_db_block]
 set dbu $::top_geometry::dbu
+set keepout $::top_geometry::keepout
+set row_height $::top_geometry::row_height
+
+proc to_dbu { value } {
+  return [expr { round($value * $::top_geometry::dbu) }]
+}
+
+# Tiles' extent
+set strip_top 1e30
+foreach inst $::top_geometry::tiles {
+  set strip_top [expr { min($strip_top, [::top_geometry::microns [[$inst getBBox] yMin]]) }]
+}
 
 # Rows
-# Standard cells stand only in the spine band. The channels carry wires to
-# the outer tiles, and a buffer there would block tracks that the channel
-# needs, so no row is left in them and repair buffers go into the band.
-set row_x0 [expr { round(($::top_geometry::band_x0 + $::top_geometry::keepout) * $dbu) }]
-set row_x1 [expr { round(($::top_geometry::band_x1 - $::top_geometry::keepout) * $dbu) }]
+# Standard cells stand only in the two bands and in the strip below the
+# tiles, which joins the bands. No row is left between tiles, where only
+# the grid runs. A row stays one row clear of the tiles' south edges.
+set bands {}
+foreach x0 $::top_geometry::band_x0 x1 $::top_geometry::band_x1 {
+  lappend bands [list [expr { $x0 + $keepout }] [expr { $x1 - $keepout }]]
+}
 set rows {}
 foreach row [$block getRows] {
-  set site [$row getSite]
-  lappend rows [list $row [$row getName] $site [lindex [$row getOrigin] 1] [$row getOrient]]
+  lappend rows [list $row [$row getName] [$row getSite] [lindex [$row getOrigin] 1] [$row getOrient]]
 }
 foreach row $rows {
   odb::dbRow_destroy [lindex $row 0]
 }
-set site_width [$site getWidth]
-set first_site [expr { int(ceil(double($row_x0) / $site_width)) * $site_width }]
-set site_count [expr { ($row_x1 - $first_site) / $site_width }]
+set strip_rows 0
 foreach row $rows {
   lassign $row old_row name site y orientation
-  odb::dbRow_create $block $name $site $first_site $y $orientation HORIZONTAL $site_count $site_width
+  set site_width [$site getWidth]
+  set y_top [expr { [::top_geometry::microns $y] + $row_height }]
+  if { $y_top <= $strip_top - $row_height + 1e-6 } {
+    set spans [list [list [lindex $bands 0 0] [lindex $bands 1 1]]]
+    incr strip_rows
+  } else {
+    set spans $bands
+  }
+  set index 0
+  foreach span $spans {
+    lassign $span x0 x1
+    set first_site [expr { int(ceil(double([to_dbu $x0]) / $site_width)) * $site_width }]
+    set site_count [expr { ([to_dbu $x1] - $first_site) / $site_width }]
+    odb::dbRow_create $block ${name}_$index $site $first_site $y $orientation HORIZONTAL $site_count $site_width
+    incr index
+  }
 }
+utl::info FLW 925 [format "nlc_top: %d strip rows below %.3f um, band rows in (%.3f %.3f) and (%.3f %.3f)" \
+  $strip_rows $strip_top {*}[join $bands]]
 
 # Placement regions
-# The registers of each spine row stand in the band beside their row, and
-# every other standard cell of the top stands in the south part of the
-# band, above the pins. The regions guide global placement and are dropped
-# ahead of legalization. The global placer takes a region by its bounding
-# box, so each region is a single rectangle.
+# Each band's foot registers stand at its south end above the pins, each
+# spine row's registers beside its two tiles, and every other standard cell
+# of the top in the strip between the bands. The regions guide global
+# placement and are dropped ahead of legalization. The global placer takes
+# a region by its bounding box, so each region is a single rectangle.
 proc cell_area { insts } {
   set area 0
   foreach inst $insts {
@@ -45,7 +73,7 @@ proc cell_area { insts } {
 proc add_region { name box insts } {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
-  lassign [lmap value $box { expr { round($value * $::top_geometry::dbu) } }] x0 y0 x1 y1
+  lassign [lmap value $box { to_dbu $value }] x0 y0 x1 y1
   odb::dbBox_create $region $x0 $y0 $x1 $y1
   set group [odb::dbGroup_create $region $name]
   foreach inst $insts {
@@ -56,35 +84,44 @@ proc add_region { name box insts } {
 }
 
 set region_density 0.3
-set row_cells [dict create 0 {} 1 {} 2 {} 3 {}]
-set south_cells {}
+set foot_cells [dict create 0 {} 1 {}]
+set row_cells [dict create]
+set strip_cells {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { [$master getType] ne "CORE" } {
+  if { [[$inst getMaster] getType] ne "CORE" } {
     continue
   }
-  if { [regexp {^u_spine_row_([0-3])[/.]} [$inst getName] -> row] } {
-    dict lappend row_cells $row $inst
+  if { [regexp {^u_band_([01])[/.]} [$inst getName] -> band] } {
+    dict lappend foot_cells $band $inst
+  } elseif { [regexp {^u_spine_row_([0-7])[/.]} [$inst getName] -> lane] } {
+    dict lappend row_cells $lane $inst
   } else {
-    lappend south_cells $inst
+    lappend strip_cells $inst
   }
 }
-
-set band_left [expr { $::top_geometry::band_x0 + $::top_geometry::keepout }]
-set band_right [expr { $::top_geometry::band_x1 - $::top_geometry::keepout }]
-set row_height $::top_geometry::row_height
 
 # The lowest rows stay outside every region for the port buffers, which
 # are added after global placement. Four rows take a BUFx2 for each port
 # at under half density.
-set port_strip_top [expr { [ord::dbu_to_microns [[$block getCoreArea] yMin]] + 4 * $row_height }]
-set south_height [expr { [cell_area $south_cells] / (($band_right - $band_left) * $region_density) }]
-set south_top [::top_geometry::snap_up [expr { $port_strip_top + max($south_height, 10.0) }] $row_height]
-add_region south [list $band_left $port_strip_top $band_right $south_top] $south_cells
+set port_top [expr { [ord::dbu_to_microns [[$block getCoreArea] yMin]] + $::top_geometry::port_rows * $row_height }]
+set strip_box [list [lindex $::top_geometry::band_x1 0] $port_top [lindex $::top_geometry::band_x0 1] \
+  [expr { $strip_top - $row_height }]]
+add_region strip $strip_box $strip_cells
 
-dict for {row insts} $row_cells {
-  set y0 [lindex $::top_geometry::tile_y $row]
+set foot_tops {}
+dict for {band insts} $foot_cells {
+  lassign [lindex $bands $band] x0 x1
+  set height [expr { max([cell_area $insts] / (($x1 - $x0) * $region_density), 10.0) }]
+  set foot_top [::top_geometry::snap_up [expr { $port_top + $height }] $row_height]
+  lappend foot_tops $foot_top
+  add_region band_$band [list $x0 $port_top $x1 $foot_top] $insts
+}
+
+dict for {lane insts} $row_cells {
+  set band [expr { $lane / 4 }]
+  lassign [lindex $bands $band] x0 x1
+  set y0 [::top_geometry::tile_y [expr { $lane % 4 }]]
   set y1 [expr { $y0 + $::top_geometry::tile_height }]
-  set y0 [expr { max($y0, $south_top + $row_height) }]
-  add_region spine_row_$row [list $band_left $y0 $band_right $y1] $insts
+  set y0 [expr { max($y0, [lindex $foot_tops $band] + $row_height) }]
+  add_region spine_row_$lane [list $x0 $y0 $x1 $y1] $insts
 }

@@ -44,10 +44,12 @@ export SYNTH_HDL_FRONTEND = slang
 # 300 ps short after placement. Without the map, ABC builds faster logic.
 export ADDER_MAP_FILE =
 
-# Each spine row keeps its hierarchy, so that its cells can be found by
-# instance name for the row regions. The front end names every instance's
-# module apart.
-export SYNTH_KEEP_MODULES = $(foreach row,0 1 2 3,nlc_spine_row$$nlc_top.u_spine_row_$(row))
+# Each band foot and spine row keeps its hierarchy, so that its cells can be
+# found by instance name for the placement regions, and so that synthesis
+# does not merge the two bands' equal valid chains into one flop. The front
+# end names every instance's module apart.
+export SYNTH_KEEP_MODULES = $(foreach band,0 1,nlc_band$$nlc_top.u_band_$(band)) \
+  $(foreach lane,0 1 2 3 4 5 6 7,nlc_spine_row$$nlc_top.u_spine_row_$(lane))
 
 TOP_SDC ?= $(NLC_ROOT)/constraints/nlc_top.sdc
 export SDC_FILE = $(TOP_SDC)

@@ -11,6 +11,44 @@ namespace eval ::top_geometry {
     return [expr { ceil($value / $step - 1e-9) * $step }]
   }
 
+  proc bus_of { name } {
+    if { [regexp {^(.*)\[([0-9]+)\]$} $name -> base index] } {
+      return [list $base $index]
+    }
+    return [list $name 0]
+  }
+
+  # Signal ports by the stretch of the south edge they belong to: below
+  # band 0 the valids and the first half of the data fields, below band 1
+  # the second half, and between the bands the clock and the rest.
+  proc port_groups { field_width } {
+    set block [ord::get_db_block]
+    set fields 0
+    foreach bterm [$block getBTerms] {
+      lassign [bus_of [$bterm getName]] base index
+      if { [regexp {^rx_data$} $base] } {
+        set fields [expr { max($fields, $index / $field_width + 1) }]
+      }
+    }
+    set groups [dict create band_0 {} middle {} band_1 {}]
+    foreach bterm [$block getBTerms] {
+      if { [$bterm getSigType] in {POWER GROUND} } {
+        continue
+      }
+      set name [$bterm getName]
+      lassign [bus_of $name] base index
+      if { [regexp {^(rx|tx)_valid$} $base] } {
+        dict lappend groups band_0 $name
+      } elseif { [regexp {^(rx|tx)_data$} $base] } {
+        set band [expr { $index / $field_width < $fields / 2 ? 0 : 1 }]
+        dict lappend groups band_$band $name
+      } else {
+        dict lappend groups middle $name
+      }
+    }
+    return $groups
+  }
+
   proc compute { } {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
@@ -31,87 +69,97 @@ namespace eval ::top_geometry {
     set tile_height [microns [$tile_master getHeight]]
 
     # Row grid
-    foreach lib [[ord::get_db] getLibs] {
-      set site [$lib findSite $::env(PLACE_SITE)]
-      if { $site ne "NULL" } {
-        break
+    # Later stages run without PLACE_SITE and take the rows' site.
+    if { [info exists ::env(PLACE_SITE)] } {
+      foreach lib [[ord::get_db] getLibs] {
+        set site [$lib findSite $::env(PLACE_SITE)]
+        if { $site ne "NULL" } {
+          break
+        }
       }
+    } else {
+      set site [[lindex [$block getRows] 0] getSite]
     }
     set site_width [microns [$site getWidth]]
     set row_height [microns [$site getHeight]]
 
-    # Channel between tiles
-    # An outer tile is reached only through the channels, since M7 is the one
-    # signal layer above a tile and runs north-south. Each outer tile sends
-    # half of its wires through the channel above it and half through the one
-    # below, so an inner channel carries one outer tile's signal pins. Its
-    # width follows from the horizontal tracks of M2 to M6 after the global
-    # router's derating, at 65% use, and stays within the specification's 10 um.
-    set channel_limit 10.0
-    set channel_use 0.65
-    set routing_derate 0.75
-    set tile_signal_pins 0
-    foreach mterm [$tile_master getMTerms] {
-      if { [$mterm getSigType] in {SIGNAL CLOCK} } {
-        incr tile_signal_pins
-      }
-    }
-    set tracks_per_micron 0.0
-    foreach name {M2 M3 M4 M5 M6} {
-      set layer [$tech findLayer $name]
-      if { [$layer getDirection] eq "HORIZONTAL" } {
-        set tracks_per_micron [expr { $tracks_per_micron + 1.0 / [microns [$layer getPitch]] }]
-      }
-    }
-    set channel_demand [expr { $tile_signal_pins / ($tracks_per_micron * $routing_derate * $channel_use) }]
-    set channel [snap_up $channel_demand [expr { 2 * $row_height }]]
-    if { $channel > $channel_limit } {
-      utl::warn FLW 902 "nlc_top: channel demand [format %.2f $channel_demand] um exceeds $channel_limit um"
-      set channel [expr { floor($channel_limit / (2 * $row_height)) * 2 * $row_height }]
-    }
-
-    # Half a channel frames the array, enough for the outer rows' own wires.
-    set margin [expr { $channel / 2 }]
+    # Gaps between tiles carry only the grid.
+    set gap_x [snap_up 1.0 [expr { 2 * $site_width }]]
+    set gap_y [snap_up 1.0 $row_height]
+    set margin [snap_up 2.0 $row_height]
 
     # Standard cells stay this far from a tile's pin edge.
     set keepout [snap_up 2.0 $site_width]
 
-    # Spine band
-    # Every signal port sits on the south edge inside the band and within
-    # its rows, one M5 pin on every fourth track, which leaves free tracks
-    # between neighbours for the port registers' wiring.
+    # Pin groups
+    # Each data field is one soft component, whose width the package gives.
+    variable package_path
+    set package_file [open $package_path r]
+    set package_text [read $package_file]
+    close $package_file
+    if { ![regexp {SOFT_WIDTH\s*=\s*([0-9]+)} $package_text -> field_width] } {
+      utl::error FLW 911 "nlc_top: SOFT_WIDTH not found in $package_path"
+    }
+    set groups [port_groups $field_width]
+
+    # Spine bands
+    # A band is as wide as the pins below it, one M5 pin on every fourth
+    # track, which leaves free tracks between neighbours for the port
+    # registers' wiring. Both bands take the width of the larger group.
     set pin_layer [$tech findLayer M5]
     set pin_pitch [expr { 4 * [microns [$pin_layer getPitch]] }]
-    set port_count 0
-    foreach bterm [$block getBTerms] {
-      if { [$bterm getSigType] ni {POWER GROUND} } {
-        incr port_count
-      }
-    }
-    set pin_span [expr { ($port_count + 1) * $pin_pitch }]
-    set band_width [snap_up [expr { $pin_span + 2 * $keepout }] [expr { 2 * $site_width }]]
+    set band_pins [expr { max([llength [dict get $groups band_0]], [llength [dict get $groups band_1]]) }]
+    set band_width [snap_up [expr { ($band_pins + 1) * $pin_pitch + 2 * $keepout }] [expr { 2 * $site_width }]]
 
-    # Die
-    set die_width [expr { 2 * $margin + 4 * $tile_width + 2 * $channel + $band_width }]
-    set die_height [snap_up [expr { 2 * $margin + 4 * $tile_height + 3 * $channel }] $row_height]
-    set band_x0 [expr { $margin + 2 * $tile_width + $channel }]
-    set band_x1 [expr { $band_x0 + $band_width }]
-
-    # Tile sites, indexed by row and column (0 to 3, west to east)
+    # Columns, west to east: tile, band 0, tile, tile, band 1, tile
     set tile_x [list \
       $margin \
-      [expr { $margin + $tile_width + $channel }] \
-      $band_x1 \
-      [expr { $band_x1 + $tile_width + $channel }]]
-    set tile_y {}
-    for { set row 0 } { $row < 4 } { incr row } {
-      lappend tile_y [expr { $margin + $row * ($tile_height + $channel) }]
+      [expr { $margin + $tile_width + $band_width }] \
+      [expr { $margin + 2 * $tile_width + $band_width + $gap_x }] \
+      [expr { $margin + 3 * $tile_width + 2 * $band_width + $gap_x }]]
+    set band_x0 [list [expr { [lindex $tile_x 0] + $tile_width }] [expr { [lindex $tile_x 2] + $tile_width }]]
+    set band_x1 [lmap x $band_x0 { expr { $x + $band_width } }]
+    set die_width [expr { [lindex $tile_x 3] + $tile_width + $margin }]
+
+    # South strip
+    # The strip holds the top's own cells that belong to neither band: the
+    # ring node, decoder, register bank, reset synchronizers and scan
+    # ports. Its height takes their area twice over (scan flops, hold and
+    # repair buffers) at 30% density between the bands, above four rows
+    # kept for the port buffers.
+    set strip_area 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if { [$master getType] ne "CORE" || [regexp {^u_(band|spine_row)_[0-9]+[/.]} [$inst getName]] } {
+        continue
+      }
+      set strip_area [expr { $strip_area + [microns [$master getWidth]] * [microns [$master getHeight]] }]
     }
+    set strip_width [expr { [lindex $band_x0 1] - [lindex $band_x1 0] }]
+    set port_rows 4
+    set strip_height [snap_up [expr { $port_rows * $row_height + 2.0 * $strip_area / (0.3 * $strip_width) }] $row_height]
+
+    # Die
+    # The core stops two rows short of the south and north edges (see
+    # floorplan.tcl), and the tiles stand above the strip.
+    set core_inset [expr { 2 * $row_height }]
+    set die_height [snap_up [expr { $core_inset + $strip_height + 4 * $tile_height + 3 * $gap_y + $margin }] $row_height]
 
     foreach name [info locals] {
       set ::top_geometry::$name [set $name]
     }
   }
+
+  # Tile rows stand from the north edge down, so that the strip's height
+  # follows from the die alone once the die is set.
+  proc tile_y { row } {
+    variable margin
+    variable tile_height
+    variable gap_y
+    set die_height [microns [[[ord::get_db_block] getDieArea] yMax]]
+    return [expr { $die_height - $margin - (4 - $row) * $tile_height - (3 - $row) * $gap_y }]
+  }
 }
 
+set ::top_geometry::package_path [file normalize [file join [file dirname [info script]] .. .. rtl nlc_pkg.sv]]
 ::top_geometry::compute

@@ -11,7 +11,7 @@ set die_area [list 0 0 [expr { [$die xMax] / double($dbu) }] [expr { [$die yMax]
 set resolution [expr { [lindex $die_area 2] / 3600 }]
 gui::fit
 
-# Placement, with each row's spine registers highlighted
+# Placement, with each band foot and spine row highlighted
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
@@ -23,17 +23,19 @@ gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-for { set row 0 } { $row < 4 } { incr row } {
-  select -type Inst -name "u_spine_row_${row}/*" -highlight $row
+for { set lane 0 } { $lane < 8 } { incr lane } {
+  select -type Inst -name "u_spine_row_${lane}/*" -highlight [expr { $lane % 4 }]
 }
+select -type Inst -name "u_band_0/*" -highlight 4
+select -type Inst -name "u_band_1/*" -highlight 4
 save_image -area $die_area -resolution $resolution $image_dir/nlc_top_place.png
 gui::clear_highlights -1
 gui::clear_selections
 
 # South edge: pins, port buffers and the logic above them
 source [file join [file dirname [info script]] geometry.tcl]
-set south [list [expr { $::top_geometry::band_x0 - 2 }] 0 \
-  [expr { $::top_geometry::band_x1 + 2 }] [expr { [lindex $::top_geometry::tile_y 0] + 40 }]]
+set south [list [expr { [lindex $::top_geometry::band_x0 0] - 2 }] 0 \
+  [expr { [lindex $::top_geometry::band_x1 1] + 2 }] [expr { [::top_geometry::tile_y 0] + 40 }]]
 save_image -area $south -resolution [expr { $resolution / 3 }] $image_dir/nlc_top_south.png
 
 # Power grid

@@ -3,18 +3,11 @@
 source [file join [file dirname [info script]] geometry.tcl]
 
 namespace eval ::top_pins {
-  proc bus_of { name } {
-    if { [regexp {^(.*)\[([0-9]+)\]$} $name -> base index] } {
-      return [list $base $index]
-    }
-    return [list $name 0]
-  }
-
   # names of a group, by bus name, then bit
   proc sorted_bits { names } {
     set keyed {}
     foreach name $names {
-      lassign [bus_of $name] base index
+      lassign [::top_geometry::bus_of $name] base index
       lappend keyed [list $base $index $name]
     }
     set keyed [lsort -integer -index 1 $keyed]
@@ -22,56 +15,18 @@ namespace eval ::top_pins {
     return [lmap item $keyed { lindex $item 2 }]
   }
 
-  proc order { } {
-    set block [ord::get_db_block]
-
-    # Each field of the data buses is one soft component, whose width the
-    # package gives.
-    set package_file [open $::top_pins::package_path r]
-    set package_text [read $package_file]
-    close $package_file
-    if { ![regexp {SOFT_WIDTH\s*=\s*([0-9]+)} $package_text -> field_width] } {
-      utl::error FLW 911 "nlc_top: SOFT_WIDTH not found in $::top_pins::package_path"
-    }
-
-    set clock_ports {}
-    foreach clock [all_clocks] {
-      foreach source [get_property $clock sources] {
-        lappend clock_ports [get_full_name $source]
-      }
-    }
-
-    # Groups
-    set ring {}
-    set valid {}
-    set data {}
-    set clock {}
-    set reset {}
-    set scan {}
-    foreach bterm [$block getBTerms] {
-      if { [$bterm getSigType] in {POWER GROUND} } {
-        continue
-      }
-      set name [$bterm getName]
-      lassign [bus_of $name] base index
-      if { $name in $clock_ports } {
-        lappend clock $name
-      } elseif { [string match *rst* $base] } {
-        lappend reset $name
-      } elseif { [string match scan_* $base] } {
-        lappend scan $name
-      } elseif { [string match ring_* $base] } {
-        lappend ring $name
-      } elseif { [regexp {^(rx|tx)_valid$} $base] } {
-        lappend valid $name
-      } elseif { [regexp {^(rx|tx)_data$} $base -> bus] } {
+  # Receive and transmit fields interleaved, each field's bits together
+  proc interleaved { names field_width } {
+    set data [dict create rx {} tx {}]
+    set others {}
+    foreach name $names {
+      lassign [::top_geometry::bus_of $name] base index
+      if { [regexp {^(rx|tx)_data$} $base -> bus] } {
         dict lappend data $bus [list $index $name]
       } else {
-        utl::error FLW 912 "nlc_top: port $name belongs to no pin group"
+        lappend others $name
       }
     }
-
-    # Receive and transmit fields interleaved, each field's bits together
     set rx_bits [lsort -integer -index 0 [dict get $data rx]]
     set tx_bits [lsort -integer -index 0 [dict get $data tx]]
     if { [llength $rx_bits] != [llength $tx_bits] || [llength $rx_bits] % $field_width } {
@@ -83,65 +38,100 @@ namespace eval ::top_pins {
       lappend fields {*}[lmap bit [lrange $rx_bits $first $last] { lindex $bit 1 }]
       lappend fields {*}[lmap bit [lrange $tx_bits $first $last] { lindex $bit 1 }]
     }
-
-    set groups [list \
-      ring [sorted_bits $ring] \
-      valid [lsort $valid] \
-      fields $fields \
-      clock $clock \
-      reset [sorted_bits $reset] \
-      scan [sorted_bits $scan]]
-    return $groups
+    return [list [lsort $others] $fields]
   }
 }
 
-set ::top_pins::package_path [file normalize [file join [file dirname [info script]] .. .. rtl nlc_pkg.sv]]
-set pin_groups [::top_pins::order]
-
-# Tracks
-# Pins take every fourth M5 track, centred in the rows of the spine band.
 set block [ord::get_db_block]
 set dbu $::top_geometry::dbu
-set pin_layer $::top_geometry::pin_layer
-set track_grid [$block findTrackGrid $pin_layer]
-set band_x0 [expr { round(($::top_geometry::band_x0 + $::top_geometry::keepout) * $dbu) }]
-set band_x1 [expr { round(($::top_geometry::band_x1 - $::top_geometry::keepout) * $dbu) }]
-set band_tracks {}
-foreach x [$track_grid getGridX] {
-  if { $x > $band_x0 && $x < $band_x1 } {
-    lappend band_tracks $x
+set groups $::top_geometry::groups
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
   }
 }
-set step [expr { round($::top_geometry::pin_pitch * $dbu) / [$pin_layer getPitch] }]
-set pin_count 0
-dict for {group names} $pin_groups {
-  incr pin_count [llength $names]
-}
-set span [expr { ($pin_count - 1) * $step + 1 }]
-if { $span > [llength $band_tracks] } {
-  utl::error FLW 914 "nlc_top: $pin_count pins need $span M5 tracks, the spine band has [llength $band_tracks]"
-}
-set track [expr { ([llength $band_tracks] - $span) / 2 }]
 
-# Pin shape of minimum width, long enough for the layer's minimum area
+# Runs of pins, each with the stretch of the edge it is centred in
+# Band 0 takes the valids and then its fields, band 1 its fields. Between
+# the bands the clock pin stands at the middle of the die, the ring's pins
+# to its west, the resets and scan pins to its east.
+lassign [::top_pins::interleaved [dict get $groups band_0] $::top_geometry::field_width] valids fields_0
+lassign [::top_pins::interleaved [dict get $groups band_1] $::top_geometry::field_width] unused fields_1
+set ring {}
+set clock {}
+set test {}
+foreach name [dict get $groups middle] {
+  lassign [::top_geometry::bus_of $name] base
+  if { $name in $clock_ports } {
+    lappend clock $name
+  } elseif { [string match ring_* $base] && ![string match *rst* $base] } {
+    lappend ring $name
+  } elseif { [string match *rst* $base] || [string match scan_* $base] } {
+    lappend test $name
+  } else {
+    utl::error FLW 912 "nlc_top: port $name belongs to no pin group"
+  }
+}
+if { [llength $clock] != 1 } {
+  utl::error FLW 916 "nlc_top: expected one clock port, found [llength $clock]"
+}
+
+# Tracks
+# Pins take every fourth M5 track, one pin's width from the die edge.
+set pin_layer $::top_geometry::pin_layer
+set track_grid [$block findTrackGrid $pin_layer]
+set tracks [$track_grid getGridX]
+set step [expr { round($::top_geometry::pin_pitch * $dbu) / [$pin_layer getPitch] }]
 set pin_width [::top_geometry::microns [$pin_layer getWidth]]
 set pin_length [::top_geometry::snap_up [expr { max([$pin_layer getArea] / $pin_width, 4 * $pin_width) }] 0.004]
+
+proc nearest_track { tracks x } {
+  set best 0
+  for { set index 0 } { $index < [llength $tracks] } { incr index } {
+    if { abs([lindex $tracks $index] - $x) < abs([lindex $tracks $best] - $x) } {
+      set best $index
+    }
+  }
+  return $best
+}
+
+set keepout $::top_geometry::keepout
+set band_middles [lmap x0 $::top_geometry::band_x0 x1 $::top_geometry::band_x1 { expr { ($x0 + $x1) / 2 } }]
+set die_middle [expr { $::top_geometry::die_width / 2 }]
+set middle_track [nearest_track $tracks [expr { round($die_middle * $dbu) }]]
+set runs [list \
+  band_0 [concat $valids $fields_0] [nearest_track $tracks [expr { round([lindex $band_middles 0] * $dbu) }]] centre \
+  ring [::top_pins::sorted_bits $ring] [expr { $middle_track - $step }] west \
+  clock $clock $middle_track centre \
+  test [::top_pins::sorted_bits $test] [expr { $middle_track + $step }] east \
+  band_1 $fields_1 [nearest_track $tracks [expr { round([lindex $band_middles 1] * $dbu) }]] centre]
 
 set report [open $::env(REPORTS_DIR)/pin_order.rpt w]
 puts $report "# generated by flow/top/pins.tcl"
 puts $report [format "%-6s %-8s %-24s %10s" index group pin x_um]
 set index 0
-dict for {group names} $pin_groups {
+foreach {group names anchor align} $runs {
+  set count [llength $names]
+  switch $align {
+    centre { set track [expr { $anchor - (($count - 1) * $step) / 2 }] }
+    west { set track [expr { $anchor - ($count - 1) * $step }] }
+    east { set track $anchor }
+  }
   foreach name $names {
-    set x [::top_geometry::microns [lindex $band_tracks $track]]
+    if { $track < 0 || $track >= [llength $tracks] } {
+      utl::error FLW 914 "nlc_top: pin group $group runs off the M5 tracks"
+    }
+    set x [::top_geometry::microns [lindex $tracks $track]]
     place_pin -pin_name $name -layer M5 -location [list $x [expr { $pin_length / 2 }]] \
       -pin_size [list $pin_width $pin_length] -force_to_die_boundary
     puts $report [format "%-6d %-8s %-24s %10.3f" $index $group $name $x]
     incr index
     incr track $step
   }
-  set first [lindex $names 0]
-  set last [lindex $names end]
-  utl::info FLW 915 "nlc_top pins: $group, [llength $names] pins, $first ... $last"
+  utl::info FLW 915 [format "nlc_top pins: %s, %d pins, %s ... %s, %.3f to %.3f um" $group $count \
+    [lindex $names 0] [lindex $names end] [::top_geometry::microns [lindex $tracks [expr { $track - $count * $step }]]] \
+    [::top_geometry::microns [lindex $tracks [expr { $track - $step }]]]]
 }
 close $report

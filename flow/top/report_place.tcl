@@ -39,8 +39,8 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set type [$master getType]
   if { $type eq "CORE" } {
-    if { [regexp {^u_spine_row_([0-3])/} [$inst getName] -> row] } {
-      dict incr counts spine_row_$row
+    if { [regexp {^(u_spine_row_[0-7]|u_band_[01])/} [$inst getName] -> owner] } {
+      dict incr counts [string range $owner 2 end]
     } else {
       dict incr counts other
     }
@@ -59,7 +59,7 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   set row_area [expr { $row_area + [::top_geometry::microns [$box dx]] * [::top_geometry::microns [$box dy]] }]
 }
-note [format "spine band: %.1f um2 of standard cells in %.1f um2 of rows, %.1f%%" \
+note [format "bands and strip: %.1f um2 of standard cells in %.1f um2 of rows, %.1f%%" \
   $core_area $row_area [expr { 100.0 * $core_area / $row_area }]]
 
 set regions_file [open $::env(REPORTS_DIR)/3_regions.rpt r]
@@ -69,7 +69,7 @@ close $report
 
 # Congestion
 # A global route on the placed database, not saved, estimates the use of
-# the channels ahead of the clock tree.
+# band edges and the strip ahead of the clock tree.
 if { [env_var_equals TOP_REPORT_ROUTE 1] } {
   source $::env(FASTROUTE_TCL)
   global_route -congestion_iterations 30 -allow_congestion -verbose \

@@ -77,23 +77,30 @@ foreach bterm [$block getBTerms] {
 }
 set chain_count [dict size $tile_ends]
 
-# Chains by tile row, west to east
+# Chains by band and tile row, west to east
+# Each band's chains run through the flops of its half of the die, so that
+# no chain crosses the strip between the bands.
+set die_middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 set rows [dict create]
 dict for {chain end} $tile_ends {
   lassign $end tile tile_pin tile_chain pin_x
-  dict lappend rows [[$tile getBBox] yMin] [list $pin_x $tile_chain $chain]
+  set half [expr {$pin_x < $die_middle ? 0 : 1}]
+  dict lappend rows [list $half [[$tile getBBox] yMin]] [list $pin_x $tile_chain $chain]
 }
-set row_chains {}
-foreach row_y [lsort -integer [dict keys $rows]] {
-  set ordered [lsort -integer -index 1 [dict get $rows $row_y]]
+set half_chains [dict create 0 {} 1 {}]
+foreach key [lsort -integer -index 1 [dict keys $rows]] {
+  set ordered [lsort -integer -index 1 [dict get $rows $key]]
   set ordered [lsort -integer -index 0 $ordered]
-  lappend row_chains [lmap item $ordered {lindex $item 2}]
+  dict lappend half_chains [lindex $key 0] [lmap item $ordered {lindex $item 2}]
 }
 
 set flops {}
+set half_flops [dict create 0 {} 1 {}]
 foreach inst [$block getInsts] {
   if {[string match "SDFH*" [[$inst getMaster] getName]]} {
-    lappend flops [list $inst {*}[center $inst]]
+    set flop [list $inst {*}[center $inst]]
+    lappend flops $flop
+    dict lappend half_flops [expr {[lindex $flop 1] < $die_middle ? 0 : 1}] $flop
   }
 }
 if {[llength $flops] < $chain_count} {
@@ -101,16 +108,19 @@ if {[llength $flops] < $chain_count} {
 }
 
 # Groups
-# The flops are cut by y into one tier per tile row, south tier to south row,
-# and each tier by x into one strip per chain of the row, so the strips match
-# the tiles' pins west to east. Every cut is by count, so chain lengths differ
-# by one flop at most.
-set tiers [split_even [lsort -integer -index 2 $flops] [llength $row_chains]]
+# Each half's flops are cut by y into one tier per tile row, south tier to
+# south row, and each tier by x into one strip per chain of the row, so the
+# strips match the tiles' pins west to east. Every cut is by count, so
+# chain lengths within a half differ by one flop at most.
 set members [dict create]
-foreach tier $tiers chains $row_chains {
-  set strips [split_even [lsort -integer -index 1 $tier] [llength $chains]]
-  foreach strip $strips chain $chains {
-    dict set members $chain $strip
+foreach half {0 1} {
+  set row_chains [dict get $half_chains $half]
+  set tiers [split_even [lsort -integer -index 2 [dict get $half_flops $half]] [llength $row_chains]]
+  foreach tier $tiers chains $row_chains {
+    set strips [split_even [lsort -integer -index 1 $tier] [llength $chains]]
+    foreach strip $strips chain $chains {
+      dict set members $chain $strip
+    }
   }
 }
 

@@ -2,7 +2,7 @@
 
 # Each tile clocks its flops a fixed latency after its clk pin (the clock
 # tree path in its slow view). The tiles are fed from the clock port by a
-# trunk up each edge of the band, with a leaf buffer for every tile. The
+# trunk to each band and up its axis, with a leaf buffer for every tile. The
 # feeds are padded to the latest one, and the register tree is
 # then delayed at its root until the tiles' flops and the top's registers
 # are clocked together. Arrivals are the slow corner's late ones. The fast
@@ -67,32 +67,27 @@ if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.
   utl::error FLW 9801 "Tile clocks: no clock tree path in $view_file"
 }
 
-# Band, clock port and the register tree's root
-set band_left 1e30
-set band_right -1e30
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set band_left [expr {min($band_left, [$box xMin])}]
-  set band_right [expr {max($band_right, [$box xMax])}]
+# Bands, clock port and the register tree's root
+source [file join [file dirname [info script]] geometry.tcl]
+set bands {}
+foreach x0 $::top_geometry::band_x0 x1 $::top_geometry::band_x1 {
+  lappend bands [list [expr {round(($x0 + $::top_geometry::keepout) * $dbu)}] \
+    [expr {round(($x1 - $::top_geometry::keepout) * $dbu)}]]
 }
 set port [$block findBTerm clk]
 set port_net [$port getNet]
 set port_box [[lindex [$port getBPins] 0] getBBox]
 set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set root_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set strip_top [expr {round([::top_geometry::tile_y 0] * $dbu)}]
 
 # Buffered feed of each tile
-# The feeds form an H, so that every inner tile is the same distance from the
-# clock port, as is every outer tile. A root buffer beside the port drives a
-# buffer in the middle of the band, which drives one buffer halfway between
-# the two lower rows of tiles and one halfway between the two upper rows.
-# Each of those drives a buffer at its two rows' clock pins, still in the
-# middle of the band, and each row buffer drives a buffer at each edge of the
-# band, where the row's two tiles on that side get a leaf buffer each. The
-# outer tile's leaf drives the wire through the channel into it. In T8 the
-# feeds ran up each edge of the band from the port, and the farthest tile's
-# pin came 265 ps after the nearest before any pad.
-set band_middle [expr {($band_left + $band_right) / 2}]
+# A root buffer beside the port drives a trunk along the strip to the foot
+# of each band, mirrored about the port. Up each band's axis, a buffer
+# halfway between the two lower rows of tiles and one halfway between the
+# two upper rows each drive a buffer at their two rows' clock pins, and
+# each row buffer drives a leaf buffer at each edge of the band, beside the
+# row's X and Y tile, so both tiles of a row get equal short wires.
 set rows [dict create]
 foreach entry $::tile_clock_pins {
   set tile_name [lindex $entry 0]
@@ -100,35 +95,43 @@ foreach entry $::tile_clock_pins {
   set pin_box [$pin getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set row_y [expr {int(round(double($pin_y) / $dbu))}]
-  dict lappend rows $row_y [list [expr {$pin_x < $band_middle ? "west" : "east"}] $pin_y $tile_name]
+  set band -1
+  foreach span $bands index {0 1} {
+    lassign $span x0 x1
+    if {abs($pin_x - ($x0 + $x1) / 2) < ($x1 - $x0)} {
+      set band $index
+    }
+  }
+  if {$band < 0} {
+    utl::error FLW 9803 "Tile clocks: $tile_name/clk is beside neither band"
+  }
+  set middle [expr {([lindex $bands $band 0] + [lindex $bands $band 1]) / 2}]
+  dict lappend rows $band [list [expr {$pin_x < $middle ? "west" : "east"}] $pin_y $tile_name]
 }
-set row_heights [lsort -integer [dict keys $rows]]
-if {[llength $row_heights] != 4} {
-  utl::error FLW 9802 "Tile clocks: expected four rows of tile clock pins, found [llength $row_heights]"
-}
-set row_ys [lmap height $row_heights {expr {$height * $dbu}}]
-set lower_y [expr {([lindex $row_ys 0] + [lindex $row_ys 1]) / 2}]
-set upper_y [expr {([lindex $row_ys 2] + [lindex $row_ys 3]) / 2}]
-set middle_y [expr {($lower_y + $upper_y) / 2}]
 
 set tile_root [add_buffer $feed_master tile_clock_root $port_net $root_x [expr {$root_y + 3 * $dbu}]]
-set middle [add_buffer $feed_master tile_clock_middle [[$tile_root findITerm Y] getNet] $band_middle $middle_y]
 set feeds {}
-foreach {half first} {lower 0 upper 2} {
-  set half_y [expr {$half eq "lower" ? $lower_y : $upper_y}]
-  set branch [add_buffer $feed_master tile_clock_$half [[$middle findITerm Y] getNet] $band_middle $half_y]
-  foreach index [list $first [expr {$first + 1}]] {
-    set row_buffer [add_buffer $feed_master tile_clock_row_$index [[$branch findITerm Y] getNet] $band_middle [lindex $row_ys $index]]
-    foreach side {west east} {
-      set edge_x [expr {$side eq "west" ? $band_left + 2 * $dbu : $band_right - 4 * $dbu}]
-      set side_buffer [add_buffer $feed_master tile_clock_row_${index}_$side [[$row_buffer findITerm Y] getNet] $edge_x [lindex $row_ys $index]]
-      foreach tile [dict get $rows [lindex $row_heights $index]] {
-        lassign $tile tile_side pin_y tile_name
-        if {$tile_side ne $side} {
+dict for {band pins} $rows {
+  lassign [lindex $bands $band] band_left band_right
+  set axis [expr {($band_left + $band_right) / 2}]
+  set row_ys [lsort -integer -unique [lmap item $pins {lindex $item 1}]]
+  if {[llength $row_ys] != 4 || [llength $pins] != 8} {
+    utl::error FLW 9802 "Tile clocks: band $band has [llength $pins] tile clock pins in [llength $row_ys] rows, 8 in 4 expected"
+  }
+  set foot [add_buffer $feed_master tile_clock_band_$band [[$tile_root findITerm Y] getNet] $axis [expr {$strip_top - 4 * $dbu}]]
+  foreach {half first} {lower 0 upper 2} {
+    set half_y [expr {([lindex $row_ys $first] + [lindex $row_ys [expr {$first + 1}]]) / 2}]
+    set branch [add_buffer $feed_master tile_clock_band_${band}_$half [[$foot findITerm Y] getNet] $axis $half_y]
+    foreach index [list $first [expr {$first + 1}]] {
+      set row_y [lindex $row_ys $index]
+      set row_buffer [add_buffer $feed_master tile_clock_band_${band}_row_$index [[$branch findITerm Y] getNet] $axis $row_y]
+      foreach tile $pins {
+        lassign $tile side pin_y tile_name
+        if {$pin_y != $row_y} {
           continue
         }
-        set leaf [add_buffer $feed_master tile_clock_$tile_name [[$side_buffer findITerm Y] getNet] $edge_x $pin_y]
+        set edge_x [expr {$side eq "west" ? $band_left + 2 * $dbu : $band_right - 4 * $dbu}]
+        set leaf [add_buffer $feed_master tile_clock_$tile_name [[$row_buffer findITerm Y] getNet] $edge_x $pin_y]
         [[$block findInst $tile_name] findITerm clk] connect [[$leaf findITerm Y] getNet]
         lappend feeds [list $tile_name $leaf]
       }
@@ -253,6 +256,12 @@ proc leaf_arrivals {} {
 }
 set means [leaf_arrivals]
 set leaf_target [tcl::mathfunc::max {*}[dict values $means]]
+foreach {leaf mean} [lrange [lsort -real -decreasing -stride 2 -index 1 $means] 0 11] {
+  set inst [$block findInst $leaf]
+  lassign [$inst getLocation] x y
+  utl::report [format "Tile clocks: late leaf %s at (%.1f, %.1f) um, registers at %.1f ps, %d sinks" $leaf \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $mean [llength [[[$inst findITerm Y] getNet] getITerms]]]
+}
 utl::report [format "Tile clocks: %d leaf buffers, leaf means from %.1f to %.1f ps, pads taken as %.1f ps" [dict size $means] \
   [tcl::mathfunc::min {*}[dict values $means]] $leaf_target $pad_delay]
 set leaf_pads 0
