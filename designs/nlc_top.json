@@ -64,7 +64,7 @@
       "+test=extremes",
       "+test=reset_cases",
       "+test=ring_stall,merge_stall",
-      "+test=commit_wait,commit_ahead,reset_alone",
+      "+test=commit_wait,commit_ahead,reset_alone,reset_arrival",
       "+test=error_saturation,address_range"
     ]
   },

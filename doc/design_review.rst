@@ -6,7 +6,9 @@ pin counts against the floorplan, timing budgets across the levels and
 corners, the clock and power plans, and the hazards of the design. Each fault
 below came with a failing case, and the plan was changed to fix it. No
 requirement was eased. A second round of cases, read from the plan and the
-requirements, is entered as S1 to S3.
+requirements, is entered as S1 to S3. The review of the two-band floorplan is
+entered as D1 to D4. None of its faults needed a change to the design, and
+where the plan's text had fallen behind the design, the text was corrected.
 
 .. list-table::
    :header-rows: 1
@@ -116,6 +118,55 @@ requirements, is entered as S1 to S3.
        ready falls right after the last word of the packet in progress is
        accepted, and the words in the buffer are still forwarded or consumed.
      - bench run ``test=reset_cases``
+   * - D1
+     - The plan said that the ring inputs are not ready while the block is in
+       reset. A block reset with a packet half through the node would then
+       lower ready at once and leave the packet unfinished, the time-out would
+       reset the node in mid-packet, and the node would take the next data
+       word for a header.
+     - high
+     - The plan's text was out of date. The framing state has its own reset,
+       ``ring_rst_n``, and a block reset lowers ready only once the packet in
+       progress has passed (the interface, Block reset). In the two-band top
+       the ring node stays in the south strip, and neither band changes the
+       ring's framing.
+     - bench runs ``test=reset_alone`` (each reset alone in mid-traffic) and
+       ``test=reset_arrival`` (packets on both channels arriving during a
+       block reset), on the two-band top
+   * - D2
+     - The plan said that the ``shift`` mode of sign-off holds ``scan_en``
+       at 1. No clock edge would then pass a gate, and the scan hop into a
+       gated flop, such as the one from a band's spine row register to a
+       tile's first scan flop, would never be timed at FF.
+     - medium
+     - The plan's text was out of date. The ``shift`` constraints of both
+       levels leave ``scan_en`` free, and the tile's sign-off times the hop
+       into each gated flop at SS and FF.
+     - sign-off check ``slack``, hold in mode ``shift`` at FF, at both
+       levels, and ``make flat-timing`` in modes ``shift`` and ``scan_free``
+       at FF across the scan hand-offs from the bands to the tiles
+   * - D3
+     - The plan read 24 triplets and 120 configuration bits. A top sized from
+       it would connect a 48-bit ``cfg_map`` to the 32-bit port of the routed
+       tile.
+     - low
+     - ``TRIPLETS`` is 16 (R3), which gives each tile 104 configuration bits
+       and 104 window bits.
+     - the top's sign-off checks ``macros``, which holds the tile's RTL to
+       the pins of its routed LEF and Liberty, and ``levels``, which asks for
+       the tile's sign-off on the same RTL
+   * - D4
+     - If the transmit port register took its data from the staging valid
+       alone, ``tx_data`` would carry a beat for one cycle after ``tx_valid``
+       fell at a reset edge.
+     - low
+     - None needed. The transmit qualifier includes the reset register, so
+       the port register already loads zero from the first reset edge.
+     - each bench run, which checks ``tx_data`` in every cycle, valid or not,
+       and holds it at zero while ``tx_valid`` is low. ``tx_valid`` falls at
+       a reset edge in mid-traffic in ``test=block_reset``,
+       ``test=reset_pulse``, ``test=reset_cases``, ``test=reset_alone`` and
+       ``test=reset_arrival``, on the two-band top
 
 These were checked and found to hold: the component widths (T_i within 108,
 S_c within 3,456, E at most 702), 18 cycles of latency against 22, the window

@@ -163,22 +163,30 @@ and the committed set is loaded at the next edge, e - 1 (the interface,
 Commit). The swap ends with the coefficients, and a second commit waits until
 8 cycles after the first has executed.
 
+With ``TRIPLETS`` at 16 each tile takes 104 configuration bits, 32 of map,
+64 of coefficients and 8 of phase weight, beside its 104 window decision bits
+(design review, D3).
+
 Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` each enter a two-flop synchronizer behind a
-wrapper. The block reset then runs through a register in the top (edge t + 2)
-that resets the top's registers at edge t + 3, and through one register
-per row (also edge t + 2) whose output resets the tiles' registers at the same
-edge. Both levels therefore enter and leave reset at one edge. A reset sampled
-low at a single edge still clears all valid bits, because no level can pass a
-beat on to another that has already left reset. Datapath registers carry no
-reset. Valid, control and configuration registers do.
+wrapper. The block reset then loads, at edge t + 2, a register beside the
+ring node and the register bank, one in each band and one in each row, and
+each of them resets its own registers at edge t + 3, the row's register those
+of its tiles. Both levels and both bands therefore enter and leave reset at
+one edge. A reset sampled low at a single edge still clears all valid bits,
+because no part can pass a beat on to another that has already left reset.
+Datapath registers carry no reset. Valid, control and configuration registers
+do. The transmit port register of each band loads zero from edge t + 3,
+because its qualifier includes the band's reset register, so ``tx_data`` is
+zero in the cycle in which ``tx_valid`` falls (design review, D4).
 
 The ring node's framing state is reset only by ``ring_rst_n``. A block reset
 waits for each ring channel to reach a packet boundary (the interface, Block
 reset), so that no node downstream or upstream loses its place in the packet
-stream.
+stream. The ring node stands outside both bands, which leave the ring's
+framing as it was (design review, D1).
 
 Clocks, modes and scan
 ----------------------
@@ -189,7 +197,7 @@ There is one clock, ``clk``, named ``clk`` in the constraints of both levels.
 mode    period       scan_en     use
 ======  ===========  ==========  ================================================
 func    889 ps       0           operation
-shift   10 ns        1           scan shift on the same clock port
+shift   10 ns        free        scan shift on the same clock port
 ======  ===========  ==========  ================================================
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, in both modes,
@@ -207,18 +215,21 @@ shifted value. Scan flops replace the plain ones after the floorplan, and the
 chains are stitched by location after global placement. Placed timing
 therefore counts both.
 
-The flow's constraints leave ``scan_en`` free, so that repair sees the scan
-paths through open gates and fixes their hold at FF. Only the sign-off modes
-hold ``scan_en`` by case analysis, because OpenSTA passes no edge through a
-gate whose test enable is held at 1. With ``scan_en`` free the flow would also
-time the top's scan ports at 889 ps, which no mode asks for. The ports carry
-data only in shift, at 10 ns, and ``func`` holds ``scan_en`` at 0. The flow's
-constraints therefore give paths from ``scan_en`` and ``scan_in`` and to
-``scan_out`` a setup of 11 cycles (9.78 ns, inside the shift period) and keep
-their hold check at the launch edge. The sign-off modes have no such
-exception. Because the gates pass no clock in ``shift``, the shift paths
-between gated flops are timed by a separate flat timing run with ``scan_en``
-free (design review, S1).
+OpenSTA passes no edge through a gate whose test enable is held at 1, so a
+held ``scan_en`` would leave the scan hop into every gated flop untimed. The
+flow's constraints and the ``shift`` mode of both levels therefore leave
+``scan_en`` free, and only ``func`` holds it, at 0. With the gates open,
+repair fixes the hold of the scan paths at FF, and sign-off times each scan
+hop at the shift period with hold at SS and FF. The tile's sign-off covers
+the hop into each of its gated flops. On the tester ``scan_en`` is 1 for the
+whole shift. With ``scan_en`` free the flow would also time the top's scan
+ports at 889 ps, which no mode asks for. The ports carry data only in shift,
+at 10 ns. The flow's constraints therefore give paths from ``scan_en`` and
+``scan_in`` and to ``scan_out`` a setup of 11 cycles (9.78 ns, inside the
+shift period) and keep their hold check at the launch edge. The sign-off
+modes have no such exception. The hand-offs between the levels, such as the
+hop from a band's spine row register to a tile's first scan flop, are timed
+by the flat timing run on the extracted netlists (design review, S1 and D2).
 
 Clock trees
 ~~~~~~~~~~~

@@ -225,6 +225,8 @@ module nlc_top_tb;
   int checked_must = 0;
   int block_resets = 0;
   int ring_resets = 0;
+  int transmit_cuts = 0;
+  bit transmit_was_valid = 1'b0;
 
   // a failed part is abandoned, and the next part starts with its own power-on resets
   function automatic void fail(string message);
@@ -728,6 +730,12 @@ module nlc_top_tb;
       expected_data = '0;
     end
     if (expected_valid) checked_beats++;
+
+    // the interface holds tx_data at zero whenever tx_valid is low, whatever the vectors say
+    if (tx_valid !== 1'b1 && tx_data !== '0) begin
+      fail($sformatf("tx_data not zero while tx_valid is %b (expected valid %b)", tx_valid, expected_valid));
+      return;
+    end
     if (tx_valid !== expected_valid || tx_data !== expected_data) begin
       for (int f = 0; f < 32; f++) begin
         if (tx_data[10*f+:10] !== expected_data[10*f+:10]) begin
@@ -786,6 +794,7 @@ module nlc_top_tb;
 
     // resets taking effect at edge c
     if (c == block_t + 3) block_resets++;
+    if (c == block_t + 3 && transmit_was_valid) transmit_cuts++;
     if (c == ring_t + 3) ring_resets++;
     if (c == block_t + 3) block_reset_effect();
     if (c == block_u + 3) drop_unstarted();
@@ -793,6 +802,7 @@ module nlc_top_tb;
 
     // outputs after edge c
     check_tx(c);
+    transmit_was_valid = tx_valid === 1'b1;
     if (done) return;
     if (test_name == "workload") measure(c);
     if (done) return;
@@ -912,9 +922,9 @@ module nlc_top_tb;
       $display("FIGURE latency_cycles %0d", latency);
       $display("FIGURE cycles %0d", cycle);
     end
-    $display("%s: checked %0d beats, %0d forwarded words, %0d passing packets, %0d responses, %0d timed words, %0d block and %0d ring resets in %0d cycles",
+    $display("%s: checked %0d beats, %0d forwarded words, %0d passing packets, %0d responses, %0d timed words, %0d block and %0d ring resets (%0d with tx_valid falling at the reset edge) in %0d cycles",
              test_name, checked_beats, checked_forwarded, checked_passing, checked_own, checked_must, block_resets,
-             ring_resets, c - part_base);
+             ring_resets, transmit_cuts, c - part_base);
     next_part(c);
   endfunction
 
@@ -979,6 +989,8 @@ module nlc_top_tb;
     checked_must = 0;
     block_resets = 0;
     ring_resets = 0;
+    transmit_cuts = 0;
+    transmit_was_valid = 1'b0;
     load(test_name);
     if (done) return;
     drive_edge(c + 1, 1);

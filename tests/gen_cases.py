@@ -958,11 +958,67 @@ def reset_alone():
     return sc.trim(u + 300)
 
 
+# packets that arrive on both channels while a block reset is in progress
+
+def reset_arrival():
+    sc = Scenario("reset_arrival", 1300, 117)
+    rng = sc.rng
+    sc.traffic(11, 1300, 0.9)
+    sc.configure(random_config(rng), 16, commit_at=40)
+
+    # Data words shaped like read headers for this node. A node that lost its place in the packet would
+    # answer one of them.
+    def lookalikes(count):
+        return [m.header(m.OPCODE_READ, 0, 1 + index, m.ADDRESS_LEVEL + index) for index in range(count)]
+
+    # the beat that leaves at t + 2 and the one lost at the staging register keep tx_valid high up to the reset
+    def beats_up_to(t):
+        sc.valid_at(t - 16)
+        sc.valid_at(t - 15)
+
+    # A write for this node is in progress at t + 3 and is accepted to its last word at t + 6. The packets
+    # queued behind it, and a passing packet, arrive from t + 7 and wait until ready rises at u + 3.
+    t = 200
+    beats_up_to(t)
+    sc.send(m.write_packet(m.ADDRESS_LEVEL, lookalikes(8)), t - 2, effect=False)
+    u = sc.block_reset(t, 20)
+    sc.valid_at(u + 2)
+    sc.valid_at(u + 3)
+    sc.send(m.write_packet(0x0040, lookalikes(4), hop=2), t - 2, effect=False)
+    config = random_config(rng)
+    sc.send(m.write_packet(m.ADDRESS_LEVEL, config.registers()), t - 2)
+    sc.send(m.read_packet(m.ADDRESS_LEVEL, 8), t - 2)
+    sc.send(m.read_packet(m.ADDRESS_COMMITTED, 8), t - 2)
+    sc.send(m.read_packet(m.ADDRESS_ERRORS, 1), t - 2)
+    sc.passing(passing_packet(rng, 6, 0xB00), t + 8)
+
+    # the write that waited through the reset reaches the datapath with the next commit
+    effective = sc.commit(u + 160)
+    sc.send(m.read_packet(m.ADDRESS_COMMITTED, 8), effective + 20)
+
+    # With the ring quiet at t, an unknown opcode, reads and a passing packet arrive in mid-reset. The error
+    # counted before the reset is cleared, so ERRORS reads 1 afterwards.
+    t = effective + 200
+    sc.send([m.header(6, 0, 1, 0x0E90), 0x0E900000], t - 80)
+    sc.send(m.read_packet(m.ADDRESS_ERRORS, 1), t - 70)
+    beats_up_to(t)
+    u = sc.block_reset(t, 12)
+    sc.valid_at(u + 2)
+    sc.valid_at(u + 3)
+    sc.passing(passing_packet(rng, 4, 0xB10), t + 5)
+    sc.send([m.header(13, 0, 2, 0x0E91)] + lookalikes(2), t + 6)
+    sc.send(m.read_packet(m.ADDRESS_ERRORS, 1), t + 6)
+    sc.send(m.read_packet(m.ADDRESS_ID, 2), t + 6)
+    sc.send(m.read_packet(m.ADDRESS_LEVEL, 8), t + 6)
+    assert sc.node.bank.errors == 1
+    return sc.trim(u + 250)
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     for builder in (workload, gaps, block_reset, reset_pulse, ring_reset, commit, ring, extremes, reset_cases,
                     ring_stall, merge_stall, error_saturation, address_range, commit_wait, commit_ahead,
-                    reset_alone):
+                    reset_alone, reset_arrival):
         sc = builder()
         tx = sc.write()
         beats = sum(1 for valid, _ in tx if valid)
