@@ -110,12 +110,12 @@ export NLC_REPAIR_ARGS = -max_buffer_percent 50
 export NLC_HOLD_CELL = BUFx2_ASAP7_75t_L
 
 # Routing
-# The repair after global routing spent 40 minutes on 20 of 875 hold
-# endpoints, all on the ring's input ports, where hold buffers take the
-# setup slack, and was stopped. Its timing repair is left out, and only its
-# slew and capacitance repair runs (flow/top/global_route.tcl).
+# The repair after global routing mends slew, capacitance and hold, and
+# leaves setup alone (flow/top/global_route.tcl). In T10 its setup repair
+# spent 40 minutes on 20 ring input endpoints, where hold buffers took the
+# setup slack, and was stopped.
 export SKIP_INCREMENTAL_REPAIR = 0
-export NLC_GRT_REPAIR = design
+export NLC_GRT_REPAIR = hold
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

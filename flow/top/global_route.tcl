@@ -20,3 +20,16 @@ if {[info exists ::env(NLC_GRT_REPAIR)] && $::env(NLC_GRT_REPAIR) eq "design"} {
     utl::report "repair_timing after global routing left out (NLC_GRT_REPAIR = design)"
   }
 }
+
+# With NLC_GRT_REPAIR "hold", the timing repair after global routing mends
+# hold alone. On T11's global route the strip's ring registers, clocked
+# about 10 ps after the mean arrival that their port budgets take, read
+# 30 ps short of hold at SS while their setup kept 43 ps, and the repair
+# after the tree had seen them met on placement estimates.
+if {[info exists ::env(NLC_GRT_REPAIR)] && $::env(NLC_GRT_REPAIR) eq "hold"} {
+  set ::env(SLEW_MARGIN) 30
+  set ::env(CAP_MARGIN) 20
+  proc ::repair_timing_helper {args} {
+    log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(NLC_REPAIR_ARGS) -verbose
+  }
+}

@@ -11,7 +11,7 @@ TOP_ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_
   $(if $(TILE_VIEWS),TILE_VIEWS=$(abspath $(TILE_VIEWS))) \
   $(if $(TOP_SDC),TOP_SDC=$(abspath $(TOP_SDC)))
 
-.PHONY: top-views-present top-synth top-floorplan top-place top-cts top-route top-final top-report top-images top-images-routed top-clean
+.PHONY: top-views-present top-synth top-floorplan top-place top-cts top-grt top-route top-final top-report top-images top-images-routed top-clean
 
 # The flow reads the tile only through its views.
 TOP_VIEWS := $(if $(TILE_VIEWS),$(abspath $(TILE_VIEWS)),$(CURDIR)/build/nlc_tile/views)
@@ -31,6 +31,9 @@ top-place: top-views-present
 
 top-cts: top-views-present
 	$(TOP_ORFS) cts
+
+top-grt: top-views-present
+	$(TOP_ORFS) grt
 
 top-route: top-views-present
 	$(TOP_ORFS) route
