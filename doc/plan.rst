@@ -119,10 +119,10 @@ zero between beats.
 =======  =====  ================================================================
 cycle    level  register
 =======  =====  ================================================================
-0        top    receive port register, beside the south pins
-1        top    slicer register, decisions of beat n
-2        top    decision history: with the slicer register it holds beats n-1, n, n+1
-3        top    spine row register: window, window valid bits and soft symbol of each tile
+0        top    receive port register of each band, beside its south pins
+1        top    slicer register of each band, decisions of its four lanes of beat n
+2        top    decision history of each band, both bands' lanes: with both slicer registers it holds beats n-1, n, n+1
+3        top    spine row register: window, window valid bits and soft symbols of the row's lane
 4        tile   input register
 5        tile   pair products a(m) a(n), a(m) b(n), and the energy E
 6        tile   triplet products T_i, and th = w E (phase weight read here)
@@ -133,12 +133,19 @@ cycle    level  register
 11       tile   combine, z (the soft symbol is delayed from cycle 4)
 12 - 14  tile   phase multiply
 15       tile   round and saturate, output register
-16       top    spine return register
-17       top    transmit staging register, near the pins
-18       top    transmit port register
+16       top    spine return register, beside the row
+17       top    transmit staging register of each band, near its pins
+18       top    transmit port register of each band
 =======  =====  ================================================================
 
-Four cycles stay in reserve for stages that placed timing may ask for.
+Four cycles stay in reserve for stages that placed timing may ask for. Each
+band slices its own four lanes and takes the other band's decisions across the
+strip without a register of its own: into its decision history (cycle 1 to 2),
+and for band 1 also straight into its spine rows, since lanes 4 to 7 need
+lanes 0 to 3 of beat n + 1 (cycle 2 to 3, about 550 um of wire). The two
+bands' valid chains load from the same port and reset, so they agree in every
+cycle and only the decisions cross. Band 0's ``tx_valid`` serves the whole
+bus.
 
 Configuration and commit
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -242,32 +249,34 @@ That latency is written into the tile's views as the clock tree path of
 
 At the top, the tile's flops must be clocked with the spine registers that
 talk to them (design review, R4). Each tile pin must therefore see the clock
-earlier than the top's registers by the tile's latency. The tree builder would put the
-tiles on one macro tree together with the clock gates and balance it against
-the registers only at the root, which left the tile pins 180 ps apart. The
-tiles are therefore taken off the clock net before the tree is built, and fed
-afterwards by a separate H. A root buffer beside the clock port drives a
-buffer in the middle of the band, which drives one buffer between the two
-lower rows of tiles and one between the two upper rows. Each of those drives a
-buffer at its two rows, still in the middle of the band, and each row buffer
-drives a buffer at each edge of the band, where each tile gets a leaf buffer
-whose wire runs to its pin, through the channel for an outer tile. The inner
-tiles are then all at one distance from the port, as are the outer tiles, and
-the inner tiles are padded to the outer ones. Wire delay does not scale with
-the corner as the delay of cells does. In T8 the routed tiles' flops therefore
-came 41 ps after the registers at SS and 48 ps at FF. Wider feed wires (the
-next width of each layer in its width table) left rectangle-only markers on M4
-where they met their vias, which the router did not clear (T9). The feeds
-therefore keep minimum wires, and the balance of both corners is left to the
-ECO stage.
+earlier than the top's registers by the tile's latency. The tree builder would
+put the tiles on one macro tree together with the clock gates and balance it
+against the registers only at the root, which left the tile pins 180 ps
+apart. The tiles are therefore taken off the clock net before the tree is
+built and fed afterwards by a trunk of their own. A root buffer beside the
+clock pin, at the middle of the south edge, drives a buffer at the foot of
+each band, mirrored about the pin. Up each band's axis, one buffer between the
+two lower rows and one between the two upper rows each drive a buffer at
+their two rows' clock pins, and each row buffer drives a leaf buffer at each
+edge of the band, beside the row's X and Y tile. Both tiles of a row so get
+equal short wires across the band. The lower rows' feeds are padded to the
+upper rows'.
+
+The registers hang from three taps that the clock pin drives: one at the foot
+of each band for the registers in that band, and one in the strip for the
+registers between the bands. The tree builder builds a tree below each tap
+and below each clock gate. Built from the clock pin alone, its H-tree put
+branch buffers over the tiles, where no row stands, and legalization pulled
+them up to 100 um away, so the strip's registers came 400 ps after the bands'
+(the first tree of T11).
 
 The leaf buffers of the register tree are padded from below, at most two pads
 a round, until each leaf's registers are clocked within one pad of the latest
-leaf's, and the register tree is then delayed at its root until the mean
-arrival at the top's registers equals the mean arrival at the tiles' flops, on
-placement estimates of the slow corner. After routing, the ECO stage
+leaf's, and the three taps are then delayed alike until the mean arrival at
+the top's registers equals the mean arrival at the tiles' flops, on placement
+estimates of the slow corner. After routing, the ECO stage
 (``make top-eco``) measures both means and the tiles' arrivals on the extracted
-parasitics at SS and FF, pads each tile and one of the two roots to the count
+parasitics at SS and FF, pads each tile and the register taps to the count
 that leaves the smaller largest offset of the two corners, and repairs hold,
 slew and capacitance before the changed nets are routed again.
 
@@ -362,45 +371,56 @@ sit near the east edge beside the output pins. The tile routes on M2 to M6.
 Top
 ~~~
 
-The top is about 2.5:1. Tiles stand in four rows of four, two columns either
-side of a central spine band, with channels of 10 um at most between tiles.
-Left tiles are placed R0 and right tiles MY, which turns the pin edge of each
-tile to the spine. Row r (0 at the south) holds lanes 2r (inner tiles) and
-2r + 1 (outer tiles), X on the left and Y on the right:
+Sixteen tiles stand in four rows and four columns, with two spine bands
+running south to north, band 0 between columns 0 and 1 and band 1 between
+columns 2 and 3. Band b serves lanes 4b to 4b + 3, one lane to a row, with
+the lane's X tile west of the band (R0) and its Y tile east of it (MY), so
+every tile's pin edge abuts a band. Tile 2l + p serves lane l and polarization
+p:
 
-======  ==========================  ==========================
-tile    left (X, R0)                right (Y, MY)
-======  ==========================  ==========================
-inner   ``u_tile_<4r>``, lane 2r    ``u_tile_<4r+2>``, lane 2r
-outer   ``u_tile_<4r+1>``, lane     ``u_tile_<4r+3>``, lane
-        2r + 1                      2r + 1
-======  ==========================  ==========================
+=====  ====================================  ====================================
+row    band 0: west (X, R0), east (Y, MY)    band 1: west (X, R0), east (Y, MY)
+=====  ====================================  ====================================
+r      ``u_tile_<2r>``, ``u_tile_<2r+1>``    ``u_tile_<2r+8>``, ``u_tile_<2r+9>``
+       (lane r)                              (lane r + 4)
+=====  ====================================  ====================================
 
-The sizes follow from the tile. A channel must carry the 270 tile pins' worth
-of wires past an outer tile on the horizontal tracks of M2, M4 and M6, at 75%
-of the tracks and 65% use, which needs 8.64 um, under the 10 um limit. The
-spine band must take the 846 south pins at one M5 pin every fourth track
-(0.192 um) with 2 um kept clear either side, which gives 166.752 um. With the
-tile's die of 119.934 by 61.020 um, the die is 672.408 by 278.640 um
-(2.41:1). Only the band has standard-cell rows, and no cell, buffer or other,
-stands in a channel.
+Columns 1 and 2 stand back to back, and no signal of the top passes between
+two tiles. The gaps between tiles carry only the grid and are 1.08 um, which
+keeps the tiles' edge shapes apart. A south strip of standard-cell rows runs
+under the tiles from band 0 to band 1. It holds the ring node, decoder,
+register bank, reset synchronizers, scan ports and the clock root, and it
+carries every signal that crosses between the bands.
 
-The south edge carries, inside the band and from west to east: the ring ports
-(136), ``rx_valid`` and ``tx_valid``, the 10-bit fields of the two buses
-interleaved (receive field 0, transmit field 0, receive field 1 and so on,
-each field's bits together), the clock, both resets and the scan ports. The
-order comes from the port lists of the neighbours. The equalizer and carrier
-recovery number their fields alike, and each receive field therefore sits next
-to the transmit field of the same lane, polarization and component. The port
-registers, slicer, ring node and register bank stand right above the south
-pins, and each row's spine registers stand in the band beside the row. The
-top routes on M2 to M7, and M8 and M9 carry only the grid.
+The sizes follow from the tile and the pin groups (``flow/top/geometry.tcl``).
+A band takes its pins at one M5 pin every fourth track (0.192 um) with 2 um
+kept clear either side. Band 0 takes 322 pins (the two valids and fields 0 to
+15 of both buses), so each band is (322 + 1) x 0.192 + 4 = 66.2 um wide. The
+strip holds 546 um2 of synthesized cells, which we allow twice over (scan
+flops, hold and repair buffers) at 30% density across the 236.5 um between the
+bands, above four rows kept for the port buffers: 16.74 um. With the tile of
+R3 (117.720 by 59.940 um), gaps of 1.08 um, 2.16 um of margin and the core
+two rows inside the south and north edges, the die is 608.688 by 262.440 um
+(159,744 um2, 2.32:1, against the outline goal of 187,400 um2). The ratio
+comes out under the 2.5:1 asked for, because the pins need narrower bands than
+first estimated (about 88 um); we did not widen the bands to reach the ratio.
+
+The south edge carries, below band 0, ``rx_valid``, ``tx_valid`` and the
+fields 0 to 15 of both buses interleaved in bit order (receive field 0,
+transmit field 0, receive field 1 and so on, each field's bits together), and
+below band 1 the fields 16 to 31 in the same way. Between the bands, the clock
+pin stands at the middle of the edge, the ring's 136 pins to its west and both
+resets and the scan ports to its east. The order comes from the port lists of
+the neighbours, and ``flow/top/pins.tcl`` derives the groups from the port
+list. Each band's receive, slicer, history, staging and transmit registers
+stand at its foot above its pins, and each row's spine registers in the band
+beside the row. The top routes on M2 to M7, and M8 and M9 carry only the grid.
 
 Power
 ~~~~~
 
 The tile's grid has M1 and M2 rails and M5 and M6 straps, and its supply pins
-are its M6 straps. The top's grid has rails in the band only, M7 straps of
+are its M6 straps. The top's grid has rails in the bands and the strip only, M7 straps of
 0.544 um joining the M6 straps of each tile, and M8 and M9 straps of 1.6 um,
 with its supply pins on M9. On each of M7, M8 and M9 the two nets alternate,
 a strap of each net every 5.4 um. Static IR
@@ -428,6 +448,8 @@ top     672.408 x 278.640 um        187,359.8 um2  T1 to T9, M1
         (2.41:1)
 top     663.552 x 274.320 um        182,025.6 um2  T10
         (2.42:1)
+top     608.688 x 262.440 um        159,744.1 um2  T11, two bands
+        (2.32:1)
 ======  ==========================  =============  ====================
 
 A later RTL change needs a reason from a report, a review or a failing test,
@@ -450,6 +472,13 @@ b4f44fc    the ring inputs' packet boundary      placement of T9: ten cells from
 416655c    the ring input buffers' storage       global routing of T9: setup -15.7 ps at SS
            loads from the fill, pop and the      from ``ring_ret_in_valid`` through the push
            registered ready, not from the push   into 64 storage enables
+fadc983    the top in two spine bands: each      T10 with one central band: its channels
+           band has its own receive, slicer,     were sized to their demand (8.62 of
+           history, staging and transmit         8.64 um), its ECO route left 5,264
+           registers, a spine row serves one     markers there, the band-to-outer-tile
+           lane, and the bands exchange their    nets carried 67 slew violations, and the
+           decisions across the strip;           outer tiles' channel clock feeds left
+           latency stays 18                      44 ps of spread between tiles
 =========  ====================================  ==========================================
 
 The full pass showed that the top's ``scan_out`` ports carried the last flop
