@@ -405,49 +405,6 @@ dict for {name inst_state} $before {
   }
 }
 
-# Channel nets routed again together
-# Each channel between the tiles is as wide as its nets need (8.64 um for
-# 8.62 um in T10), and T10's ECO route found no tracks for the changed
-# channel nets beside the wires of the unchanged ones (5,264 markers). When
-# the ECO changes a net with a pin beyond the band, an outer tile's net, every
-# such net loses its wires, so that the router packs the channels again.
-set band_west 0
-set band_east [[$block getDieArea] xMax]
-set die_middle [expr {$band_east / 2}]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box xMax] <= $die_middle} {
-    set band_west [expr {max($band_west, [$box xMax])}]
-  } else {
-    set band_east [expr {min($band_east, [$box xMin])}]
-  }
-}
-set reach [expr {2 * $dbu}]
-proc leaves_band {net} {
-  upvar #0 band_west band_west band_east band_east reach reach
-  set box [$net getTermBBox]
-  return [expr {[$box xMin] < $band_west - $reach || [$box xMax] > $band_east + $reach}]
-}
-set channel_touched 0
-dict for {name net} $touched {
-  if {[leaves_band $net]} {
-    incr channel_touched
-  }
-}
-set channel_nets 0
-if {$channel_touched} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]] && [$net getWire] ne "NULL" && [leaves_band $net]} {
-      dict set touched [$net getName] $net
-      incr channel_nets
-    }
-  }
-}
-utl::report "ECO: $channel_touched changed nets leave the band, $channel_nets more channel nets routed again"
-
 utl::report "ECO: [expr {[dict size $after] - [dict size $before] + $removed}] cells added, $removed removed ($trimmed hold buffers trimmed), $::eco_pads clock pads, [dict size $touched] nets to reroute"
 dict for {name net} $touched {
   set wire [$net getWire]
