@@ -225,7 +225,7 @@ if {$mode eq "scan_free"} {
   unset_case_analysis [get_ports scan_en]
 }
 set period [sta::time_sta_ui [[get_clocks clk] period]]
-puts "flat_timing: clk period [format %.0f $period] ps, scan_en [expr {$mode eq "func" ? "held 0" : $mode eq "shift" ? "held 1" : "free"}]"
+puts "flat_timing: clk period [format %.0f $period] ps, scan_en [expr {$mode eq "func" ? "held 0" : "free"}]"
 
 # Parasitics
 set top_spef [setting NLC_TOP_SPEF ""]
@@ -421,11 +421,7 @@ foreach {name selection} $boundaries {
     continue
   }
   if {![llength $setup] || ![llength $hold]} {
-    if {$mode eq "shift"} {
-      puts "info boundary/$name/$mode/$corner: no timed path, because the gated flops get no clock edge in shift; scan_free times them"
-    } else {
-      verdict boundary/$name/$mode/$corner 0 "no timed path (setup [describe $setup], hold [describe $hold])"
-    }
+    verdict boundary/$name/$mode/$corner 0 "no timed path (setup [describe $setup], hold [describe $hold])"
     continue
   }
   set ok [expr {[lindex $hold 0] >= $margin}]
@@ -437,8 +433,8 @@ foreach {name selection} $boundaries {
 }
 
 # Scan
-# Every scan flop must see the clock, except in shift. There the kit's clock
-# gate, with its test enable held at 1, passes only falling edges to OpenSTA.
+# Every scan flop must see the clock. The shift constraints leave scan_en
+# free, so every clock gate passes the rising edge in shift too.
 sta::worst_slack_cmd max
 set unclocked {}
 foreach pin $scan_clocks {
@@ -447,11 +443,7 @@ foreach pin $scan_clocks {
   }
 }
 set clocked_detail [string trim "[expr {[llength $scan_clocks] - [llength $unclocked]}] of [llength $scan_clocks] scan flops clocked [lrange $unclocked 0 2]"]
-if {$mode eq "shift"} {
-  puts "info scan_clocked/$mode/$corner: $clocked_detail (gated flops get no rising edge with scan_en held 1)"
-} else {
-  verdict scan_clocked/$mode/$corner [expr {[llength $scan_clocks] > 0 && ![llength $unclocked]}] $clocked_detail
-}
+verdict scan_clocked/$mode/$corner [expr {[llength $scan_clocks] > 0 && ![llength $unclocked]}] $clocked_detail
 if {$mode eq "scan_free"} {
   set scan_hold [worst_path min [list -to $scan_inputs]]
   verdict scan_hold/$mode/$corner [expr {[llength $scan_hold] && [lindex $scan_hold 0] >= 0}] \
