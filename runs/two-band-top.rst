@@ -1,0 +1,122 @@
+Two-band top (T11)
+==================
+
+T10 reached its outer tiles only through the channels between tiles, and its
+channels, its slew misses and its spread of tile clocks all came from that.
+The top was therefore rebuilt with two spine bands (the plan, Floorplan), on
+the routed tile R3 (``build/nlc_tile/views`` written from R3's ``eco``
+database, one corner a session). The tile did not change. Every figure below
+names its stage and the commit that made it.
+
+RTL (fadc983)
+-------------
+
+``nlc_band`` holds one band's receive, slicer, history, staging and transmit
+registers, and eight spine rows serve one lane each. The bands swap their
+decisions across the strip without a register, so latency stays 18. Sign-off's
+bench passed 15 of 15 items on it (``signoff run --only lock,design,bench``:
+``bench_symbols_per_cycle=8 bench_latency_cycles=18``), and again with the
+``reset_arrival`` part of the design review's D1 (bd302ad). Synthesis gives
+16,503 standard cells in the top's own logic (T10: 13,772), since each band
+keeps the whole decision history: 2,698 and 2,627 cells in the band feet,
+862 in each spine row and 4,298 in the strip's logic.
+
+Floorplan and placement (4c0684f)
+---------------------------------
+
+The outline follows from the pin groups and the strip's cells::
+
+  [INFO FLW-0903] nlc_top: tile 117.720 x 59.940 um, bands 66.204 um for 322 pins, strip 16.740 um for 546.4 um2 of cells
+  [INFO FLW-0904] nlc_top: die 608.688 x 262.440 um (2.32:1)
+
+The die is 159,744 um2, within the outline goal of 187,400 um2. Its ratio is
+2.32:1 against the 2.5:1 asked for, because each band is as wide as its 322
+pins need and not the 88 um first estimated. ``make check-floorplan
+LEVEL=top`` passes its 20 checks on the placed database (2e8c685), and each of
+its new checks was seen to fail on a broken copy (a tile moved or flipped, a
+pin moved to the other band or the north edge, a cell between tiles, a row
+between tiles).
+
+Placed (``make top-report`` with a trial global route, ideal clocks):
+
+==========================  ==============
+item                        T11 placed
+==========================  ==============
+setup at SS                 +92.6 ps
+hold at SS / FF             +11.2 / -19.7 ps
+global route overflow       0
+cells in the bands' rows    9.3% of the rows' area
+==========================  ==============
+
+``runs/top_placed_t11.png`` shows the placement, each spine row's cells in
+the colour of its row and the band feet in red. The spine rows' registers
+gather at the band edge that faces the Y tiles.
+
+The scan stitch of this placement still cut the flops into tiers across both
+bands, and two chains ran 2,105 and 1,642 um from flop to flop because their
+strips crossed the strip between the bands. The stitch now keeps each band's
+chains in its own half of the die (4c0684f). T11 itself was built with the
+first stitch.
+
+Clock tree
+----------
+
+First tree (4c0684f). The tree builder built one H-tree over all the top's
+registers from the clock pin. Its branch points fell over the tiles, where no
+row stands, and legalization moved them into the bands and the strip::
+
+  Tile clocks: late leaf clkbuf_leaf_109_clk_regs at (270.8, 14.0) um, registers at 765.3 ps, 22 sinks
+  Tile clocks: 408 leaf buffers, leaf means from 367.8 to 765.3 ps, pads taken as 20.3 ps
+
+The leaf pads chased the strip's leaves with 7,141 pads, and hold repair
+stopped at RSZ-0060. The run was dropped.
+
+Second tree (df97616). The clock pin drives three taps, one at the foot of
+each band and one in the strip, each register joins the tap of its area, and
+the tree builder builds below each tap and each clock gate::
+
+  Register taps: band_0 660, band_1 659, strip 766 clock pins
+  Tile clocks: 375 leaf buffers, leaf means from 190.0 to 502.3 ps, pads taken as 20.3 ps
+  Tile clocks: 1710 buffers, 5 on the register root, registers at 586.7 ps on average, tiles' flops at 586.8 ps
+
+The clock report on the tree step's database (placement estimates, clock
+wires as M5):
+
+=========================  ==================  ==================
+branch                     SS mean (spread)    FF mean (spread)
+=========================  ==================  ==================
+tiles' flops               586.8 (6.5)         401.1 (9.7)
+ungated registers          586.8 (111.8)       382.6 (81.5)
+all                        587.6 (113.5)       393.2 (81.5)
+=========================  ==================  ==================
+
+At SS the tiles and the registers meet, and the tiles stand within 6.5 ps of
+each other (T10 on sign-off's parasitics: 67.1 ps). At FF the tiles are
+18.5 ps later than the registers, against the 10 ps asked for. The hold
+repair of the tree step added 6,714 hold buffers (T10: 6,195).
+
+Global route
+------------
+
+First global route (df97616): no overflow, setup +0.5 ps at SS, and hold
+-29.9 ps at SS (TNS -3,544 ps) and -17.9 ps at FF::
+
+  u_ring_node.u_return_buffer.tail_q[22]$_DFFE_PP_/D  598.13  568.19  -29.94 (VIOLATED)
+
+The strip's ring registers are clocked about 10 ps after the mean arrival
+that their port budgets take, and the tree step had repaired their hold on
+placement estimates. Their setup kept 43 ps or more, so the repair after
+global routing now repairs hold as well as slew (``NLC_GRT_REPAIR`` = hold).
+Second global route: 502 hold buffers, no overflow, setup +0.5 ps at SS, hold
++11.9 ps at SS and +9.9 ps at FF.
+
+The worst setup path runs from ``rx_valid``, whose pin stands below band 0,
+across the strip to band 1's receive clock gate. The gate is clocked at
+304 ps, near its tap, against the mean arrival of 539 ps that the 400 ps
+budget is taken from, so the 300 um of wire keeps only 0.5 ps::
+
+  rx_valid (in)                                  943.39
+  u_band_1/wire2814/Y (BUFx12f_ASAP7_75t_SL)    1027.45
+  u_band_1/wire2813/Y (BUFx12f_ASAP7_75t_SL)    1081.92
+  u_band_1/u_receive_gate.u_icg/ENA             1112.29
+  slack (MET)                                      0.53
