@@ -1,33 +1,30 @@
 Enns-NLC integration
 ====================
 
-``nlc_top`` is a hard macro of 663.552 by 274.320 um (T10) with one clock,
-``clk``. All 846 signal pins stand on M5 along the south edge, inside the
-spine band, so the macro is placed with that edge facing the equalizer and
-carrier recovery. Its supply pins are the M9 straps over the whole die. Inside,
-sixteen copies of the tile ``nlc_tile`` stand in four rows beside the band,
-and the chip never sees them. The macro takes a beat of eight symbols of each
-polarization at each edge and returns it corrected after a fixed latency (see
-Latency). The ports, packets and registers are in the interface document, and
-the function and floorplan in the plan.
+``nlc_top`` is a hard macro of 608.688 by 262.440 um (T11) with one clock,
+``clk``. All 846 signal pins stand on M5 along the south edge, below its two
+spine bands and between them, so the macro is placed with that edge facing
+the equalizer and carrier recovery. Its supply pins are the M9 straps over the
+whole die. Inside, sixteen copies of the tile ``nlc_tile`` stand in four rows
+and four columns beside the bands, and the chip never sees them. The macro
+takes a beat of eight symbols of each polarization at each edge and returns
+it corrected after a fixed latency (see Latency). The ports, packets and
+registers are in the interface document, and the function and floorplan in
+the plan.
 
-Each figure here names its run. The top's current run is T10, built at
-416655c on the tile of run R3 (the tile sources of R2, 5ddbec0), and its
-sign-off was run at 111f482. The tile R3 passes sign-off (SIGNOFF PASS, 26 passed), and
-the top does not (Open items). T10 holds the RTL changes that the plan lists
-since T8 with their reasons (RTL freeze). The ring node's outputs leave
-through output buffers, its inputs decode the packet boundary beside the
-framing count and load their storage from the fill, and the tile's triplet
-register has lost its constant bit. The outline follows the synthesized area
-and is smaller than T8's 672.408 by 278.640 um because of that last change.
-
-To start early, T10 was placed and routed on the views of the tile's clock
-tree database (R3 4_cts) rather than on the routed tile's. ``make signoff``
-builds the top on the routed tile's views. The ECO stage of T10 did not
-converge in its detailed route (5,264 markers in the channels between the
-tiles), and its database was not used, so the signed figures of T10 are those
-of the routed database before the ECO stage. Where T10 has no figure of its
-own, the figure of T8 is kept and marked T8.
+Each figure here names its run. The top's current run is T11, built at
+df97616 and later on the routed views of the tile of run R3 (the tile sources
+of R2, 5ddbec0). The tile R3 passes sign-off (SIGNOFF PASS, 26 passed). T11
+has been placed, its clock trees built and its global route run, and the top
+is not signed off (Open items). T11 holds the RTL change that the plan lists
+after T10 with its reason (RTL freeze). Each spine band has its own receive,
+slicer, history, staging and transmit registers and a spine row for each of
+its four lanes, and the bands exchange their decisions across the strip
+between them without a register, so the latency stays 18 cycles. The outline
+follows from the pins below each band and the cells of that strip, and it is
+smaller than T10's 663.552 by 274.320 um. Figures of T11 that have not been
+measured yet are named as such, and figures of T10 appear only where they are
+marked as belonging to T10's one-band floorplan.
 
 Outline and orientation
 -----------------------
@@ -35,16 +32,48 @@ Outline and orientation
 ==========================  ====================================================
 item                        value
 ==========================  ====================================================
-die                         663.552 x 274.320 um (182,025.6 um2), 2.42:1, origin
-                            at the south-west corner (T10)
-spine band                  x from 248.400 to 415.152 um (166.752 um), with the
-                            only standard-cell rows (T10)
-tiles                       16 of 117.720 x 59.940 um (R3), in four rows of
-                            four, two columns either side of the band, with
-                            8.640 um channels (T10)
+die                         608.688 x 262.440 um (159,744.1 um2), 2.32:1, origin
+                            at the south-west corner (T11)
+spine bands                 band 0 from x = 119.880 to 186.084 um and band 1
+                            from 422.604 to 488.808 um, each 66.204 um wide
+                            with its rows kept 2.052 um clear of the tiles on
+                            either side (T11)
+tiles                       16 of 117.720 x 59.940 um (R3), in four rows and
+                            four columns (T11)
+gaps between tiles          1.080 um between columns 1 and 2, 1.068 to
+                            1.116 um between rows, carrying only the grid (T11)
+south strip                 54 standard-cell rows from y = 0.540 to 15.120 um,
+                            from band 0 to band 1 under the tiles (T11)
 signal routing              M2 to M7
 supply                      M8 and M9 carry only the grid, pins on M9
 ==========================  ====================================================
+
+Tile k = 2 l + p serves lane l and polarization p (X = 0, Y = 1). Lane l
+stands in row l mod 4 of band l div 4, with its X tile west of the band in R0
+and its Y tile east of it in MY, so every tile's pin edge faces its band.
+Columns 1 and 2 therefore stand back to back, and no signal of the top passes
+between two tiles. The rows of tiles have their south edges at y = 17.280,
+78.336, 139.344 and 200.352 um (T11).
+
+======  ======================  ===========  ==========================================
+column  x (um, T11)             orientation  tiles, rows 0 to 3 from the south
+======  ======================  ===========  ==========================================
+0       2.160 to 119.880        R0           ``u_tile_0``, ``_2``, ``_4``, ``_6``
+                                             (X of lanes 0 to 3)
+1       186.084 to 303.804      MY           ``u_tile_1``, ``_3``, ``_5``, ``_7``
+                                             (Y of lanes 0 to 3)
+2       304.884 to 422.604      R0           ``u_tile_8``, ``_10``, ``_12``, ``_14``
+                                             (X of lanes 4 to 7)
+3       488.808 to 606.528      MY           ``u_tile_9``, ``_11``, ``_13``, ``_15``
+                                             (Y of lanes 4 to 7)
+======  ======================  ===========  ==========================================
+
+Standard cells stand only in the two bands and in the south strip. Each
+band's receive, slicer, history, staging and transmit registers stand at its
+foot above its pins, and each spine row's registers in the band beside the
+row's two tiles. The strip holds the ring node, decoder, register bank, reset
+synchronizers, scan ports and the clock root, and it carries every signal
+that crosses between the bands.
 
 The macro is built and checked in R0, with the pins on the south edge.
 Mirroring keeps the direction of each layer, and MY (pins on the south edge in
@@ -58,46 +87,62 @@ Signal pins
 -----------
 
 Each signal pin is an M5 shape of 0.024 by 0.096 um on the die edge at
-y = 0, on every fourth M5 track. Pin ``i``, counted from the west, has its
-centre at x = 250.620 + 0.192 ``i`` um, so the 846 pins run from 250.620 to
-412.860 um. The table gives the order from west to east, as the hand-off
-abstract of T10 has it, and the order is the same as in T8. Bits of a bus
+y = 0, on every fourth M5 track (0.192 um). The pins stand in three stretches
+of the south edge. Pins 0 to 321 stand below band 0, from x = 122.172 to
+183.804 um, pins 322 to 525 between the bands, from 278.220 to 317.196 um,
+and pins 526 to 845 below band 1, from 425.100 to 486.348 um. The stretches
+below the bands are centred on the bands' axes. Between the bands ``clk``
+takes the M5 track nearest the middle of the die (304.344 um), the ring's
+pins stand west of it and the resets and scan pins east of it. The table
+gives the order from west to east, as the pin report of T11
+(``pin_order.rpt``, written by ``flow/top/pins.tcl``) has it. Bits of a bus
 rise from west to east.
 
 ======================  ====================================  ===  =====  ==================================
-pin index               pins                                  dir  layer  x of centres in T10 (um)
+pin index               pins                                  dir  layer  x of centres in T11 (um)
 ======================  ====================================  ===  =====  ==================================
-0 to 31                 ``ring_req_in_data[0]`` to ``[31]``   in   M5     250.620 to 256.572
-32                      ``ring_req_in_ready``                 out  M5     256.764
-33                      ``ring_req_in_valid``                 in   M5     256.956
-34 to 65                ``ring_req_out_data[0]`` to ``[31]``  out  M5     257.148 to 263.100
-66                      ``ring_req_out_ready``                in   M5     263.292
-67                      ``ring_req_out_valid``                out  M5     263.484
-68 to 99                ``ring_ret_in_data[0]`` to ``[31]``   in   M5     263.676 to 269.628
-100                     ``ring_ret_in_ready``                 out  M5     269.820
-101                     ``ring_ret_in_valid``                 in   M5     270.012
-102 to 133              ``ring_ret_out_data[0]`` to ``[31]``  out  M5     270.204 to 276.156
-134                     ``ring_ret_out_ready``                in   M5     276.348
-135                     ``ring_ret_out_valid``                out  M5     276.540
-136                     ``rx_valid``                          in   M5     276.732
-137                     ``tx_valid``                          out  M5     276.924
-138 + 20f to 147 + 20f  ``rx_data[10f+9:10f]``, field f       in   M5     277.116 + 3.84f to 278.844 + 3.84f
-148 + 20f to 157 + 20f  ``tx_data[10f+9:10f]``, field f       out  M5     279.036 + 3.84f to 280.764 + 3.84f
-778                     ``clk``                               in   M5     399.996
-779                     ``ring_rst_n``                        in   M5     400.188
-780                     ``rst_n``                             in   M5     400.380
-781                     ``scan_en``                           in   M5     400.572
-782 to 813              ``scan_in[0]`` to ``[31]``            in   M5     400.764 to 406.716
-814 to 845              ``scan_out[0]`` to ``[31]``           out  M5     406.908 to 412.860
+0                       ``rx_valid``                          in   M5     122.172
+1                       ``tx_valid``                          out  M5     122.364
+2 + 20f to 11 + 20f     ``rx_data[10f+9:10f]``, field f       in   M5     122.556 + 3.84f to 124.284 + 3.84f
+                        from 0 to 15
+12 + 20f to 21 + 20f    ``tx_data[10f+9:10f]``, field f       out  M5     124.476 + 3.84f to 126.204 + 3.84f
+                        from 0 to 15
+322 to 353              ``ring_req_in_data[0]`` to ``[31]``   in   M5     278.220 to 284.172
+354                     ``ring_req_in_ready``                 out  M5     284.364
+355                     ``ring_req_in_valid``                 in   M5     284.556
+356 to 387              ``ring_req_out_data[0]`` to ``[31]``  out  M5     284.748 to 290.700
+388                     ``ring_req_out_ready``                in   M5     290.892
+389                     ``ring_req_out_valid``                out  M5     291.084
+390 to 421              ``ring_ret_in_data[0]`` to ``[31]``   in   M5     291.276 to 297.228
+422                     ``ring_ret_in_ready``                 out  M5     297.420
+423                     ``ring_ret_in_valid``                 in   M5     297.612
+424 to 455              ``ring_ret_out_data[0]`` to ``[31]``  out  M5     297.804 to 303.756
+456                     ``ring_ret_out_ready``                in   M5     303.948
+457                     ``ring_ret_out_valid``                out  M5     304.140
+458                     ``clk``                               in   M5     304.332
+459                     ``ring_rst_n``                        in   M5     304.524
+460                     ``rst_n``                             in   M5     304.716
+461                     ``scan_en``                           in   M5     304.908
+462 to 493              ``scan_in[0]`` to ``[31]``            in   M5     305.100 to 311.052
+494 to 525              ``scan_out[0]`` to ``[31]``           out  M5     311.244 to 317.196
+206 + 20f to 215 + 20f  ``rx_data[10f+9:10f]``, field f       in   M5     363.660 + 3.84f to 365.388 + 3.84f
+                        from 16 to 31
+216 + 20f to 225 + 20f  ``tx_data[10f+9:10f]``, field f       out  M5     365.580 + 3.84f to 367.308 + 3.84f
+                        from 16 to 31
 ======================  ====================================  ===  =====  ==================================
 
-The fields f = 0 to 31 of the two buses alternate, receive field 0, transmit
-field 0, receive field 1 and so on. Field f = 4 l + 2 p + q holds component q
-of lane l and polarization p on both buses, so each receive field sits next
-to the transmit field of the same lane, polarization and component, as the
-equalizer and carrier recovery number them. For example,
-``rx_data[159:150]`` (lane 3, Y, Q) occupies pins 438 to 447 and
-``tx_data[159:150]`` pins 448 to 457.
+Below each band the fields of the two buses alternate, receive field f,
+transmit field f, receive field f + 1 and so on, each field's ten bits
+together. Field f = 4 l + 2 p + q holds component q of lane l and
+polarization p on both buses, so each receive field sits next to the transmit
+field of the same lane, polarization and component, as the equalizer and
+carrier recovery number them. Fields 0 to 15 (lanes 0 to 3) stand below
+band 0, which serves those lanes, and fields 16 to 31 (lanes 4 to 7) below
+band 1. For example, ``rx_data[159:150]`` (lane 3, Y, Q) occupies pins 302 to
+311 and ``tx_data[159:150]`` pins 312 to 321, at the east end of band 0's
+stretch, and ``rx_data[169:160]`` (lane 4, X, I) occupies pins 526 to 535 at
+the west end of band 1's. ``rx_valid`` and ``tx_valid`` serve the whole bus
+and stand at the west end of band 0's stretch.
 
 The control ring's two channels have a two-entry buffer at each input and
 another at each output. ``ring_req_in_ready`` and ``ring_ret_in_ready`` are
@@ -113,73 +158,83 @@ Supplies
 --------
 
 The supply pins are the macro's M9 straps, 1.6 um wide, running north to
-south over the whole core (y from 0.531 to 273.789 um in T10). VSS and VDD
+south over the whole core (y from 0.531 to 261.909 um in T11). VSS and VDD
 alternate every 2.7 um, starting with VSS at x = 0.2 to 1.8 um and VDD at 2.9
-to 4.5 um, which gives each net a strap every 5.4 um. T10 has 123 VSS and 123
-VDD pins. In T8 the macro drew 392.9 mW at TT in the sustained workload,
-35.1 mW of it in the cells of the top level. The power of T10 has not been
-read yet, so that figure of T8 stands. The tile R3 draws 22.03 mW at TT.
+to 4.5 um, which gives each net a strap every 5.4 um. The floorplan database
+of T11 has 113 VSS and 112 VDD strap shapes as pins, the last VSS strap at
+x = 605.0 to 606.6 um. The power of T11 has not yet been measured. The tile R3
+draws 22.03 mW at TT.
 
 The specification allows 3% static drop per rail, 2% to the top and 1% to the
 tile, because the two drops add. Sign-off measures it from ideal sources on
-the M9 straps under 16 um bump pads, on a 50 um lattice per rail with 65
-bumps per rail (T10). In T8 the lattice put VDD at (25 + 50 i, 25 + 50 j) um
-and VSS at (50 + 50 i, 50 + 50 j) um. T10 has 1,520 VDD and 1,560 VSS source
-points on the straps. No share is left for the chip's grid. The bumps must
-stand on that lattice straight on the straps, and any drop between a bump and
-the M9 straps comes on top of the 3%.
+the M9 straps under 16 um bump pads, on a 50 um lattice per rail, with VDD at
+(25 + 50 i, 25 + 50 j) um and VSS at (50 + 50 i, 50 + 50 j) um, which on
+the outline of T11 gives 60 bumps per rail. Each pad feeds the straps of its
+net that run under it, at points 2 um apart. No share is left for the chip's
+grid. The bumps must stand on that lattice straight on the straps, and any
+drop between a bump and the M9 straps comes on top of the 3%.
 
-In T10 the top's drop is 1.54% on VDD (worst at the pins of ``u_tile_15``)
-and 1.64% on VSS (at those of ``u_tile_2``), within its 2% share, and the
-band's own cells see 0.76% and 1.02%. The tile R3 has 0.46% on VDD and 0.48%
-on VSS, within its 1% share. Together they make 2.12% of the 3%, which
-``make ir-split`` passes.
+The static drop of T11 has not yet been measured. The tile R3 has 0.46% on
+VDD and 0.48% on VSS, within its 1% share. The top's drop of T10 (1.54% on VDD
+and 1.64% on VSS) belongs to T10's one-band floorplan and does not apply to
+T11.
 
 Clock insertion
 ---------------
 
-The clock reaches the macro's registers long after the ``clk`` pin, because
-every tile is fed from the pin and the register tree is padded to the
-farthest tile. The clock report on sign-off's parasitics gives these late
-arrivals after the edge at ``clk``. The two rows of T8 have no counterpart in
-the report of T10.
+The clock reaches the tiles' flops and the top's registers long after the
+``clk`` pin, which drives a trunk for the tiles and three taps for the top's
+registers. In the trunk, a root buffer beside ``clk`` drives a buffer at the
+foot of each band, mirrored about the pin. Up each band's axis, one buffer
+between the two lower rows and one between the two upper rows each drive a
+buffer at their two rows, and each row buffer drives a leaf buffer at each
+edge of the band, beside the row's X and Y tile. The feeds are padded to the
+latest one. Of the three register taps, one takes the registers of each band
+and one those of the strip, and a tree stands below each tap and below each
+clock gate. The leaf buffers of these trees are padded until each leaf's
+registers are clocked within one pad of the latest leaf's, and the three taps
+are then delayed alike until the mean arrival at the top's registers equals
+the mean arrival at the tiles' flops, on placement estimates of the slow
+corner. After routing, the ECO stage pads the tiles and the taps again on the
+extracted parasitics at SS and FF. It has not yet run on T11.
 
-=================================  ===  =========================  =========================
-sinks                              run  SS (ps)                    FF (ps)
-=================================  ===  =========================  =========================
-all sinks, 4,072                   T10  592.3 to 659.4,            376.4 to 487.2,
-                                        mean 633.7                 mean 393.0
-top's ungated registers            T10  616.4 to 645.4,            376.4 to 432.9,
-                                        mean 633.4                 mean 401.3
-tiles' flops (pin plus inside)     T10  592.3 to 659.4,            386.7 to 487.2,
-                                        mean 623.0, spread 67.1    mean 431.9, spread 100.6
-top's registers, 3,986             T8   620.5 to 682.1,            385.2 to 423.9,
-                                        mean 665.8                 mean 409.3
-receive port register, 320         T8   659.1 to 665.8             400.3 to 406.7
-=================================  ===  =========================  =========================
+The clock report on the tree step's database of T11 gives these arrivals
+after the edge at ``clk``, on placement estimates with the clock wires taken
+as M5. They are not sign-off figures.
 
-Of the tiles' arrival in T10, 260 ps at SS and 164 ps at FF lie inside the
-tile. The tile's own tree in R3 reaches its flops 218.9 to 272.6 ps after its
-clock pin at SS (skew 53.7 ps) and 137.9 to 172.2 ps at FF (skew 34.3 ps).
+====================================  =========================  =========================
+sinks                                 SS (ps), T11 tree step     FF (ps), T11 tree step
+====================================  =========================  =========================
+tiles' flops (pin plus inside)        mean 586.8, spread 6.5     mean 401.1, spread 9.7
+top's ungated registers               mean 586.8, spread 111.8   mean 382.6, spread 81.5
+all sinks                             mean 587.6, spread 113.5   mean 393.2, spread 81.5
+====================================  =========================  =========================
+
+At SS the tiles' flops and the top's registers meet on these estimates. At FF
+the tiles' flops come 18.5 ps after the registers. The clock report of T11 on
+sign-off's parasitics has not yet been made, and its insertion at SS and FF
+is not yet measured. Of the tiles' arrival, 260 ps at SS and 164 ps at FF lie
+inside the tile, as the clock tree path of R3's views. The tile's own tree in
+R3 reaches its flops 218.9 to 272.6 ps after its clock pin at SS (skew
+53.7 ps) and 137.9 to 172.2 ps at FF (skew 34.3 ps).
 
 The port budgets count from one register, the one whose clock, taken midway
 between its early and late arrival, is nearest the mean of the top's
-registers. In T10 it is ``u_spine_row_1/window_y_q[18]`` at SS, clocked
-547.3 ps (early) to 634.2 ps (late) after the edge at ``clk``, and
-``u_decoder.packet_address_q[8]`` at FF, 341.4 to 392.8 ps. A budget
-therefore assumes that the neighbour's port register is clocked at the same
-time as that reference register, midway between its early and late arrival.
-The chip's tree must reach ``clk`` that much earlier than the neighbours' port
-registers, at both corners, and any mismatch comes out of a budget. A
-neighbour clocked later costs setup at the macro's inputs and hold at its
-outputs, and one clocked earlier costs hold at the inputs and setup at the
-outputs. All minimum budgets are 0 ps. The inputs therefore hold for a
-neighbour that launches at the reference register's clock with no delay at
-all, and a neighbour clocked earlier must make up the difference with its
-clock-to-output and wire delay. The macro pays for the 0 ps with hold
-buffers. T8 had 2,135 of them on the receive bus and 541 on the ring's data
-inputs, and T10 has 6,195 in the top level in all. The hand-off views carry
-the insertion and the reference register (Hand-off views).
+registers. A budget therefore assumes that the neighbour's port
+register is clocked at the same time as that reference register, midway
+between its early and late arrival. The chip's tree must reach ``clk`` that
+much earlier than the neighbours' port registers, at both corners, and any
+mismatch comes out of a budget. A neighbour clocked later costs setup at the
+macro's inputs and hold at its outputs, and one clocked earlier costs hold at
+the inputs and setup at the outputs. All minimum budgets are 0 ps. The inputs
+therefore hold for a neighbour that launches at the reference register's
+clock with no delay at all, and a neighbour clocked earlier must make up the
+difference with its clock-to-output and wire delay. The macro pays for the
+0 ps with hold buffers. In T11 the tree step added 6,714 of them on placement
+estimates, and the repair after global routing 502 more. The reference
+register is found at each corner on sign-off's parasitics, and that of T11
+has not yet been found. The hand-off views carry the insertion and the
+reference register (Hand-off views).
 
 Port budgets
 ------------
@@ -212,10 +267,12 @@ Each input is driven by a BUFx4_ASAP7_75t_L and each output loads 4 fF, and
 in sign-off ``clk`` is driven by a BUFx4_ASAP7_75t_L as well. ``scan_en``
 gets 200 ps because it reaches all flops and clock gates of the top and of
 the sixteen tiles, and this leaves about 250 ps for its distribution. The
-resets get half the period to their synchronizers beside the south pins, and
-their metastability is left to the synchronizers. The ring's inputs and
-outputs get half the period each. T10 does not meet the ring input budget
-yet (see Open items).
+resets get half the period to their synchronizers in the strip beside the
+south pins, and their metastability is left to the synchronizers. The ring's
+inputs and outputs get half the period each. ``rx_valid`` stands below band 0
+and also reaches band 1, so the macro's share of its period includes the wire
+across the strip. Whether T11 meets the budgets inside is not yet measured
+(Open items).
 
 Reset sequence
 --------------
@@ -253,27 +310,39 @@ Scan
 ----
 
 Each flop is a scan flop without asynchronous reset, and the macro has 32
-chains. Chain k runs from ``scan_in[k]`` through a share of the top's 4,056
-scan flops, then through chain k mod 2 (1,109 flops in R3) of tile k div 2,
-and reaches ``scan_out[k]`` through an AND with ``scan_en`` beside the port,
-so ``scan_out`` is low in operation. In T10 each chain holds 1,235 or 1,236
-flops, and all 39,544 scan flops (the top's 4,056 and 16 x 2,218 in the
-tiles) are on a chain. The kit's scan flop has only an inverted output, and
-each flop inverts. A chain of 1,235 flops therefore delivers the inverse of
-what it was given, and a chain of 1,236 the true value. The flow's reports
+chains. Chain k runs from ``scan_in[k]`` through a share of the top's scan
+flops, then through chain k mod 2 (1,109 flops in R3) of tile k div 2, and
+reaches ``scan_out[k]`` through an AND with ``scan_en`` beside the port, so
+``scan_out`` is low in operation. The stitch takes each chain's share from the
+half of the die where its tile stands. Chains 0 to 15 therefore serve the
+tiles of band 0 and chains 16 to 31 those of band 1, and no chain crosses the
+strip between the bands. In T11 the top has 5,003 scan flops, 156 or 157 on
+each chain, so each chain holds 1,265 or 1,266 flops, and all 40,491 scan
+flops (the top's 5,003 and 16 x 2,218 in the tiles) are on a chain. The kit's scan flop has only an inverted output, and
+each flop inverts. A chain of 1,265 flops therefore delivers the inverse of
+what it was given, and a chain of 1,266 the true value. The flow's reports
 list each chain in shift order (the top's and the tile's
 ``scan_chains.txt``).
 
-Shift runs at 100 MHz (10 ns) on ``clk`` with ``scan_en`` held at 1, which
-opens all clock gates and the ``scan_out`` gates. A bit set up on
-``scan_in[k]`` before edge n is on ``scan_out[k]`` after edge n + L - 1, for
-a chain of L flops, so 1,236 edges load or unload every chain in T10. Shift
-setup keeps +7.68 ns at SS (T10). The inputs and outputs keep their 445 ps
-budgets and ``scan_en`` its 200 ps. The values of ``rst_n`` and
-``ring_rst_n`` do not matter while shifting. After scan, both resets are
-applied before operation. The shift simulation of T8 passed through all 32
-chains. The same simulation was started on T10, and its result is not
-recorded yet. The tile's own shift check on R3 shifted 65 of 65 bits right.
+T11 was stitched before the chains were kept to their half of the die. That
+stitch cut the top's flops into tiers across both bands, and in its placed
+database chains 7, 16, 24 and 28 take flops from beyond the middle of the
+die. The chain lengths above are those of T11, and a top stitched again has
+its chains listed in its own report.
+
+Shift runs at 100 MHz (10 ns) on ``clk``. On the tester ``scan_en`` is held
+at 1 for the whole shift, which opens all clock gates and the ``scan_out``
+gates. A bit set up on ``scan_in[k]`` before edge n is on ``scan_out[k]``
+after edge n + L - 1, for a chain of L flops, so 1,266 edges load or unload
+every chain in T11. The shift constraints leave ``scan_en`` free rather than
+holding it at 1, because the timer passes no edge through a clock gate whose
+test enable is held at 1 and would leave the scan hop into every gated flop
+untimed. Sign-off therefore times each scan hop at the shift period with hold
+at SS and FF. The inputs and outputs keep their 445 ps budgets and
+``scan_en`` its 200 ps. The values of ``rst_n`` and ``ring_rst_n`` do not
+matter while shifting. After scan, both resets are applied before operation.
+The shift timing and the shift simulation of T11 have not yet been run. The
+tile's own shift check on R3 shifted 65 of 65 bits right.
 
 Latency
 -------
@@ -315,14 +384,9 @@ constraints                            ``nlc_top_func.sdc``,                the 
 the slice placement script, its check with the verdict helper that the check
 sources, and the places that the placement assigned.
 
-The hand-off is written from T10 and R3. The abstract of T10 carries the 846
-signal pins of the netlist's 846 ports on the south edge and VDD and VSS on
-M9. The hand-off check on T10 gives 94 passed and 8 failed. The top's timing
-view is optimistic for output hold against sign-off by 28.4 ps at SS and
-15.9 ps at FF (``tx_data[50]``), and its shift setup at ``scan_en`` differs
-from sign-off by -25.2 ps at SS and -17.1 ps at FF. The checks on bad inputs
-fail, as they must. The layout of T10 still holds the two LVS shorts of the
-open items.
+The hand-off of T11 has not been written yet, because T11 has no final
+database. The views written from T10 have T10's one-band outline and pin
+order and do not apply to T11. No hand-off check has been run on T11.
 
 Slice placement and its check
 -----------------------------
@@ -358,71 +422,42 @@ check reads an OpenDB database, which the hand-off does not carry.
 Open items
 ----------
 
-The top is not signed off. Every sign-off group was run on T10, on the routed
-database before its ECO stage, because that stage's detailed route did not
-converge. T10 was built on the tile's clock tree views (R3 4_cts) to start
-before the tile was routed, while sign-off reads the routed tile's views, and
-this causes the tile abstract and LVS items. ``make signoff`` builds the top on the
-routed tile's views. These items stay open in the sign-off pending list, each
-with the run that it comes from.
+The top is not signed off. T11 has been placed, its clock trees built and its
+global route run, and its detailed route, ECO stage, sign-off
+and hand-off are still to come. The open items of T10 came from its one-band
+floorplan, with its channels between the tiles, and from the tile's clock
+tree views that T10 was built on. T11 has neither, but whether it clears
+those items is known only from its own sign-off.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 48 30
 
    * - item
-     - figure
+     - state on T11
      - for the chip
-   * - setup at SS, ``func``
-     - -29.4 ps, 14 endpoints (-167 ps in all), from ``ring_req_in_data[4]``
-       to ``u_ring_node.u_request_buffer.out_data[4]`` (T10, T8 had -52.2 ps
-       over 179 endpoints). The path holds nine or ten hold buffers that the
-       tree step placed on placement estimates, with 35 to 47 ps of hold left
-       at FF. The ECO stage's trim of those buffers and its sizing took the
-       extracted setup to +15.1 ps before its route. Setup keeps +121.2 ps at
-       TT and +188.2 ps at FF (T10).
-     - The ring input budget of 445 ps is not met inside.
-   * - hold in ``func`` and ``shift``
-     - -27.2 ps at SS (39 endpoints), -11.8 ps at TT (22) and -13.2 ps at FF
-       (28) in T10, from ``u_tile_4/out_soft[0]`` to
-       ``u_spine_row_1/return_soft[0]`` at SS and TT, because the clock tree
-       views that T10 was built on have a clock-to-output 29 ps (SS) and
-       21 ps (FF) slower than the routed tile's that sign-off reads. At FF the
-       worst path runs from ``scan_in[18]`` to ``u_register_bank.map[14]``.
-       The ECO stage repairs hold on the routed views.
-     - inside the macro, apart from the hold of ``scan_in`` at FF
-   * - slew
-     - 67 pins over 0.32 ns at SS (17 at TT, 2 at FF), worst 0.391 ns at
-       ``wire10842/A`` and ``wire10968/A``, wire buffers of ``repair_design``
-       on the nets from the band to the tiles (T10, T8 had 111 pins, worst
-       0.395 ns). The ECO stage's slew repair on extracted parasitics (88
-       buffers on T10) is not in the signed database.
+   * - timing in ``func`` and ``shift``
+     - Not yet measured on sign-off's parasitics. After the second global
+       route the estimates give setup +0.5 ps at SS and hold +11.9 ps at SS
+       and +9.9 ps at FF (T11). The worst setup path runs from ``rx_valid``
+       across the strip to band 1's receive clock gate.
+     - The budgets stand. ``rx_valid`` keeps almost no margin inside on
+       these estimates.
+   * - clock of the tiles against the registers
+     - On the tree step's placement estimates the tiles' flops come later
+       than the registers at FF (Clock insertion). The ECO stage, which pads
+       the tiles and the taps on extracted parasitics, has not yet run.
      - inside the macro
-   * - flat timing across the levels
-     - tile-to-spine hold -39.1 ps at SS and -13.5 ps at FF (142 endpoints
-       under the 25 ps margin at FF), from ``u_tile_4`` to
-       ``u_spine_row_1/return_soft[0]``, for the same reason as the hold
-       item above. Spine-to-tile hold at FF -4.6 ps (50 endpoints under
-       25 ps; T8 -17.2 ps over 350), scan input of the tiles -6.1 ps at FF
-       (5 under 25 ps), and setup -3.1 ps at SS inside ``u_tile_7`` (T10,
-       all six cases, each corner alike in ``func``, ``shift`` and
-       ``scan_free``).
+   * - scan chains
+     - T11 was stitched before the chains were kept to their half of the
+       die (Scan). The shift simulation has not yet been run.
+     - Test patterns need the chain lists of the signed database.
+   * - power and static drop
+     - Not yet measured on T11.
+     - The bumps follow the lattice of Supplies.
+   * - detailed route, DRC, LVS and the tile abstract
+     - Not yet run on T11.
      - inside the macro
-   * - router marker
-     - one spacing marker between VSS and a repair buffer's net on M3 at
-       305.037, 223.584 um, left by T10's detailed route after 64
-       iterations.
-     - inside the macro
-   * - tile abstract
-     - 10 differences from the abstract that the layout was made with, in the
-       obstructions on the threshold layers and M1 to M6 (T10). T10 was
-       placed and routed on the abstract of the tile's clock tree database,
-       and sign-off reads the routed tile's abstract.
-     - inside the macro
-   * - LVS shorts
-     - 2 shorts between the top's wires and the inside of a tile, from
-       ``u_tile_6`` to ``tile_out_valid[6]`` and ``tile_win_own[380]`` and
-       from ``u_tile_4`` to ``tile_out_soft[111]`` and ``tile_out_valid[4]``
-       (T10), at pins where the two abstracts differ. T8, routed on the
-       routed tile's views, had none.
-     - inside the macro, but the layout of T10 is not LVS clean
+   * - hand-off views
+     - Not yet written for T11.
+     - The views of T10 do not apply.
