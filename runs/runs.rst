@@ -372,3 +372,47 @@ records named, and in ``runs/signoff.csv``.
      - 3,466
      - 1,115 cells added, 4,413 nets routed again
      - closure-fourth-pass
+   * - T11 place
+     - 4c0684f
+     - top, two bands
+     - detailed placement, trial global route
+     - +92.6
+     - 0
+     - -19.7
+     - 0
+     -
+     - 159,744.1 die
+     - two-band-top
+   * - T11 tree 1
+     - 4c0684f
+     - top, two bands
+     - clock tree from the clock pin alone: strip registers 400 ps late, hold repair stopped (RSZ-0060), dropped
+     -
+     -
+     -
+     -
+     -
+     - 7,141 leaf pads
+     - two-band-top
+   * - T11 tree 2
+     - df97616
+     - top, two bands
+     - clock tree from three register taps, tile trunk up each band
+     - -34.2
+     -
+     - +9.2
+     -
+     -
+     - 6,714 hold buffers
+     - two-band-top
+   * - T11 GRT
+     - df97616
+     - top, two bands
+     - global route with hold repair after it
+     - +0.5
+     - 0
+     - +9.9 (SS +11.9)
+     - 0
+     -
+     - 502 hold buffers added
+     - two-band-top

@@ -120,3 +120,79 @@ budget is taken from, so the 300 um of wire keeps only 0.5 ps::
   u_band_1/wire2813/Y (BUFx12f_ASAP7_75t_SL)    1081.92
   u_band_1/u_receive_gate.u_icg/ENA             1112.29
   slack (MET)                                      0.53
+
+Detailed route and final report (df97616 to 0429c48)
+----------------------------------------------------
+
+The detailed route (12 threads) ended with no marker after 1 h 27 min and 42
+passes, 259,721 vias. Its memory peaked at 48.0 GB, all but the whole of the
+machine's 48 GB, in the stubborn-tile passes near the end::
+
+  [INFO DRT-0195] Start 9th stubborn tiles iteration.
+      Completing 50% with 29 violations.
+      elapsed time = 00:08:13, memory = 46522.01 (MB).
+  [INFO DRT-0199]   Number of violations = 0.
+
+The flow's final report (extracted parasitics, the flow's constraints with
+23 ps of hold uncertainty on the tiles' clock pins) gives setup +9.5 ps at SS
+on the same ``rx_valid`` path, 12 slew misses (worst 382 ps against 320 ps on
+the window inputs of ``u_spine_row_6`` and ``u_spine_row_2``), and 1,602 hold
+misses, the worst at FF from a spine row register into a tile::
+
+  Startpoint: u_spine_row_3/window_x_q[23]$_DFF_P_
+  Endpoint: u_tile_7 (rising edge-triggered flip-flop clocked by clk)
+  Corner: fast
+    148.12   49.10   68.07 ^ tile_clock_band_0/A (BUFx24_ASAP7_75t_L)
+    146.46   48.58  147.85 ^ tile_clock_band_0_upper/A (BUFx24_ASAP7_75t_L)
+                          -34.79   slack (VIOLATED)
+
+The tile trunk runs 150 um from the root to each band's foot and 157 um up
+the axis to the upper branch, each on one BUFx24, with 148 ps of slew at FF.
+Balanced at SS on placement estimates, the routed tiles come late at FF,
+because the trunk's wire delay does not fall with the corner as the
+registers' buffered tree does. Nets from the strip to the bands also take a
+short cut through the gaps between tiles: 32 nets of 29,790 have wire in a
+gap between tiles in
+the routed DEF (``clk`` itself, ``level[4]``, ``map[3]`` and 29 repair
+buffers' nets on the way from the strip to band 0), where the plan keeps the
+gaps for the grid. The floorplan check sees cells only, and no routing
+blockage keeps wires out of the gaps.
+
+``runs/top_routed_t11.png`` shows the routed top (supplies hidden) and
+``runs/top_clock_t11.png`` its clock nets, with ``clk`` through the gap
+between columns 1 and 2 and along the gap above row 0.
+
+Routed cells by kind (``scripts/cell_kinds.tcl`` on ``6_final.odb``; the
+script failed on the first try because it did not know the register taps,
+and now counts them as clock buffers):
+
+=================================  ==========  ==========
+kind                               T10         T11
+=================================  ==========  ==========
+logic                              9,703       11,471
+sequential (flops, clock gates)    4,069       5,029
+clock buffers and inverters        1,271       2,493
+hold buffers                       6,195       7,216
+repair buffers and repeaters       3,905       2,180
+port buffers                       813         813
+scan stitch cells                  64          64
+standard cells                     26,020      29,266
+=================================  ==========  ==========
+
+The repeaters fell by 1,725, since no net runs through a channel. The hold
+buffers rose by 1,021 and the clock cells by 1,222, of which 1,653 are leaf
+pads that bring the early leaves of the separate trees below each tap and
+clock gate up to the latest leaf.
+
+Trunk repeaters, a trial that was not kept
+------------------------------------------
+
+A repeater every 40 um on the tile trunk (placement and tree only, in a
+scratch build) fed the sixteen tiles within 3.4 ps of each other before any
+pad, 440 ps after the clock pin at SS against 288 to 320 ps without. The
+clock report on its tree-step database (placement estimates) gave tiles at
+618.4 ps and ungated registers 444.5 to 676.3 ps at SS (spread 231.8 ps),
+and at FF tiles 23.8 ps after the registers, against 18.5 ps without. The
+estimates did not show the gain, and the change was not committed. The
+routed trunk's slew, not its placement estimate, is the cause found above,
+and its test needs a routed run.
