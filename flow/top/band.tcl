@@ -125,3 +125,36 @@ dict for {lane insts} $row_cells {
   set y0 [expr { max($y0, [lindex $foot_tops $band] + $row_height) }]
   add_region spine_row_$lane [list $x0 $y0 $x1 $y1] $insts
 }
+
+# Gaps between tiles
+# The gaps carry only the grid. In T11 the router took 32 nets from the
+# strip to a band through them, so each gap gets a routing obstruction on
+# M2 to M6. M7 stays open, because the grid's M7 straps cross the gaps and
+# an obstruction under them would read as a short.
+set tile_boxes [lmap inst $::top_geometry::tiles {
+  set box [$inst getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+set gap_limit [to_dbu 10.0]
+set gap_boxes {}
+foreach a $tile_boxes {
+  foreach b $tile_boxes {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    # b east of a, rows overlapping
+    if {$bx0 >= $ax1 && $bx0 - $ax1 <= $gap_limit && min($ay1, $by1) > max($ay0, $by0)} {
+      lappend gap_boxes [list $ax1 [expr {max($ay0, $by0)}] $bx0 [expr {min($ay1, $by1)}]]
+    }
+    # b north of a, columns overlapping
+    if {$by0 >= $ay1 && $by0 - $ay1 <= $gap_limit && min($ax1, $bx1) > max($ax0, $bx0)} {
+      lappend gap_boxes [list [expr {max($ax0, $bx0)}] $ay1 [expr {min($ax1, $bx1)}] $by0]
+    }
+  }
+}
+set tech [[ord::get_db] getTech]
+foreach box $gap_boxes {
+  foreach layer_name {M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$box
+  }
+}
+utl::info FLW 926 "nlc_top: [llength $gap_boxes] gaps between tiles closed to signal routing on M2 to M6"
