@@ -64,7 +64,7 @@
       "+test=extremes",
       "+test=reset_cases",
       "+test=ring_stall,merge_stall",
-      "+test=commit_wait,commit_ahead,reset_alone,reset_arrival",
+      "+test=commit_wait,commit_ahead,reset_alone,reset_arrival,reset_return_frame",
       "+test=error_saturation,address_range"
     ]
   },

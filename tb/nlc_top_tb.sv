@@ -31,6 +31,8 @@ module nlc_top_tb;
   localparam int ROW_WAIT = 327;
   localparam int ROW_EXPECT = 328;
   localparam int ROW_EXPECT_VALID = 648;
+  localparam int ROW_RET_IN_CHECK = 649;
+  localparam int ROW_RET_IN_READY = 650;
 
   // ring entries
   localparam logic [3:0] KIND_REQUEST = 4'd1;
@@ -223,6 +225,7 @@ module nlc_top_tb;
   int checked_passing = 0;
   int checked_own = 0;
   int checked_must = 0;
+  int checked_ready = 0;
   int block_resets = 0;
   int ring_resets = 0;
   int transmit_cuts = 0;
@@ -604,6 +607,18 @@ module nlc_top_tb;
     end
   endfunction
 
+  // ring_ret_in_ready as sampled at the coming edge, at the rows that give it
+  function automatic void check_return_ready();
+    logic [ROW_WIDTH-1:0] row;
+    if (edge_row > last_edge) return;
+    row = rows[edge_row];
+    if (!row[ROW_RET_IN_CHECK]) return;
+    if (ring_ret_in_ready !== row[ROW_RET_IN_READY]) begin
+      fail($sformatf("ring_ret_in_ready expected %b seen %b", row[ROW_RET_IN_READY], ring_ret_in_ready));
+    end
+    checked_ready++;
+  endfunction
+
   // upstream and downstream drivers
 
   function automatic bit entry_ready(int start, int flags, int e);
@@ -853,6 +868,8 @@ module nlc_top_tb;
     end else begin
       drive_edge(c + 1, edge_row + 1);
     end
+    if (ring_active) check_return_ready();
+    if (done) return;
     if (ring_active) drive_ring(c);
     take_request_out = ring_active && ring_req_out_valid && ring_req_out_ready;
     take_return_out = ring_active && ring_ret_out_valid && ring_ret_out_ready;
@@ -922,9 +939,9 @@ module nlc_top_tb;
       $display("FIGURE latency_cycles %0d", latency);
       $display("FIGURE cycles %0d", cycle);
     end
-    $display("%s: checked %0d beats, %0d forwarded words, %0d passing packets, %0d responses, %0d timed words, %0d block and %0d ring resets (%0d with tx_valid falling at the reset edge) in %0d cycles",
-             test_name, checked_beats, checked_forwarded, checked_passing, checked_own, checked_must, block_resets,
-             ring_resets, transmit_cuts, c - part_base);
+    $display("%s: checked %0d beats, %0d forwarded words, %0d passing packets, %0d responses, %0d timed words, %0d ready edges, %0d block and %0d ring resets (%0d with tx_valid falling at the reset edge) in %0d cycles",
+             test_name, checked_beats, checked_forwarded, checked_passing, checked_own, checked_must, checked_ready,
+             block_resets, ring_resets, transmit_cuts, c - part_base);
     next_part(c);
   endfunction
 
@@ -987,6 +1004,7 @@ module nlc_top_tb;
     checked_passing = 0;
     checked_own = 0;
     checked_must = 0;
+    checked_ready = 0;
     block_resets = 0;
     ring_resets = 0;
     transmit_cuts = 0;

@@ -24,6 +24,8 @@ ROW_LAST = 326
 ROW_WAIT = 327
 ROW_EXPECT = 328
 ROW_EXPECT_VALID = 648
+ROW_RET_IN_CHECK = 649
+ROW_RET_IN_READY = 650
 
 # ring entries: kind in [63:60], flags in [59:52], earliest edge in [51:32], word in [31:0]
 KIND_REQUEST = 1
@@ -63,6 +65,7 @@ class Scenario:
         self.order = []
         self.settings = []
         self.waits = set()
+        self.return_ready = {}
         self.node = m.RingNode()
         self.changes = []
         self.ring_free = 0
@@ -137,6 +140,10 @@ class Scenario:
     def passing(self, words, earliest):
         for index, word in enumerate(words):
             self.returns.append((earliest, word, FLAG_START if index == 0 else 0))
+
+    def expect_return_ready(self, edge, ready):
+        """ring_ret_in_ready as sampled at edge, checked by the bench."""
+        self.return_ready[edge] = ready
 
     def expect_order(self, sources):
         """Sources of the return packets that follow the latest ring reset."""
@@ -230,6 +237,9 @@ class Scenario:
             row |= (1 if e in self.waits else 0) << ROW_WAIT
             row |= tx[e][1] << ROW_EXPECT
             row |= tx[e][0] << ROW_EXPECT_VALID
+            if e in self.return_ready:
+                row |= 1 << ROW_RET_IN_CHECK
+                row |= self.return_ready[e] << ROW_RET_IN_READY
             rows.append(row)
         with open(os.path.join(CASES, f"{self.name}_edges.hex"), "w") as handle:
             handle.write(BANNER)
@@ -1014,11 +1024,54 @@ def reset_arrival():
     return sc.trim(u + 250)
 
 
+# return packets that meet a block reset at their header or inside it
+
+def reset_return_frame():
+    sc = Scenario("reset_return_frame", 1600, 118)
+    rng = sc.rng
+    sc.traffic(11, 1600, 0.8)
+    sc.configure(random_config(rng), 16, commit_at=40)
+
+    # The upstream node offers the words of the packets back to back from edge h, and the return output stays
+    # ready, so a word moves at each edge at which ring_ret_in_ready is high. From t + 4 to u + 3 ready is high
+    # only while a packet that began by edge t + 3 is still arriving (Enns-NLC interface, Block reset).
+    def round_at(h, t, length, counts):
+        lasts = []
+        for index, count in enumerate(counts):
+            sc.passing(passing_packet(rng, count, 0xC00 + (h % 64) * 4 + index), h)
+            lasts += [False] * count + [True]
+        u = sc.block_reset(t, length)
+        sc.valid_at(u + 2)
+        sc.valid_at(u + 3)
+        moved = 0
+        inside = False
+        edge = h - 2
+        while moved < len(lasts) or edge <= u + 4:
+            ready = inside if t + 4 <= edge <= u + 3 else True
+            sc.expect_return_ready(edge, int(ready))
+            if ready and edge >= h and moved < len(lasts):
+                inside = not lasts[moved]
+                moved += 1
+            edge += 1
+
+    # the first header taken at each edge from t - 4 to t + 3, at which the reset takes effect
+    e = 100
+    for ahead in range(-4, 4):
+        round_at(e, e - ahead, 10, [5, 3])
+        e += 90
+
+    # one-word, two-word and long packets whose header is taken at t + 3
+    for counts in ([0, 4], [1, 4], [20, 2], [15, 0, 6]):
+        round_at(e, e - 3, 10, counts)
+        e += 90
+    return sc.trim(e + 40)
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     for builder in (workload, gaps, block_reset, reset_pulse, ring_reset, commit, ring, extremes, reset_cases,
                     ring_stall, merge_stall, error_saturation, address_range, commit_wait, commit_ahead,
-                    reset_alone, reset_arrival):
+                    reset_alone, reset_arrival, reset_return_frame):
         sc = builder()
         tx = sc.write()
         beats = sum(1 for valid, _ in tx if valid)
