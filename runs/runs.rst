@@ -416,3 +416,14 @@ records named, and in ``runs/signoff.csv``.
      -
      - 502 hold buffers added
      - two-band-top
+   * - T11
+     - df97616
+     - top, two bands
+     - routed on the routed tile's views, no router marker; sign-off before the ECO stage
+     - -13.6 (sign-off)
+     - -13.6 (sign-off)
+     - -21.5 (sign-off, FF)
+     - 0
+     - 0 (router); drc passed
+     - 159,744.1 die, 29,266 cells
+     - two-band-top

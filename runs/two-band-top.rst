@@ -196,3 +196,80 @@ and at FF tiles 23.8 ps after the registers, against 18.5 ps without. The
 estimates did not show the gain, and the change was not committed. The
 routed trunk's slew, not its placement estimate, is the cause found above,
 and its test needs a routed run.
+
+Sign-off of T11 before its ECO stage
+------------------------------------
+
+``signoff run`` with every group ran on T11's routed database before any ECO
+stage (``base/6_final.odb``, through a copy of the configuration that names
+that database, so its record group has no row for it)::
+
+  PASS  lvs          7 of 7 items passed, 942 s
+  PASS  routing      6 of 6 items passed, 1008 s
+  PASS  ir           2 of 2 items passed, 1141 s
+  PASS  drc          3 of 3 items passed, 4400 s
+  FAIL  slack        23 of 30 items passed, 115 s
+  FAIL  clocks       5 of 10 items passed, 340 s
+  FAIL  electrical   7 of 13 items passed, 114 s
+  FAIL  levels       0 of 1 items passed, 0 s
+  SIGNOFF FAIL nlc_top_base (not signed off): 25 passed; failed: slack, clocks, electrical, levels, record
+
+=========================  ==========================  ==========================
+item                       T10 (before its ECO)        T11 (before its ECO)
+=========================  ==========================  ==========================
+setup, func, SS            -29.4 ps, 14 endpoints      -13.6 ps, 1 endpoint
+hold, SS / TT / FF         -27.2 / -11.8 / -13.2 ps    -37.7 / -17.7 / -21.5 ps
+slew misses at SS          67                          12
+port register skew at SS   passed                      112.9 ps (44.45 allowed)
+macros, lvs, routing       failed (early start)        passed
+drc                        passed, 376 windows         passed, 330 windows
+IR drop VDD / VSS          1.54% / 1.64%               1.64% / 1.28%
+power at TT                386.6 mW                    389.6 mW
+=========================  ==========================  ==========================
+
+Building on the routed tile's views removed the abstract and LVS items of
+T10. The levels group failed because the tile's bench reads the top's RTL,
+which changed, so the tile's own sign-off is run again on the current files.
+
+The worst paths, each from sign-off's reports:
+
+- Setup at SS, -13.6 ps: ``rx_valid`` to ``u_band_1/u_receive_gate``, the
+  path described at global routing.
+- Hold at SS, -37.7 ps: ``u_band_1/receive_data_q[0]`` to
+  ``ring_reset_q``'s scan input. T11's chains were stitched across the halves
+  of the die, and the strip's flops sit on leaves that the leaf pads made
+  late. The stitch now keeps each band's chains in its half.
+- Hold at FF, -21.5 ps: ``u_spine_row_3/window_x_q[23]`` into ``u_tile_7``,
+  the tile trunk's lateness at FF described above.
+- Port skew, 112.9 ps at SS: ``u_band_1/tx_fields[150]`` clocked at 394 ps
+  against the mean of 507 ps. Each band's port registers hang from their own
+  tap, and the three trees were matched on placement estimates.
+
+The clock report on sign-off's parasitics (``make clock-report``):
+
+=========================  ==================  ==================
+branch                     SS mean (spread)    FF mean (spread)
+=========================  ==================  ==================
+tiles' flops               562.1 (24.7)        381.2 (28.8)
+ungated registers          523.3 (193.9)       328.2 (82.9)
+=========================  ==================  ==================
+
+The tiles stand within 24.7 ps of each other at SS (T10: 67.1 ps) and
+28.8 ps at FF (T10: 100.6 ps), but 38.8 ps and 53.0 ps after the registers.
+On placement estimates the tree step had them together at SS.
+
+Flat timing (``make flat-timing``, all six cases) passes tile-to-spine hold
+(+50.2 ps at FF, T10 -13.5 ps) and fails spine-to-tile hold at FF (-26.6 ps,
+2,645 endpoints under the 25 ps margin) and the scan hop into the tiles at FF
+(-16.0 ps). Shift is now judged like scan_free and times the band-to-tile
+scan hops in both, as the design review's D2 asks.
+
+The project's own checks on the routed database all pass: scan shift through
+all 32 chains (40,491 flops, 2,568 s), reset (0 unknown of 15,949 samples),
+SLVT 8.6% and the floorplan check (20 of 20).
+
+Not run on T11: its ECO stage, the hand-off views and their check, and the
+clean ``make signoff``. The next build takes the stitch by halves and the
+obstructions in the gaps, and needs the tile trunk and the port registers
+balanced on routed parasitics: the ECO stage's balance does that on the
+extracted parasitics of both corners.
