@@ -427,3 +427,14 @@ records named, and in ``runs/signoff.csv``.
      - 0 (router); drc passed
      - 159,744.1 die, 29,266 cells
      - two-band-top
+   * - R3 again
+     - 7e7cc7d
+     - tile
+     - sign-off only, on the current files (the tile's bench reads the two-band top's RTL)
+     - +15.9 (sign-off)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - 0
+     - 7,056.1 die
+     - two-band-top

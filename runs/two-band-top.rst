@@ -229,7 +229,10 @@ power at TT                386.6 mW                    389.6 mW
 
 Building on the routed tile's views removed the abstract and LVS items of
 T10. The levels group failed because the tile's bench reads the top's RTL,
-which changed, so the tile's own sign-off is run again on the current files.
+which changed. The tile's own sign-off was run again on the current files at
+7e7cc7d with ``--record``: SIGNOFF PASS, 27 passed, with the same figures as
+R3. ``make ir-split`` then passes: 0.48% tile and 1.64% top, 2.12% in all
+against 3%.
 
 The worst paths, each from sign-off's reports:
 

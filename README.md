@@ -13,7 +13,7 @@ register bank.
 ![routed top, run T11: sixteen tiles in four columns, two spine bands with their routing, and the strip between the bands along the south edge](runs/top_routed_t11.png)
 
 The design is not signed off. The tile passes sign-off (SIGNOFF PASS, run R3
-at 416655c). The top was rebuilt with two spine bands, so that every tile's
+at 416655c, run again on the current files at 7e7cc7d with 27 passed). The top was rebuilt with two spine bands, so that every tile's
 pin edge abuts a band and no signal runs in a channel between tiles (the plan,
 Floorplan). Its first build, T11 (built at df97616 on R3's routed views), is
 routed with no router marker, and its sign-off on the routed database before
@@ -21,7 +21,9 @@ its ECO stage ends SIGNOFF FAIL with 25 groups passed. The layout deck, LVS,
 the macro abstract check, routing, static IR drop, equivalence, the bench,
 the gate-level bench, mutants and coverage pass. Setup (-13.6 ps at SS on one
 endpoint), hold (-37.7 ps at SS, -21.5 ps at FF), slew (12 pins), the port
-registers' clock skew and the tile's stale sign-off record stay open. T11's
+registers' clock skew stay open, and the levels group found the tile's
+sign-off older than the two-band RTL, which the tile's run at 7e7cc7d has
+since renewed. T11's
 ECO stage has not run. Its record is `runs/two-band-top.rst`.
 
 The one-band top's passes are in `runs/closure-fourth-pass.rst` (T10),
@@ -46,11 +48,11 @@ reasons, in the plan (RTL freeze).
 | edges | buses and ring on the south edge, interleaved; tile pins facing the spine | 846 pins on the south edge: 322 below band 0, 320 below band 1, 204 between them with `clk` at the middle; every tile's pin edge on its band (`make check-floorplan LEVEL=top`, 20 of 20) | T11 |
 | layers | tile to M6, top to M7, M8 and M9 grid only | tile routes M2 to M6, supply pins M6; top routes M2 to M7, supply pins M9 only | M1, T11 |
 | Vt mix | SLVT at most 25% of cells at each level | tile 4.8% (R3); top 8.6% of the standard cells (T11) | R3, T11 |
-| IR drop | 3% per rail (2% top, 1% tile) | tile 0.46% VDD, 0.48% VSS (sign-off, R3); top 1.64% VDD, 1.28% VSS (sign-off, T11; T10 1.54% and 1.64%); fed at M9 bumps 50 um apart per rail, 60 a rail | R3, T11 |
+| IR drop | 3% per rail (2% top, 1% tile) | tile 0.46% VDD, 0.48% VSS (sign-off, R3); top 1.64% VDD, 1.28% VSS (sign-off, T11; T10 1.54% and 1.64%); split 0.48% tile, 1.64% top, 2.12% in all against 3% (`make ir-split`, passes); fed at M9 bumps 50 um apart per rail, 60 a rail | R3, T11 |
 | power | from the sustained workload | tile 22.03 mW at TT (R3); top 389.6 mW with the sixteen tiles (sign-off, T11; T10 386.6 mW) | R3, T11 |
 | slice placement | registers in bit order, within 2 um, on the routed tile | 34 of 34 groups in order and in place | R3 |
 | clock trees | built from a plan, latency matched across the levels | tile: 218.9 to 272.6 ps at SS (skew 53.7 ps), 137.9 to 172.2 ps at FF. Top (late arrivals on sign-off's parasitics, `make clock-report`): tiles' flops 550.1 to 574.8 ps at SS (mean 562.1, spread 24.7 ps; T10 67.1 ps), ungated registers mean 523.3 ps (tiles 38.8 ps later); at FF tiles 365.0 to 393.8 ps (mean 381.2, spread 28.8 ps), ungated registers mean 328.2 ps (tiles 53.0 ps later); port registers up to 112.9 ps from the mean arrival at SS; the targets (10 ps offset, 20 ps spread, 20 ps at the port registers) are not met | R3, T11 |
-| sign-off | SIGNOFF PASS at both levels | tile PASS (run R3). Top not signed off: T11's run with every group, before its ECO stage, ends SIGNOFF FAIL with 25 passed and slack, clocks (port skew, one clock slew), electrical (slew), levels (the tile's report predated the two-band RTL) and record (the run's own configuration name has no row) failed; drc passes with no judged marker (330 of 1,647 windows), as do lvs, macros, routing, ir, equiv, bench, gatesim, mutants and coverage | R3; T11 |
+| sign-off | SIGNOFF PASS at both levels | tile PASS (run R3; again at 7e7cc7d, 27 passed, `--record`). Top not signed off: T11's run with every group, before its ECO stage, ends SIGNOFF FAIL with 25 passed and slack, clocks (port skew, one clock slew), electrical (slew), levels (the tile's report predated the two-band RTL) and record (the run's own configuration name has no row) failed; drc passes with no judged marker (330 of 1,647 windows), as do lvs, macros, routing, ir, equiv, bench, gatesim, mutants and coverage | R3; T11 |
 | flat timing | boundary hold margin 25 ps at FF, both modes | fails: spine-to-tile hold at FF -26.6 ps (2,645 endpoints under 25 ps; +21.1 ps at SS), scan into the tiles at FF -16.0 ps (16 under 25 ps); tile-to-spine hold passes, +50.2 ps at FF (T10 -13.5 ps); alike in func, shift and scan_free | T11 (all six cases) |
 
 Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
