@@ -162,8 +162,8 @@ south over the whole core (y from 0.531 to 261.909 um in T11). VSS and VDD
 alternate every 2.7 um, starting with VSS at x = 0.2 to 1.8 um and VDD at 2.9
 to 4.5 um, which gives each net a strap every 5.4 um. The floorplan database
 of T11 has 113 VSS and 112 VDD strap shapes as pins, the last VSS strap at
-x = 605.0 to 606.6 um. The power of T11 has not yet been measured. The tile R3
-draws 22.03 mW at TT.
+x = 605.0 to 606.6 um. In T11's sign-off the macro draws 389.6 mW at TT in the
+sustained workload. The tile R3 draws 22.03 mW at TT.
 
 The specification allows 3% static drop per rail, 2% to the top and 1% to the
 tile, because the two drops add. Sign-off measures it from ideal sources on
@@ -174,10 +174,9 @@ net that run under it, at points 2 um apart. No share is left for the chip's
 grid. The bumps must stand on that lattice straight on the straps, and any
 drop between a bump and the M9 straps comes on top of the 3%.
 
-The static drop of T11 has not yet been measured. The tile R3 has 0.46% on
-VDD and 0.48% on VSS, within its 1% share. The top's drop of T10 (1.54% on VDD
-and 1.64% on VSS) belongs to T10's one-band floorplan and does not apply to
-T11.
+In T11's sign-off the top's drop is 1.64% on VDD and 1.28% on VSS, within its
+2% share. The tile R3 has 0.46% on VDD and 0.48% on VSS, within its 1% share.
+Together they make 2.12% of the 3%, which ``make ir-split`` passes.
 
 Clock insertion
 ---------------
@@ -211,9 +210,21 @@ all sinks                             mean 587.6, spread 113.5   mean 393.2, spr
 ====================================  =========================  =========================
 
 At SS the tiles' flops and the top's registers meet on these estimates. At FF
-the tiles' flops come 18.5 ps after the registers. The clock report of T11 on
-sign-off's parasitics has not yet been made, and its insertion at SS and FF
-is not yet measured. Of the tiles' arrival, 260 ps at SS and 164 ps at FF lie
+the tiles' flops come 18.5 ps after the registers. On sign-off's parasitics
+of the routed T11, before its ECO stage, the clock report gives:
+
+====================================  =========================  =========================
+sinks                                 SS (ps), T11 routed        FF (ps), T11 routed
+====================================  =========================  =========================
+tiles' flops (pin plus inside)        550.1 to 574.8, mean       365.0 to 393.8, mean
+                                      562.1, spread 24.7         381.2, spread 28.8
+top's ungated registers               386.8 to 580.7, mean       261.9 to 344.9, mean
+                                      523.3                      328.2
+all sinks, 5,019                      mean 506.1                 mean 324.0
+====================================  =========================  =========================
+
+The routed tiles come 38.8 ps after the registers at SS and 53.0 ps at FF,
+which the ECO stage's balance is meant to remove. Of the tiles' arrival, 260 ps at SS and 164 ps at FF lie
 inside the tile, as the clock tree path of R3's views. The tile's own tree in
 R3 reaches its flops 218.9 to 272.6 ps after its clock pin at SS (skew
 53.7 ps) and 137.9 to 172.2 ps at FF (skew 34.3 ps).
@@ -232,8 +243,9 @@ clock with no delay at all, and a neighbour clocked earlier must make up the
 difference with its clock-to-output and wire delay. The macro pays for the
 0 ps with hold buffers. In T11 the tree step added 6,714 of them on placement
 estimates, and the repair after global routing 502 more. The reference
-register is found at each corner on sign-off's parasitics, and that of T11
-has not yet been found. The hand-off views carry the insertion and the
+register is found at each corner on sign-off's parasitics. In T11 it is
+``u_band_0/receive_data_q[153]`` at SS, ``u_band_0/stage_data_q[64]`` at TT
+and ``u_spine_row_1/tile_soft[18]`` at FF. The hand-off views carry the insertion and the
 reference register (Hand-off views).
 
 Port budgets
@@ -271,8 +283,9 @@ resets get half the period to their synchronizers in the strip beside the
 south pins, and their metastability is left to the synchronizers. The ring's
 inputs and outputs get half the period each. ``rx_valid`` stands below band 0
 and also reaches band 1, so the macro's share of its period includes the wire
-across the strip. Whether T11 meets the budgets inside is not yet measured
-(Open items).
+across the strip. In T11's sign-off the macro misses the budget of
+``rx_valid`` by 13.6 ps at SS into band 1's receive clock gate, and its port
+registers stand up to 112.9 ps from the mean arrival at SS (Open items).
 
 Reset sequence
 --------------
@@ -341,8 +354,9 @@ untimed. Sign-off therefore times each scan hop at the shift period with hold
 at SS and FF. The inputs and outputs keep their 445 ps budgets and
 ``scan_en`` its 200 ps. The values of ``rst_n`` and ``ring_rst_n`` do not
 matter while shifting. After scan, both resets are applied before operation.
-The shift timing and the shift simulation of T11 have not yet been run. The
-tile's own shift check on R3 shifted 65 of 65 bits right.
+In T11's sign-off shift setup keeps 7.20 ns at SS, and shift hold equals
+func's. The shift simulation passes through all 32 chains of T11 (40,491
+flops). The tile's own shift check on R3 shifted 65 of 65 bits right.
 
 Latency
 -------
@@ -384,8 +398,7 @@ constraints                            ``nlc_top_func.sdc``,                the 
 the slice placement script, its check with the verdict helper that the check
 sources, and the places that the placement assigned.
 
-The hand-off of T11 has not been written yet, because T11 has no final
-database. The views written from T10 have T10's one-band outline and pin
+The hand-off of T11 has not been written yet. The views written from T10 have T10's one-band outline and pin
 order and do not apply to T11. No hand-off check has been run on T11.
 
 Slice placement and its check
@@ -422,12 +435,10 @@ check reads an OpenDB database, which the hand-off does not carry.
 Open items
 ----------
 
-The top is not signed off. T11 has been placed, its clock trees built and its
-global route run, and its detailed route, ECO stage, sign-off
-and hand-off are still to come. The open items of T10 came from its one-band
-floorplan, with its channels between the tiles, and from the tile's clock
-tree views that T10 was built on. T11 has neither, but whether it clears
-those items is known only from its own sign-off.
+The top is not signed off. T11 is routed, and its sign-off before its ECO
+stage ends SIGNOFF FAIL with 25 groups passed, among them drc, lvs, the macro
+abstract, routing and static drop. Its ECO stage and hand-off are still to
+come. signoff/pending lists each open item with its figure and cause.
 
 .. list-table::
    :header-rows: 1
@@ -437,26 +448,27 @@ those items is known only from its own sign-off.
      - state on T11
      - for the chip
    * - timing in ``func`` and ``shift``
-     - Not yet measured on sign-off's parasitics. After the second global
-       route the estimates give setup +0.5 ps at SS and hold +11.9 ps at SS
-       and +9.9 ps at FF (T11). The worst setup path runs from ``rx_valid``
-       across the strip to band 1's receive clock gate.
-     - The budgets stand. ``rx_valid`` keeps almost no margin inside on
-       these estimates.
+     - Sign-off: setup -13.6 ps at SS on one endpoint, from ``rx_valid``
+       across the strip to band 1's receive clock gate. Hold -37.7 ps at SS
+       on a scan hop into the strip and -21.5 ps at FF from the spine rows
+       into the tiles. 12 slew misses at SS.
+     - The budgets stand. ``rx_valid`` misses its budget inside by 13.6 ps
+       at SS.
    * - clock of the tiles against the registers
-     - On the tree step's placement estimates the tiles' flops come later
-       than the registers at FF (Clock insertion). The ECO stage, which pads
-       the tiles and the taps on extracted parasitics, has not yet run.
+     - On sign-off's parasitics the tiles' flops come 38.8 ps after the
+       registers at SS and 53.0 ps at FF (Clock insertion). The ECO stage,
+       which pads the tiles and the taps on extracted parasitics, has not
+       yet run.
      - inside the macro
    * - scan chains
      - T11 was stitched before the chains were kept to their half of the
-       die (Scan). The shift simulation has not yet been run.
+       die (Scan). The shift simulation passes through all 32 chains.
      - Test patterns need the chain lists of the signed database.
    * - power and static drop
-     - Not yet measured on T11.
+     - 389.6 mW at TT, drop 1.64% on VDD and 1.28% on VSS (T11).
      - The bumps follow the lattice of Supplies.
    * - detailed route, DRC, LVS and the tile abstract
-     - Not yet run on T11.
+     - No router marker. drc, lvs and macros pass in T11's sign-off.
      - inside the macro
    * - hand-off views
      - Not yet written for T11.
