@@ -74,7 +74,7 @@ read_slang, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make. Only
 | `make tile-place`, `make tile-cts`, `make tile-route`, `make tile-final` | the tile through ORFS with the project's hooks |
 | `make tile-eco` | timing repair on the routed tile (the `eco` variant), then its final report and GDS |
 | `make tile-views` | the routed tile's LEF abstract and SS, TT and FF Liberty, each corner in a session of its own |
-| `make top-synth`, `make top-place`, `make top-cts`, `make top-route`, `make top-final` | the top, with the tile as a macro |
+| `make top-synth`, `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the top, with the tile as a macro |
 | `make top-eco` | clock balance of the tiles and the register tree, slew, capacitance, setup (threshold swap and sizing) and hold repair on the routed top (the `eco` variant), then its final report and GDS |
 | `make top-power-sources` | writes sign-off's bump sources (`signoff/nlc_top_power.toml`) from the top's grid |
 | `make clock-report LEVEL=tile` (or `top`) | clock insertion and skew by branch at SS and FF |
