@@ -16,11 +16,12 @@
 # from the clock tree to the detailed route; its detailed placement alone
 # differed, by one mirrored instance. The top is built while the tile is
 # judged, and judged while its own scripts run. The top's detailed route is
-# most of its build and runs after the tile's sign-off has ended, so it gets
-# 14 threads.
+# most of its build and runs after the tile's sign-off has ended. On 12
+# threads the two-band top's detailed route (T11) peaked at 48.0 GB, all of
+# the machine's memory, against 34.2 GB for T10 on 10, so the top gets 10.
 TILE_FLOW_THREADS ?= 12
 TILE_ECO_THREADS ?= 12
-TOP_FLOW_THREADS ?= 14
+TOP_FLOW_THREADS ?= 10
 TILE_SIGNOFF_JOBS ?= 4
 TOP_SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := $(ROOT)/build/signoff_logs
@@ -31,9 +32,12 @@ TOP_FINAL_DB := $(ROOT)/build/nlc_top/results/asap7/nlc_top/eco/6_final.odb
 # on SIGNOFF PASS; OPEN and PARTIAL exit 0 but are listed as misses. A step
 # never stops make, so the steps after it run and report for themselves.
 signoff_step = { $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1 && echo "PASS $(1)" || echo "FAIL $(1) (build/signoff_logs/$(1).log)"; } | tee -a $(SIGNOFF_LOGS)/summary.txt
-signoff_verdict = { signoff run $(2) -j $(3) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+signoff_verdict = { signoff run $(2) -j $(3) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
   verdict="$$(tail -1 $(SIGNOFF_LOGS)/$(1).log)"; \
   case "$$verdict" in "SIGNOFF PASS"*) echo "PASS $(1): $$verdict";; *) echo "FAIL $(1): $$verdict";; esac; } | tee -a $(SIGNOFF_LOGS)/summary.txt
+# SIGNOFF_ARGS adds options to both levels' sign-off runs: --record renews
+# runs/signoff.csv from a deciding run (make signoff SIGNOFF_ARGS=--record)
+SIGNOFF_ARGS ?=
 # each step's own make runs its targets one at a time
 STEP_MAKE = $(MAKE) -j1 --no-print-directory
 
