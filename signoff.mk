@@ -88,7 +88,7 @@ so-top-checks: so-top-eco
 	$(call signoff_step,top_checks,$(STEP_MAKE) checks check-floorplan LEVEL=top CHECK_TOP_DB=$(TOP_FINAL_DB) CHECK_TILE_DB=$(TILE_ECO_DB))
 so-ir-split: so-top-signoff so-tile-signoff
 	$(call signoff_step,ir_split,$(STEP_MAKE) ir-split ir-split-bad)
-so-top-clock: so-top-signoff
+so-top-clock: so-top-signoff so-tile-clock
 	$(call signoff_step,top_clock,$(STEP_MAKE) clock-report LEVEL=top)
 so-flat-timing: so-top-signoff
 	$(call signoff_step,flat_timing,$(STEP_MAKE) flat-timing FLAT_TILE_DB=$(TILE_ECO_DB) FLAT_TOP_DB=$(TOP_FINAL_DB))
@@ -99,13 +99,16 @@ CLOCK_DB_tile = $(TILE_ECO_DB)
 CLOCK_DB_top = $(TOP_FINAL_DB)
 CLOCK_BLOCKS_tile =
 CLOCK_BLOCKS_top = nlc_tile $(ROOT)/build/nlc_tile/views/nlc_tile_$(1).lib
+# the tile's flops' mean latency, from the tile's own clock report
+CLOCK_MEANS_tile =
+CLOCK_MEANS_top = nlc_tile $(CHECKS_OUT)/tile_clock_$(1).rpt
 clock-report: check-level
 	mkdir -p $(CHECKS_OUT)
 	for corner in slow fast; do \
 	  tag=$$([ $$corner = slow ] && echo ss || echo ff); spef=$(ROOT)/build/signoff/nlc_$(LEVEL)/parasitics/$$(echo $$tag | tr a-z A-Z).spef; \
 	  CLOCK_REPORT_CORNER=$$corner PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LEVEL_ODB=$(CLOCK_DB_$(LEVEL)) \
 	  LEVEL_SDC=$(ROOT)/constraints/nlc_$(LEVEL).sdc LEVEL_SPEF=$$([ -f $$spef ] && echo $$spef) \
-	  BLOCK_LIBS="$(call CLOCK_BLOCKS_$(LEVEL),$$tag)" CLOCK_REPORT=$(CHECKS_OUT)/$(LEVEL)_clock_$$corner.rpt \
+	  BLOCK_LIBS="$(call CLOCK_BLOCKS_$(LEVEL),$$tag)" BLOCK_MEANS="$(call CLOCK_MEANS_$(LEVEL),$$corner)" CLOCK_REPORT=$(CHECKS_OUT)/$(LEVEL)_clock_$$corner.rpt \
 	  openroad -no_init -exit -threads 2 $(ROOT)/scripts/clock_session.tcl > $(CHECKS_OUT)/$(LEVEL)_clock_$$corner.log 2>&1 \
 	    || { tail -5 $(CHECKS_OUT)/$(LEVEL)_clock_$$corner.log; exit 1; }; \
 	  grep '^Clock report' $(CHECKS_OUT)/$(LEVEL)_clock_$$corner.log; \

@@ -4,7 +4,11 @@
 # parasitics set. Every register clock pin and every hardened block's clock
 # pin is grouped by the clock gate it sits behind (or by the ungated tree),
 # and the late arrivals in each group are reported. A block's arrival counts
-# its internal latency from its view (the clock tree path of its clock pin).
+# the mean latency of its own flops after its clock pin, the 'all' mean of
+# the block's own clock report at the same corner (BLOCK_MEANS: master
+# report ...), so that the block's row is the mean arrival at its flops. The
+# latest of its flops (the largest clock tree path in its view) is reported
+# on a line of its own, outside the groups and the 'all' line.
 # CLOCK_REPORT names the output file.
 
 set report_file $::env(CLOCK_REPORT)
@@ -49,6 +53,23 @@ if {[info exists ::env(BLOCK_LIBS)]} {
     dict set block_latency $master [tcl::mathfunc::max {*}$values]
   }
 }
+# Mean latency of each block's flops, from the block's own clock report
+set block_mean [dict create]
+if {[info exists ::env(BLOCK_MEANS)]} {
+  foreach {master report} $::env(BLOCK_MEANS) {
+    if {![file exists $report]} {
+      utl::error FLW 9703 "Clock report: $report, the clock report of $master, does not exist"
+    }
+    set handle [open $report r]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^all\s+\d+\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+[-0-9.]+\s*$} $text -> value]} {
+      utl::error FLW 9704 "Clock report: no 'all' line in $report"
+    }
+    dict set block_mean $master $value
+  }
+}
+set block_latest [dict create]
 
 set groups [dict create]
 foreach inst [$block getInsts] {
@@ -65,11 +86,13 @@ foreach inst [$block getInsts] {
       if {[$mterm getName] ne "clk"} {
         continue
       }
-      if {![dict exists $block_latency [$master getName]]} {
-        utl::error FLW 9702 "Clock report: no view latency for [$master getName]"
+      if {![dict exists $block_latency [$master getName]] || ![dict exists $block_mean [$master getName]]} {
+        utl::error FLW 9702 "Clock report: no view latency or own clock report for [$master getName]"
       }
-      set inside [dict get $block_latency [$master getName]]
-      set branch "block [$master getName] (+[format %.0f $inside] ps inside)"
+      set pin [get_pins [$inst getName]/[$mterm getName]]
+      dict lappend block_latest [$master getName] [expr {[get_property $pin arrival_max_rise] + [dict get $block_latency [$master getName]]}]
+      set inside [dict get $block_mean [$master getName]]
+      set branch "block [$master getName] (+[format %.0f $inside] ps mean inside)"
     } elseif {[$mterm getSigType] eq "CLOCK"} {
       set inside 0.0
       set branch [branch_of $iterm]
@@ -97,5 +120,23 @@ set first [tcl::mathfunc::min {*}$all]
 set last [tcl::mathfunc::max {*}$all]
 set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
 puts $out [format "%-56s %6d %9.1f %9.1f %9.1f %9.1f" all [llength $all] $first $mean $last [expr {$last - $first}]]
+set registers {}
+dict for {branch arrivals} $groups {
+  if {![string match "block *" $branch]} {
+    lappend registers {*}$arrivals
+  }
+}
+if {[llength $registers]} {
+  set registers_first [tcl::mathfunc::min {*}$registers]
+  set registers_last [tcl::mathfunc::max {*}$registers]
+  puts $out [format "%-56s %6d %9.1f %9.1f %9.1f %9.1f" "registers (every branch but the blocks)" [llength $registers] $registers_first \
+    [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] $registers_last [expr {$registers_last - $registers_first}]]
+}
+dict for {master arrivals} $block_latest {
+  set block_first [tcl::mathfunc::min {*}$arrivals]
+  set block_last [tcl::mathfunc::max {*}$arrivals]
+  puts $out [format "%-56s %6d %9.1f %9.1f %9.1f %9.1f" "latest flop of each $master (+[format %.0f [dict get $block_latency $master]] ps)" \
+    [llength $arrivals] $block_first [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $block_last [expr {$block_last - $block_first}]]
+}
 close $out
 utl::report [format "Clock report at %s: %d sinks, insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps" $corner_name [llength $all] $first $last $mean [expr {$last - $first}]]
