@@ -317,6 +317,136 @@ for {set round 0} {$round < 10} {incr round} {
 utl::report [format "Tile clocks: %d pads on %d leaf buffers, leaf means from %.1f to %.1f ps" $leaf_pads [dict size $means] \
   [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
 
+# Pads shared by every leaf of a clock gate, moved ahead of the gate
+# A clock gate is the root of its own subtree, so it is clocked that
+# subtree's delay, pads included, before its registers. On the first global
+# route of the committed flow (5509ae7) band 1's receive gate, whose enable
+# comes from rx_valid 300 um away, was clocked 220 ps before the port
+# registers that the input budget counts from, and missed setup by 43.5 ps
+# that repair_timing could not mend. Where every leaf below a gate carries
+# pads, the count that all of them share is taken off each leaf and put
+# ahead of the gate's clock pin: the registers keep their arrival, and the
+# gate's enable gains that delay. Only gates whose enable keeps less than
+# NLC_GATE_HOIST_SLACK ps of setup slack on placement estimates are
+# treated: moved ahead of every gate (19 on the same global route), the pads
+# shifted other registers by a few picoseconds against their neighbours,
+# and hold repair there inserted 1,275 buffers instead of 557.
+set hoist_slack [expr {[info exists ::env(NLC_GATE_HOIST_SLACK)] ? $::env(NLC_GATE_HOIST_SLACK) : 50.0}]
+proc pads_above {inst} {
+  set pads {}
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return $pads
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match "leaf_clock_pad_*" [[$driver getInst] getName]]} {
+      return $pads
+    }
+    set inst [$driver getInst]
+    lappend pads $inst
+  }
+}
+proc gate_above {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match "ICG*" $master]} {
+      return $inst
+    }
+    if {![string match "BUF*" $master]} {
+      return ""
+    }
+  }
+  return ""
+}
+set gate_leaves [dict create]
+foreach leaf [dict keys $means] {
+  set inst [$block findInst $leaf]
+  set gate [gate_above $inst]
+  if {$gate ne ""} {
+    dict lappend gate_leaves [$gate getName] $inst
+  }
+}
+# every register below a gate must sit behind one of its padded leaves
+proc gate_sinks_all_behind_leaves {gate} {
+  set stack [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match "BUF*" $master]} {
+        if {[string match "leaf_clock_pad_*" [$inst getName]] || [llength [pads_above $inst]]} {
+          continue
+        }
+        lappend stack [[$inst findITerm Y] getNet]
+      } elseif {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+set hoisted 0
+set hoisted_gates 0
+dict for {gate_name leaves} $gate_leaves {
+  set gate [$block findInst $gate_name]
+  set enable_slack [get_property [get_pins $gate_name/ENA] slack_max]
+  if {$enable_slack >= $hoist_slack} {
+    continue
+  }
+  set shared [tcl::mathfunc::min {*}[lmap leaf $leaves {llength [pads_above $leaf]}]]
+  if {$shared < 1 || ![gate_sinks_all_behind_leaves $gate]} {
+    continue
+  }
+  foreach leaf $leaves {
+    for {set index 0} {$index < $shared} {incr index} {
+      set pad [lindex [pads_above $leaf] 0]
+      set upper_net [[$pad findITerm A] getNet]
+      set pad_net [[$pad findITerm Y] getNet]
+      [$leaf findITerm A] disconnect
+      [$leaf findITerm A] connect $upper_net
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_net
+    }
+  }
+  set clock_pin [$gate findITerm CLK]
+  lassign [$gate getLocation] x y
+  for {set index 0} {$index < $shared} {incr index} {
+    set net [$clock_pin getNet]
+    $clock_pin disconnect
+    incr ::tile_clock_pads
+    set pad [add_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] gate_clock_pad_$::tile_clock_pads $net $x $y]
+    $clock_pin connect [[$pad findITerm Y] getNet]
+  }
+  incr hoisted [expr {$shared * ([llength $leaves] - 1)}]
+  incr hoisted_gates
+  utl::report [format "Tile clocks: %s (enable slack %.1f ps) clocked %d pads later, taken off its %d leaves" $gate_name $enable_slack $shared [llength $leaves]]
+}
+if {$hoisted_gates} {
+  legalize_new
+  estimate_parasitics -placement
+  set means [leaf_arrivals]
+}
+utl::report [format "Tile clocks: pads moved ahead of %d clock gates, %d pads fewer, leaf means from %.1f to %.1f ps" $hoisted_gates $hoisted \
+  [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
+
 # Register tree delayed at its root
 proc register_mean {} {
   set block [ord::get_db_block]
