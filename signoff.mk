@@ -78,7 +78,7 @@ so-tile-clock: so-tile-signoff
 # with the tile's own sign-off run
 so-top-flow: so-tile-views
 	$(call signoff_step,top_flow,$(STEP_MAKE) TOP_THREADS=$(TOP_FLOW_THREADS) top-floorplan top-final)
-so-top-eco: so-top-flow
+so-top-eco: so-top-flow so-tile-clock
 	$(call signoff_step,top_eco,$(STEP_MAKE) TOP_THREADS=$(TOP_FLOW_THREADS) top-eco)
 so-top-power: so-top-flow
 	$(call signoff_step,top_power_sources,$(STEP_MAKE) top-power-sources)

@@ -119,22 +119,30 @@ foreach iterm [trim_neighbour_iterms $block $trim_neighbours] {
 }
 
 # Clock balance on routed parasitics
-# Arrivals are the slow corner's late ones and the fast corner's early ones,
-# the corners of setup and hold. A tile's flops are clocked its view's
-# clock tree path after its pin, the longest at SS and the shortest at FF.
-proc view_latency {files pattern type} {
-  set file [lsearch -inline -glob $files $pattern]
-  set handle [open $file r]
+# The balance is judged as the clock report judges it: the mean arrival at
+# the tiles' flops against the mean arrival at the top's registers, at SS
+# (late arrivals) and at FF (early ones). A tile's flops are clocked, on average, the
+# mean latency of its own clock report after its pin. Balanced before on
+# the latest flop at SS and the earliest at FF (the view's clock tree
+# paths, 259.6 and 124.9 ps against means of 238.6 and 152.6 ps on R3), the
+# tiles' mean was left 21 ps early at SS and 28 ps late at FF.
+proc tile_mean_latency {report} {
+  if {![file exists $report]} {
+    utl::error FLW 9813 "ECO: $report, the tile's clock report, does not exist (make clock-report LEVEL=tile)"
+  }
+  set handle [open $report r]
   set text [read $handle]
   close $handle
-  set regex [string map [list TYPE $type] {TYPE;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)}]
-  if {![regexp $regex $text -> value]} {
-    utl::error FLW 9811 "ECO: no $type in $file"
+  if {![regexp -line {^all\s+\d+\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+[-0-9.]+\s*$} $text -> value]} {
+    utl::error FLW 9814 "ECO: no 'all' line in $report"
   }
   return $value
 }
-set inside_slow [view_latency $::env(SLOW_LIB_FILES) *nlc_tile_ss.lib max_clock_tree_path]
-set inside_fast [view_latency $::env(FAST_LIB_FILES) *nlc_tile_ff.lib min_clock_tree_path]
+set inside_slow [tile_mean_latency $::env(NLC_TILE_CLOCK_SLOW)]
+# At FF the arrivals are the early ones, so the tile's late mean is scaled
+# by the constraints' early and late derates (0.95 and 1.05).
+set inside_fast [expr {[tile_mean_latency $::env(NLC_TILE_CLOCK_FAST)] * 0.95 / 1.05}]
+utl::report [format "ECO clock: the tile's flops' mean latency %.1f ps SS, %.1f ps FF" $inside_slow $inside_fast]
 
 set tiles {}
 set registers {}
