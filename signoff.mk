@@ -78,7 +78,7 @@ so-tile-clock: so-tile-signoff
 # with the tile's own sign-off run
 so-top-flow: so-tile-views
 	$(call signoff_step,top_flow,$(STEP_MAKE) TOP_THREADS=$(TOP_FLOW_THREADS) top-floorplan top-final)
-so-top-eco: so-top-flow so-tile-clock
+so-top-eco: so-top-flow
 	$(call signoff_step,top_eco,$(STEP_MAKE) TOP_THREADS=$(TOP_FLOW_THREADS) top-eco)
 so-top-power: so-top-flow
 	$(call signoff_step,top_power_sources,$(STEP_MAKE) top-power-sources)
@@ -88,7 +88,7 @@ so-top-checks: so-top-eco
 	$(call signoff_step,top_checks,$(STEP_MAKE) checks check-floorplan LEVEL=top CHECK_TOP_DB=$(TOP_FINAL_DB) CHECK_TILE_DB=$(TILE_ECO_DB))
 so-ir-split: so-top-signoff so-tile-signoff
 	$(call signoff_step,ir_split,$(STEP_MAKE) ir-split ir-split-bad)
-so-top-clock: so-top-signoff so-tile-clock
+so-top-clock: so-top-signoff
 	$(call signoff_step,top_clock,$(STEP_MAKE) clock-report LEVEL=top)
 so-flat-timing: so-top-signoff
 	$(call signoff_step,flat_timing,$(STEP_MAKE) flat-timing FLAT_TILE_DB=$(TILE_ECO_DB) FLAT_TOP_DB=$(TOP_FINAL_DB))
@@ -99,9 +99,10 @@ CLOCK_DB_tile = $(TILE_ECO_DB)
 CLOCK_DB_top = $(TOP_FINAL_DB)
 CLOCK_BLOCKS_tile =
 CLOCK_BLOCKS_top = nlc_tile $(ROOT)/build/nlc_tile/views/nlc_tile_$(1).lib
-# the tile's flops' mean latency, from the tile's own clock report
+# the tile's flops' mean latency, from the tile's clock report among its
+# views, as the top's tree and ECO stage take it
 CLOCK_MEANS_tile =
-CLOCK_MEANS_top = nlc_tile $(CHECKS_OUT)/tile_clock_$(1).rpt
+CLOCK_MEANS_top = nlc_tile $(ROOT)/build/nlc_tile/views/nlc_tile_clock_$(1).rpt
 clock-report: check-level
 	mkdir -p $(CHECKS_OUT)
 	for corner in slow fast; do \

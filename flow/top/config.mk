@@ -116,10 +116,10 @@ export NLC_HOLD_CELL = BUFx2_ASAP7_75t_L
 # setup slack, and was stopped.
 export SKIP_INCREMENTAL_REPAIR = 0
 export NLC_GRT_REPAIR = hold
-# The tile's own clock reports, whose mean latency the ECO's clock balance
-# adds to each tile's clock pin (make clock-report LEVEL=tile)
-export NLC_TILE_CLOCK_SLOW ?= $(NLC_ROOT)/build/checks_own/tile_clock_slow.rpt
-export NLC_TILE_CLOCK_FAST ?= $(NLC_ROOT)/build/checks_own/tile_clock_fast.rpt
+# The tile's clock reports among its views (make tile-views), whose mean
+# latency the tree and the ECO stage add to each tile's clock pin
+export NLC_TILE_CLOCK_SLOW ?= $(NLC_ROOT)/build/nlc_tile/views/nlc_tile_clock_slow.rpt
+export NLC_TILE_CLOCK_FAST ?= $(NLC_ROOT)/build/nlc_tile/views/nlc_tile_clock_fast.rpt
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/global_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

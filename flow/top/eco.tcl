@@ -276,22 +276,20 @@ report_means "tiles padded" $means
 
 # Register tree or tiles delayed at their roots
 # Pads move both corners, by different amounts, so the count is the one that
-# leaves the smaller of the two offsets' largest.
-set port_net [[$block findBTerm clk] getNet]
+# leaves the smaller of the two offsets' largest. The registers' roots are
+# the three taps; the tiles' are the branch buffers below each band's foot,
+# since a band's foot also drives that band's register tap.
 set register_roots {}
-set tile_root ""
-foreach iterm [$port_net getITerms] {
-  if {![$iterm isInputSignal]} {
-    continue
-  }
-  if {[[$iterm getInst] getName] eq "tile_clock_root"} {
-    set tile_root [$iterm getInst]
-  } else {
-    lappend register_roots [$iterm getInst]
+set tile_roots {}
+foreach inst [$block getInsts] {
+  if {[string match clock_tap_* [$inst getName]]} {
+    lappend register_roots $inst
+  } elseif {[regexp {^tile_clock_band_\d+_(lower|upper)$} [$inst getName]]} {
+    lappend tile_roots $inst
   }
 }
-if {$tile_root eq "" || ![llength $register_roots]} {
-  utl::error FLW 9812 "ECO: the clock port drives no tile root or no register root"
+if {[llength $register_roots] != 3 || [llength $tile_roots] != 4} {
+  utl::error FLW 9812 "ECO: [llength $register_roots] register taps and [llength $tile_roots] tile branch buffers, 3 and 4 expected"
 }
 proc best_count {offset_slow offset_fast pad_slow pad_fast} {
   set best 0
@@ -305,29 +303,93 @@ proc best_count {offset_slow offset_fast pad_slow pad_fast} {
   }
   return $best
 }
+# The tiles, when early, are padded at their branches. Otherwise each tap
+# is padded on its own against the tiles' flops, since the strip's tap hangs
+# from the clock pin and the bands' from the trunk's feet.
+proc tap_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match clock_tap_* [$inst getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+set tap_pins [dict create]
+foreach pin $registers {
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  set tap [tap_of [$inst findITerm CLK]]
+  if {$tap eq ""} {
+    utl::error FLW 9815 "ECO: $pin hangs from no register tap"
+  }
+  dict lappend tap_pins $tap $pin
+}
+proc tap_offsets {means pins} {
+  set slow 0.0
+  set fast 0.0
+  foreach pin $pins {
+    set slow [expr {$slow + [get_property [get_pins $pin] arrival_max_rise]}]
+    set fast [expr {$fast + [get_property [get_pins $pin] arrival_min_rise]}]
+  }
+  return [list [expr {[dict get $means tile_slow] - $slow / [llength $pins]}] [expr {[dict get $means tile_fast] - $fast / [llength $pins]}]]
+}
 for {set round 0} {$round < 3} {incr round} {
   set offset_slow [dict get $means offset_slow]
   set offset_fast [dict get $means offset_fast]
-  set sign [expr {$offset_slow + $offset_fast >= 0 ? 1 : -1}]
-  set count [best_count [expr {$sign * $offset_slow}] [expr {$sign * $offset_fast}] $pad_slow $pad_fast]
-  if {!$count} {
-    break
-  }
-  set before_means $means
-  if {$sign > 0} {
-    foreach root $register_roots {
+  if {$offset_slow + $offset_fast < 0} {
+    set count [best_count [expr {-$offset_slow}] [expr {-$offset_fast}] $pad_slow $pad_fast]
+    if {!$count} {
+      break
+    }
+    foreach root $tile_roots {
       insert_pads $root $count
     }
-  } else {
-    insert_pads $tile_root $count
+    set means [clock_means]
+    set pad_slow [expr {max(3.0, abs([dict get $means offset_slow] - $offset_slow) / $count)}]
+    set pad_fast [expr {max(2.0, abs([dict get $means offset_fast] - $offset_fast) / $count)}]
+    utl::report [format "ECO clock: root round %d, %d pads on the tile branches, %.1f ps SS and %.1f ps FF a pad" $round $count $pad_slow $pad_fast]
+    continue
+  }
+  set padded [dict create]
+  foreach root $register_roots {
+    set name [$root getName]
+    lassign [tap_offsets $means [dict get $tap_pins $name]] tap_slow tap_fast
+    set count [best_count $tap_slow $tap_fast $pad_slow $pad_fast]
+    utl::report [format "ECO clock: root round %d, %s %+.1f ps SS, %+.1f ps FF before the tiles' flops, %d pads" $round $name $tap_slow $tap_fast $count]
+    if {$count} {
+      insert_pads $root $count
+      dict set padded $name [list $tap_slow $tap_fast $count]
+    }
+  }
+  if {![dict size $padded]} {
+    break
   }
   set means [clock_means]
-  set moved_slow [expr {abs([dict get $means offset_slow] - $offset_slow)}]
-  set moved_fast [expr {abs([dict get $means offset_fast] - $offset_fast)}]
-  set pad_slow [expr {max(3.0, $moved_slow / $count)}]
-  set pad_fast [expr {max(2.0, $moved_fast / $count)}]
-  utl::report [format "ECO clock: root round %d, %d pads on the %s, %.1f ps SS and %.1f ps FF a pad" $round $count \
-    [expr {$sign > 0 ? "register roots" : "tile root"}] $pad_slow $pad_fast]
+  set moved_slow 0.0
+  set moved_fast 0.0
+  set total 0
+  dict for {name entry} $padded {
+    lassign $entry tap_slow tap_fast count
+    lassign [tap_offsets $means [dict get $tap_pins $name]] now_slow now_fast
+    set moved_slow [expr {$moved_slow + abs($tap_slow - $now_slow)}]
+    set moved_fast [expr {$moved_fast + abs($tap_fast - $now_fast)}]
+    incr total $count
+  }
+  set pad_slow [expr {max(3.0, $moved_slow / $total)}]
+  set pad_fast [expr {max(2.0, $moved_fast / $total)}]
 }
 report_means "after" $means
 

@@ -58,14 +58,27 @@ proc legalize_new {} {
   set ::new_buffers {}
 }
 
-# Inside latency from the slow view
+# Inside latency: the latest flop from the slow view, for the tile feeds'
+# arrival reports, and the mean of the tile's own clock report at SS, which
+# the balance of the register tree against the tiles' flops uses, as the
+# clock report and the ECO stage do
 set view_file [lsearch -inline -glob $::env(SLOW_LIB_FILES) *nlc_tile_ss.lib]
 set handle [open $view_file r]
 set view_text [read $handle]
 close $handle
-if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $view_text -> inside_latency]} {
+if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $view_text -> inside_latest]} {
   utl::error FLW 9801 "Tile clocks: no clock tree path in $view_file"
 }
+if {![file exists $::env(NLC_TILE_CLOCK_SLOW)]} {
+  utl::error FLW 9806 "Tile clocks: $::env(NLC_TILE_CLOCK_SLOW), the tile's clock report, does not exist (make clock-report LEVEL=tile)"
+}
+set handle [open $::env(NLC_TILE_CLOCK_SLOW) r]
+set report_text [read $handle]
+close $handle
+if {![regexp -line {^all\s+\d+\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+[-0-9.]+\s*$} $report_text -> inside_latency]} {
+  utl::error FLW 9807 "Tile clocks: no 'all' line in $::env(NLC_TILE_CLOCK_SLOW)"
+}
+utl::report [format "Tile clocks: the tile's flops %.1f ps after its pin on average at SS, the latest %.1f ps" $inside_latency $inside_latest]
 
 # Bands, clock port and the register tree's root
 source [file join [file dirname [info script]] geometry.tcl]
@@ -119,6 +132,18 @@ dict for {band pins} $rows {
     utl::error FLW 9802 "Tile clocks: band $band has [llength $pins] tile clock pins in [llength $row_ys] rows, 8 in 4 expected"
   }
   set foot [add_buffer $feed_master tile_clock_band_$band [[$tile_root findITerm Y] getNet] $axis [expr {$strip_top - 4 * $dbu}]]
+  # The band's register tap hangs from the same foot, so that the 150 um
+  # from the root to the foot is one wire, driven by one buffer, for the
+  # band's tiles and registers alike. Fed from the clock pin on a wire of
+  # its own, the tap's feed was buffered by the slew repair after global
+  # routing, and T11's band registers came 74 ps (SS) and 68 ps (FF)
+  # earlier than this step had balanced them on placement estimates.
+  set band_tap [$block findInst clock_tap_band_$band]
+  if {$band_tap eq "NULL"} {
+    utl::error FLW 9804 "Tile clocks: no register tap clock_tap_band_$band"
+  }
+  [$band_tap findITerm A] disconnect
+  [$band_tap findITerm A] connect [[$foot findITerm Y] getNet]
   foreach {half first} {lower 0 upper 2} {
     set half_y [expr {([lindex $row_ys $first] + [lindex $row_ys [expr {$first + 1}]]) / 2}]
     set branch [add_buffer $feed_master tile_clock_band_${band}_$half [[$foot findITerm Y] getNet] $axis $half_y]
@@ -473,32 +498,109 @@ proc tile_mean {inside_latency} {
   }
   return [expr {$total / [llength $::tile_clock_pins]}]
 }
-# The register tree's root buffers are the clock port's sinks other than
-# the tiles' root buffer. Pads go ahead of each of them.
+# The register tree's roots are the three taps. Pads go ahead of each.
 set register_roots {}
-foreach iterm [$port_net getITerms] {
-  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "tile_clock_root"} {
-    lappend register_roots [$iterm getInst]
+foreach inst [$block getInsts] {
+  if {[string match clock_tap_* [$inst getName]]} {
+    lappend register_roots $inst
   }
 }
-set delays 0
+if {[llength $register_roots] != 3} {
+  utl::error FLW 9805 "Tile clocks: [llength $register_roots] register taps, 3 expected"
+}
+# Each tap is delayed on its own until its registers' mean arrival meets the
+# tiles' flops. Delayed alike (G16, G17), the strip's registers, whose tap
+# hangs from the clock pin while the bands' taps hang from the trunk's feet,
+# came 80 ps before the port registers' reference, and the ring's output
+# ports missed setup.
+proc tap_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    if {[dict exists $::tap_of_net [$net getName]]} {
+      return [dict get $::tap_of_net [$net getName]]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match clock_tap_* [$inst getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+set ::tap_of_net [dict create]
+set tap_pins [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+      set tap [tap_of $iterm]
+      if {$tap eq ""} {
+        utl::error FLW 9808 "Tile clocks: [$inst getName] hangs from no register tap"
+      }
+      dict set ::tap_of_net [[$iterm getNet] getName] $tap
+      dict lappend tap_pins $tap "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+proc tap_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set delays [dict create]
+foreach root $register_roots {
+  dict set delays [$root getName] 0
+}
+set tap_pad_delay [dict create]
 for {set round 0} {$round < 4} {incr round} {
-  set before [register_mean]
+  set target [tile_mean $inside_latency]
   set share [expr {$round ? 1.0 : 0.7}]
-  set count [expr {int($share * ([tile_mean $inside_latency] - $before) / $pad_delay)}]
-  if {$count <= 0} {
+  set added 0
+  set befores [dict create]
+  foreach root $register_roots {
+    set name [$root getName]
+    set before [tap_mean [dict get $tap_pins $name]]
+    set delay [expr {[dict exists $tap_pad_delay $name] ? [dict get $tap_pad_delay $name] : $pad_delay}]
+    set count [expr {int($share * ($target - $before) / $delay)}]
+    if {$count > 0} {
+      insert_pads $root $count register_clock_pad
+      dict incr delays $name $count
+      dict set befores $name [list $before $count]
+      incr added $count
+    }
+  }
+  if {!$added} {
     break
   }
-  foreach root $register_roots {
-    insert_pads $root $count register_clock_pad
-  }
-  incr delays $count
   legalize_new
   estimate_parasitics -placement
-  set pad_delay [expr {max(5.0, ([register_mean] - $before) / $count)}]
+  dict for {name entry} $befores {
+    lassign $entry before count
+    dict set tap_pad_delay $name [expr {max(5.0, ([tap_mean [dict get $tap_pins $name]] - $before) / $count)}]
+  }
 }
+dict for {name pins} $tap_pins {
+  utl::report [format "Tile clocks: %s, %d registers at %.1f ps on average after %d pads" $name [llength $pins] [tap_mean $pins] [dict get $delays $name]]
+}
+set delays [tcl::mathop::+ {*}[dict values $delays]]
 
-utl::report [format "Tile clocks: %d buffers, %d on the register root, registers at %.1f ps on average, tiles' flops at %.1f ps" \
+utl::report [format "Tile clocks: %d buffers, %d on the register taps, registers at %.1f ps on average, tiles' flops at %.1f ps" \
   $::tile_clock_buffers $delays [register_mean] [tile_mean $inside_latency]]
 foreach entry $::tile_clock_pins {
   set tile_name [lindex $entry 0]

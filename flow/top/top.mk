@@ -16,7 +16,7 @@ TOP_ORFS = env -u MAKEFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(FLOW_
 # The flow reads the tile only through its views.
 TOP_VIEWS := $(if $(TILE_VIEWS),$(abspath $(TILE_VIEWS)),$(CURDIR)/build/nlc_tile/views)
 top-views-present:
-	@for view in nlc_tile.lef nlc_tile_ss.lib nlc_tile_ff.lib; do \
+	@for view in nlc_tile.lef nlc_tile_ss.lib nlc_tile_ff.lib nlc_tile_clock_slow.rpt nlc_tile_clock_fast.rpt; do \
 	  test -f $(TOP_VIEWS)/$$view || { echo "top: $(TOP_VIEWS)/$$view is missing, run make tile-views" >&2; exit 1; }; \
 	done
 
@@ -88,7 +88,19 @@ TILE_VIEW_RUN = TILE_ODB=$(abspath $(TILE_ODB)) TILE_SDC=$(abspath $(TILE_SDC)) 
   openroad -no_init -exit -threads $(TOP_THREADS) $(CURDIR)/flow/top/tile_views.tcl
 
 .PHONY: tile-views
-tile-views: $(TILE_VIEWS_OUT)/nlc_tile.lef $(TILE_VIEWS_OUT)/nlc_tile_ff.lib $(TILE_VIEWS_OUT)/nlc_tile_tt.lib
+tile-views: $(TILE_VIEWS_OUT)/nlc_tile.lef $(TILE_VIEWS_OUT)/nlc_tile_ff.lib $(TILE_VIEWS_OUT)/nlc_tile_tt.lib \
+  $(TILE_VIEWS_OUT)/nlc_tile_clock_slow.rpt $(TILE_VIEWS_OUT)/nlc_tile_clock_fast.rpt
+
+# The tile's clock arrival at its flops by branch, SS and FF, on the routed
+# tile's parasitics: the top's tree, its ECO stage and its clock report take
+# the mean of it as the latency from a tile's clk pin to its flops.
+$(TILE_VIEWS_OUT)/nlc_tile_clock_%.rpt: $(TILE_ODB) scripts/clock_session.tcl scripts/clock_report.tcl
+	@test -n "$(TILE_ODB)" || { echo "tile-views: no routed tile database under $(TOP_TILE_BUILD)" >&2; exit 1; }
+	mkdir -p $(TILE_VIEWS_OUT)
+	CLOCK_REPORT_CORNER=$* PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LEVEL_ODB=$(abspath $(TILE_ODB)) \
+	  LEVEL_SDC=$(CURDIR)/constraints/nlc_tile.sdc LEVEL_SPEF=$(wildcard $(abspath $(basename $(TILE_ODB)).spef)) CLOCK_REPORT=$@ \
+	  openroad -no_init -exit -threads $(TOP_THREADS) $(CURDIR)/scripts/clock_session.tcl > $(TILE_VIEWS_OUT)/clock_$*.log 2>&1 \
+	  || { tail -20 $(TILE_VIEWS_OUT)/clock_$*.log; exit 1; }
 
 $(TILE_VIEWS_OUT)/nlc_tile.lef $(TILE_VIEWS_OUT)/nlc_tile_ss.lib &: $(TILE_ODB) flow/top/tile_views.tcl
 	@test -n "$(TILE_ODB)" || { echo "tile-views: no routed tile database under $(TOP_TILE_BUILD)" >&2; exit 1; }
