@@ -243,9 +243,11 @@ Clock trees
 
 The tile's tree is the one that the flow builds after placement, with the
 branches of the clock gates balanced against the ungated flops. On the routed
-tile it puts the flops 243 ps after the ``clk`` pin at SS and 155 ps at FF.
-That latency is written into the tile's views as the clock tree path of
-``clk``.
+tile (R3) it puts the flops 218.9 to 272.6 ps after the ``clk`` pin at SS,
+238.6 ps on average, and 137.9 to 172.2 ps at FF, 152.6 ps on average (the
+tile's clock report on its routed parasitics). The timing views carry
+clock tree paths of ``clk`` (the latest 259.6 ps at SS and 164.0 ps at FF),
+and the tile's clock report is written with them for the mean.
 
 At the top, the tile's flops must be clocked with the spine registers that
 talk to them (design review, R4). Each tile pin must therefore see the clock
@@ -262,23 +264,39 @@ edge of the band, beside the row's X and Y tile. Both tiles of a row so get
 equal short wires across the band. The lower rows' feeds are padded to the
 upper rows'.
 
-The registers hang from three taps that the clock pin drives: one at the foot
-of each band for the registers in that band, and one in the strip for the
-registers between the bands. The tree builder builds a tree below each tap
-and below each clock gate. Built from the clock pin alone, its H-tree put
-branch buffers over the tiles, where no row stands, and legalization pulled
-them up to 100 um away, so the strip's registers came 400 ps after the bands'
-(the first tree of T11).
+The registers hang from three taps: one at the foot of each band for the
+registers in that band, and one in the strip for the registers between the
+bands. The strip's tap hangs from the clock pin. Each band's tap hangs from
+the tile trunk's buffer at that band's foot (f6fa9b4), so that the 150 um
+from the root to the foot is one net, driven by one buffer, for the band's
+tiles and registers alike. Fed from the clock pin on a wire of its own, as
+in T11 and M2, that feed was buffered by the slew repair after global
+routing, and the band registers came about 70 ps earlier than the tree step
+had balanced them (runs/two-band-second-pass.rst). The tree builder builds
+a tree below each tap and below each clock gate. Built from the clock pin
+alone, its H-tree put branch buffers over the tiles, where no row stands,
+and legalization pulled them up to 100 um away, so the strip's registers
+came 400 ps after the bands' (the first tree of T11).
 
 The leaf buffers of the register tree are padded from below, at most two pads
 a round, until each leaf's registers are clocked within one pad of the latest
-leaf's, and the three taps are then delayed alike until the mean arrival at
-the top's registers equals the mean arrival at the tiles' flops, on placement
-estimates of the slow corner. After routing, the ECO stage
-(``make top-eco``) measures both means and the tiles' arrivals on the extracted
-parasitics at SS and FF, pads each tile and the register taps to the count
-that leaves the smaller largest offset of the two corners, and repairs hold,
-slew and capacitance before the changed nets are routed again.
+leaf's. A clock gate stands at the root of its own subtree and is clocked
+that subtree's delay before its registers, so where a gate's enable keeps
+under 50 ps of setup on placement estimates, the pads that all its leaves
+share are moved ahead of the gate (f24c000). Each tap is then delayed on its
+own until its registers' mean arrival meets the tiles' flops, on placement
+estimates of the slow corner. The tiles' flops are taken at the tile's mean
+latency after its pin, the mean of the tile's own clock report, which is
+written with its views (238.6 ps at SS and 152.6 ps at FF on R3); the
+clock report and the ECO stage take the same mean. After routing, the ECO
+stage (``make top-eco``) measures the means and the tiles' arrivals on the
+extracted parasitics at SS and FF, pads each tile to the latest, pads each
+tap (or, when the tiles come early, the trunk's four branch buffers) to the
+count that leaves the smaller largest offset of the two corners, and
+repairs hold, slew and capacitance before the changed nets are routed
+again. A pad delays SS about twice as much as FF, so the pads meet both
+corners only where the tiles' and the registers' paths hold alike shares
+of wire and cells, which is what the shared foot is for.
 
 ``make clock-report LEVEL=tile`` (or ``top``) gives insertion and skew by
 clock branch at SS and FF.
