@@ -11,7 +11,22 @@ tile. Every figure names its run, its stage and the commit that made it.
 M2: clean make signoff at 5509ae7
 ---------------------------------
 
-M2_RESULTS
+``make signoff SIGNOFF_ARGS=--record`` ran in a fresh clone of 5509ae7 with
+an empty build folder and no ``shared`` folder beside it, from 00:19. Its
+tile (12 threads) passed every step: flow, floorplan, ECO, views, own
+checks, clock report, and sign-off (SIGNOFF PASS, 26 passed; record not
+applicable in a recording run). Its top's flow (10 threads) passed: global
+routing as G12 (-43.5 ps, 557 hold buffers, no overflow), then a detailed
+route of 1 h 54 min that ended with 4 markers after 54 passes, at a peak of
+44.7 GB. Its ECO stage balanced the clocks on the measure of 5509ae7
+(tiles' latest flop at SS, earliest at FF)::
+
+  ECO clock before: registers 516.0 ps SS, 293.7 ps FF; tiles' flops 558.8 ps SS, 314.3 ps FF; offset +42.8 ps SS, +20.6 ps FF
+  ECO clock after: registers 584.0 ps SS, 327.3 ps FF; tiles' flops 590.8 ps SS, 329.5 ps FF; offset +6.8 ps SS, +2.2 ps FF; tile spread 17.1 ps SS, 15.6 ps FF
+  ECO: 404 cells added, 0 removed (0 hold buffers trimmed), 35 clock pads, 780 nets to reroute
+
+The rest of M2 (the ECO route, the top's sign-off, its own checks and
+flat timing) was still running when this part was written.
 
 Trials judged at global routing
 -------------------------------
