@@ -73,7 +73,7 @@ read_slang, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make. Only
 | `make checks LEVEL=tile` (or `top`), `make check-slices` | the project's own checks of a level's database: scan shift through every chain, no control output unknown after reset, SLVT share, slice placement |
 | `make tile-place`, `make tile-cts`, `make tile-route`, `make tile-final` | the tile through ORFS with the project's hooks |
 | `make tile-eco` | timing repair on the routed tile (the `eco` variant), then its final report and GDS |
-| `make tile-views` | the routed tile's LEF abstract and SS, TT and FF Liberty, each corner in a session of its own |
+| `make tile-views` | the routed tile's LEF abstract and SS, TT and FF Liberty, each corner in a session of its own, and the tile's clock report at SS and FF, whose mean latency the top's tree, ECO stage and clock report add to each tile's clock pin |
 | `make top-synth`, `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the top, with the tile as a macro |
 | `make top-eco` | clock balance of the tiles and the register tree, slew, capacitance, setup (threshold swap and sizing) and hold repair on the routed top (the `eco` variant), then its final report and GDS |
 | `make top-power-sources` | writes sign-off's bump sources (`signoff/nlc_top_power.toml`) from the top's grid |
@@ -81,7 +81,7 @@ read_slang, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make. Only
 | `make check-floorplan LEVEL=tile` (or `top`), `make ir-split` | floorplan and scan targets of a level's database; the IR split between the levels from both sign-off reports |
 | `make handoff` | GDS, LEF, SS/TT/FF Liberty, netlist, SPEF of each corner and SDC of each mode of both levels in `build/handoff` |
 | `make handoff-check`, `make handoff-check-bad` | each view as chip integration reads it (LEF pins against the netlist, Liberty with the netlist, the top's port timing in a wrapper against sign-off's); the checks must fail on broken views |
-| `make signoff` | rebuilds both levels from a clean checkout to GDS, ECO included, and runs `signoff run` on each, the own checks and flat timing, four steps at a time (about 5 h 30 min on 15 cores, outside CI) |
+| `make signoff` | rebuilds both levels from a clean checkout to GDS, ECO included, and runs `signoff run` on each, the own checks and flat timing, four steps at a time (about 6 h on 15 cores, outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` from that run |
 | `signoff run signoff/nlc_top.toml` | sign-off of the top; `signoff/nlc_tile.toml` for the tile |
 
 `build/` holds every result and is not kept in the repository.
