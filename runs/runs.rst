@@ -438,3 +438,80 @@ records named, and in ``runs/signoff.csv``.
      - 0
      - 7,056.1 die
      - two-band-top
+   * - G12
+     - 5509ae7
+     - top, two bands, trial on 4 threads
+     - global route
+     - -43.5
+     - -43.5
+     - met (557 hold buffers)
+     - 0
+     -
+     -
+     - two-band-second-pass
+   * - G13
+     - 5509ae7 + setup repair after global route
+     - top, trial
+     - global route, stopped in hold repair
+     - -43.5 (no move)
+     -
+     -
+     - 0
+     -
+     - not kept
+     - two-band-second-pass
+   * - G14
+     - f24c000 (pads ahead of every gate)
+     - top, trial
+     - global route
+     - +3.6
+     - 0
+     - met (1,275 hold buffers)
+     - 0
+     -
+     - not kept
+     - two-band-second-pass
+   * - G15
+     - f24c000
+     - top, trial
+     - global route
+     - +1.7
+     - 0
+     - +9.7 (572 hold buffers)
+     - 0
+     -
+     - clock means +6.6 SS, +24.7 FF
+     - two-band-second-pass
+   * - G16
+     - G15 + band taps on the trunk's feet
+     - top, trial
+     - global route
+     - -11.9
+     -
+     - met (498 hold buffers)
+     - 0
+     -
+     - clock means -29.6 SS, +2.3 FF
+     - two-band-second-pass
+   * - G17
+     - G16 + tiles' mean latency in the tree step
+     - top, trial
+     - global route
+     - -13.5
+     -
+     - met (467 hold buffers)
+     - 0
+     -
+     - clock means -11.5 SS, +11.4 FF
+     - two-band-second-pass
+   * - G18
+     - f6fa9b4
+     - top, trial
+     - global route
+     - -29.0
+     -
+     - met (186 hold buffers)
+     - 0
+     -
+     - clock means -7.7 SS, +13.5 FF
+     - two-band-second-pass
