@@ -48,7 +48,7 @@ if {$block eq "NULL"} {
 
 # Cells that the flow inserts, by the leaf name it gives them
 set inserted {
-  clock {^clkbuf_ ^clkload[0-9]+$ ^delaybuf_ ^clkinv_ ^tile_clock_ ^clock_tap_ ^leaf_clock_pad_[0-9]+$ ^register_clock_pad_[0-9]+$}
+  clock {^clkbuf_ ^clkload[0-9]+$ ^delaybuf_ ^clkinv_ ^tile_clock_ ^clock_tap_ ^leaf_clock_pad_[0-9]+$ ^register_clock_pad_[0-9]+$ ^gate_clock_pad_[0-9]+$ ^eco_clock_pad_[0-9]+$}
   hold {^hold[0-9]+$ ^hold_path_buffer_[0-9]+$}
   repair {^wire[0-9]+$ ^load_slew[0-9]+$ ^rebuffer[0-9]+$ ^place[0-9]+$ ^split[0-9]+$ ^clone[0-9]+$ ^max_length[0-9]+$ ^fanout[0-9]+$}
   port {^input[0-9]+$ ^output[0-9]+$}
