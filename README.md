@@ -10,28 +10,31 @@ copies of the hardened tile `nlc_tile`, one per lane and polarization, inside
 the top `nlc_top` with the slicer, the spine, a control ring node and the
 register bank.
 
-![routed top, run T11: sixteen tiles in four columns, two spine bands with their routing, and the strip between the bands along the south edge](runs/top_routed_t11.png)
+![routed top, run M2: sixteen tiles in four columns, two spine bands with their routing, and the strip between the bands along the south edge](runs/top_routed_m2.png)
 
-The design is not signed off. The tile passes sign-off (SIGNOFF PASS, run R3
-at 416655c, run again on the current files at 7e7cc7d with 27 passed). The top was rebuilt with two spine bands, so that every tile's
-pin edge abuts a band and no signal runs in a channel between tiles (the plan,
-Floorplan). Its first build, T11 (built at df97616 on R3's routed views), is
-routed with no router marker, and its sign-off on the routed database before
-its ECO stage ends SIGNOFF FAIL with 25 groups passed. The layout deck, LVS,
-the macro abstract check, routing, static IR drop, equivalence, the bench,
-the gate-level bench, mutants and coverage pass. Setup (-13.6 ps at SS on one
-endpoint), hold (-37.7 ps at SS, -21.5 ps at FF), slew (12 pins), the port
-registers' clock skew stay open, and the levels group found the tile's
-sign-off older than the two-band RTL, which the tile's run at 7e7cc7d has
-since renewed. T11's
-ECO stage has not run. Its record is `runs/two-band-top.rst`.
+The design is not signed off. The tile passes sign-off (SIGNOFF PASS, R3 at
+416655c, and again in M2, the clean `make signoff` of 5509ae7, which rebuilt
+the tile to R3's very database). The top has two spine bands, so that every
+tile's pin edge abuts a band (the plan, Floorplan). M2 is its first build
+from a clean checkout: routed, repaired by its ECO stage and signed off with
+every group. In M2's top sign-off, hold passes at every corner in both modes
+(+13.3 ps SS, +8.4 ps FF), and lvs, static IR drop, macros, equivalence, the
+bench, the gate-level bench, mutants and coverage pass. Setup misses by
+23.2 ps at SS on the ring's input ports, the port registers' clocks stand up
+to 62.5 ps from the mean at SS, 23 pins break the slew limit, and the
+router left 4 shorts of one clock net with the obstructions in the gap
+between the middle tile columns. The layout deck was still running when this was written. Its record is
+`runs/two-band-second-pass.rst`, which also holds the trials G12 to G18: on
+global routing they remove the causes of the clock offsets and of the
+strip's early clocks (f24c000, 4d1a8a3, f6fa9b4), and have not yet been
+routed.
 
-The one-band top's passes are in `runs/closure-fourth-pass.rst` (T10),
+T11, the two-band top's first build, is in `runs/two-band-top.rst`; the
+one-band top's passes are in `runs/closure-fourth-pass.rst` (T10),
 `runs/closure-third-pass.rst`, `runs/top-second-pass.rst` (T8) and
-`runs/signoff-rebuild.rst` (M1, the last `make signoff` from a clean
-checkout, at 5432bb3). Each open item stands in `signoff/pending` with its
-figure and cause. The RTL changes since the freeze are listed, with their
-reasons, in the plan (RTL freeze).
+`runs/signoff-rebuild.rst` (M1). Each open item stands in `signoff/pending`
+with its figure and cause. The RTL changes since the freeze are listed, with
+their reasons, in the plan (RTL freeze).
 
 ## Targets and results
 
