@@ -195,7 +195,10 @@ registers are clocked within one pad of the latest leaf's, and the three taps
 are then delayed alike until the mean arrival at the top's registers equals
 the mean arrival at the tiles' flops, on placement estimates of the slow
 corner. After routing, the ECO stage pads the tiles and the taps again on the
-extracted parasitics at SS and FF. It has not yet run on T11.
+extracted parasitics at SS and FF. From f6fa9b4 each band's tap hangs from the
+tile trunk's buffer at that band's foot and each tap is balanced on its own
+(the plan, Clock trees); M2, built at 5509ae7, still has the taps on the clock
+pin, delayed alike.
 
 The clock report on the tree step's database of T11 gives these arrivals
 after the edge at ``clk``, on placement estimates with the clock wires taken
@@ -223,8 +226,27 @@ top's ungated registers               386.8 to 580.7, mean       261.9 to 344.9,
 all sinks, 5,019                      mean 506.1                 mean 324.0
 ====================================  =========================  =========================
 
-The routed tiles come 38.8 ps after the registers at SS and 53.0 ps at FF,
-which the ECO stage's balance is meant to remove. Of the tiles' arrival, 260 ps at SS and 164 ps at FF lie
+The routed tiles came 38.8 ps after the registers at SS and 53.0 ps at FF.
+This T11 table takes each tile at its latest flop; taken at the tile's mean
+latency, as the clock report does from 794cb38, T11's tiles come 35.2 ps
+(SS) and 45.9 ps (FF) after the mean of all the top's registers.
+
+After its ECO stage, M2 (``make signoff`` at 5509ae7) gives on sign-off's
+parasitics, with the tiles at their mean latency (238.6 ps at SS, 152.6 ps
+at FF):
+
+====================================  =========================  =========================
+sinks                                 SS (ps), M2 routed         FF (ps), M2 routed
+====================================  =========================  =========================
+tiles' flops (pin plus mean inside)   564.5 to 582.6, mean       379.3 to 398.9, mean
+                                      572.3, spread 18.2         386.6, spread 19.6
+top's registers, 5,003                553.9 to 651.5, mean       354.6 to 387.3, mean
+                                      583.8                      373.7
+all sinks, 5,019                      mean 583.8                 mean 373.8
+====================================  =========================  =========================
+
+The tiles' flops come 11.5 ps before the registers at SS and 12.9 ps after
+them at FF. Of the tiles' arrival, 260 ps at SS and 164 ps at FF lie
 inside the tile, as the clock tree path of R3's views. The tile's own tree in
 R3 reaches its flops 218.9 to 272.6 ps after its clock pin at SS (skew
 53.7 ps) and 137.9 to 172.2 ps at FF (skew 34.3 ps).
@@ -243,9 +265,11 @@ clock with no delay at all, and a neighbour clocked earlier must make up the
 difference with its clock-to-output and wire delay. The macro pays for the
 0 ps with hold buffers. In T11 the tree step added 6,714 of them on placement
 estimates, and the repair after global routing 502 more. The reference
-register is found at each corner on sign-off's parasitics. In T11 it is
-``u_band_0/receive_data_q[153]`` at SS, ``u_band_0/stage_data_q[64]`` at TT
-and ``u_spine_row_1/tile_soft[18]`` at FF. The hand-off views carry the insertion and the
+register is found at each corner on sign-off's parasitics. In M2 it is
+``u_spine_row_5/tile_coef[6]`` at SS (clocked at 595.5 ps), ``u_band_0/tx_fields[9]``
+at TT (458.4 ps) and ``u_band_0/receive_data_q[8]`` at FF (380.6 ps). In
+T11 it was ``u_band_0/receive_data_q[153]``, ``u_band_0/stage_data_q[64]``
+and ``u_spine_row_1/tile_soft[18]``. The hand-off views carry the insertion and the
 reference register (Hand-off views).
 
 Port budgets
@@ -283,9 +307,14 @@ resets get half the period to their synchronizers in the strip beside the
 south pins, and their metastability is left to the synchronizers. The ring's
 inputs and outputs get half the period each. ``rx_valid`` stands below band 0
 and also reaches band 1, so the macro's share of its period includes the wire
-across the strip. In T11's sign-off the macro misses the budget of
-``rx_valid`` by 13.6 ps at SS into band 1's receive clock gate, and its port
-registers stand up to 112.9 ps from the mean arrival at SS (Open items).
+across the strip. In M2's sign-off the macro misses the ring's input budget
+by 23.2 ps at SS, from ``ring_req_out_ready`` into the strip's ring request
+output (18 endpoints), because the strip's registers are clocked 25 ps
+before the reference register, and its port registers stand up to 62.5 ps
+from the mean arrival at SS, within the limit at TT and FF (Open items).
+``rx_valid`` misses its budget by 14.0 ps at SS in M2, into band 1's
+receive clock gate (T11: 13.6 ps), and is the worst setup path at FF with
++128.6 ps.
 
 Reset sequence
 --------------
@@ -435,41 +464,38 @@ check reads an OpenDB database, which the hand-off does not carry.
 Open items
 ----------
 
-The top is not signed off. T11 is routed, and its sign-off before its ECO
-stage ends SIGNOFF FAIL with 25 groups passed, among them drc, lvs, the macro
-abstract, routing and static drop. Its ECO stage and hand-off are still to
-come. signoff/pending lists each open item with its figure and cause.
+The top is not signed off. M2, the clean ``make signoff`` at 5509ae7, routed
+it, ran its ECO stage and signed it off with every group (runs record
+two-band-second-pass). signoff/pending lists each open item with its figure
+and cause.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 48 30
 
    * - item
-     - state on T11
+     - state in M2
      - for the chip
    * - timing in ``func`` and ``shift``
-     - Sign-off: setup -13.6 ps at SS on one endpoint, from ``rx_valid``
-       across the strip to band 1's receive clock gate. Hold -37.7 ps at SS
-       on a scan hop into the strip and -21.5 ps at FF from the spine rows
-       into the tiles. 12 slew misses at SS.
-     - The budgets stand. ``rx_valid`` misses its budget inside by 13.6 ps
-       at SS.
+     - Setup -23.2 ps at SS on 18 endpoints, from the ring's inputs
+       (``ring_req_out_ready``, ``ring_ret_in_valid``) into the strip, and
+       -14.0 ps from ``rx_valid`` into band 1's receive clock gate. Hold met
+       at every corner (+13.3 ps SS, +8.4 ps FF). 23 slew misses at SS.
+     - The budgets stand; the macro misses the ring's input budget by
+       23.2 ps and ``rx_valid``'s by 14.0 ps at SS.
    * - clock of the tiles against the registers
-     - On sign-off's parasitics the tiles' flops come 38.8 ps after the
-       registers at SS and 53.0 ps at FF (Clock insertion). The ECO stage,
-       which pads the tiles and the taps on extracted parasitics, has not
-       yet run.
+     - Tiles 11.5 ps early at SS and 12.9 ps late at FF on sign-off's
+       parasitics, spread between tiles 18.2 and 19.6 ps; port registers up to
+       62.5 ps from the mean at SS (Clock insertion).
      - inside the macro
-   * - scan chains
-     - T11 was stitched before the chains were kept to their half of the
-       die (Scan). The shift simulation passes through all 32 chains.
-     - Test patterns need the chain lists of the signed database.
+   * - routing
+     - 4 shorts of one clock net (the slew repair's chain from ``clk`` to band
+       1's tap) with the routing obstructions in the gap between the middle
+       tile columns; lvs passes.
+     - inside the macro
    * - power and static drop
-     - 389.6 mW at TT, drop 1.64% on VDD and 1.28% on VSS (T11).
+     - Drop 1.64% on VDD and 1.20% on VSS (M2).
      - The bumps follow the lattice of Supplies.
-   * - detailed route, DRC, LVS and the tile abstract
-     - No router marker. drc, lvs and macros pass in T11's sign-off.
-     - inside the macro
    * - hand-off views
-     - Not yet written for T11.
+     - Not yet written from M2 (release 1.0).
      - The views of T10 do not apply.
