@@ -515,3 +515,25 @@ records named, and in ``runs/signoff.csv``.
      -
      - clock means -7.7 SS, +13.5 FF
      - two-band-second-pass
+   * - M2
+     - 5509ae7
+     - tile
+     - make signoff from a clean checkout: rebuilt to R3's database, signed off
+     - +15.9 (sign-off)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - 0
+     - 7,056.1 die; SIGNOFF PASS, 26 passed
+     - two-band-second-pass
+   * - M2
+     - 5509ae7
+     - top, two bands
+     - make signoff from a clean checkout: routed (4 router markers), ECO stage, signed off
+     - -23.2 (sign-off)
+     - -290.5 (sign-off)
+     - +8.4 (sign-off, FF)
+     - 0
+     - 4 shorts (router)
+     - 159,744.1 die, 28,604 cells
+     - two-band-second-pass
