@@ -25,8 +25,82 @@ route of 1 h 54 min that ended with 4 markers after 54 passes, at a peak of
   ECO clock after: registers 584.0 ps SS, 327.3 ps FF; tiles' flops 590.8 ps SS, 329.5 ps FF; offset +6.8 ps SS, +2.2 ps FF; tile spread 17.1 ps SS, 15.6 ps FF
   ECO: 404 cells added, 0 removed (0 hold buffers trimmed), 35 clock pads, 780 nets to reroute
 
-The rest of M2 (the ECO route, the top's sign-off, its own checks and
-flat timing) was still running when this part was written.
+The ECO route of the 780 changed nets ended, as the main route had, on the
+same 4 markers. The final report and GDS merge followed.
+
+Routed cells by kind (``scripts/cell_kinds.tcl`` on the ``eco`` database;
+the script first stopped on the ECO's 35 ``eco_clock_pad`` cells, which it
+did not know, and knows them from 4f88649):
+
+==============================  ======  ======  ======
+kind                            M2      T11     T10
+==============================  ======  ======  ======
+logic                           11,471  11,471
+flops and clock gates            5,029   5,029
+clock buffers and inverters      1,995   2,493
+  of them leaf pads              1,130   1,653
+hold buffers                     7,025   7,216   6,195
+repair buffers and repeaters     2,207   2,180   3,905
+port buffers                       813     813
+scan stitch cells                   64      64
+standard cells                  28,604  29,266  26,020
+==============================  ======  ======  ======
+
+Top sign-off (``signoff run signoff/nlc_top.toml -j 8 --record``), groups as
+the tool printed them::
+
+  OPEN  electrical   11 of 13 items passed
+        fail slew/func/SS: 23 pins over; worst u_spine_row_2/window_x_q[3]$_DFF_P_/D 0.4012 ns (at most 0.32), wire9707/Y 0.397 ns (at most 0.32)
+  FAIL  slack        29 of 31 items passed
+        fail pending/hold/*: nothing fails under the pending row nlc_top:slack:hold/*: remove the row
+        fail setup/func/SS: -0.023163 ns (at least 0), ring_req_out_ready to u_ring_node.u_request_output.tail_q[11]$_DFFE_PP_/D; 18 of 13632 endpoints miss, by 0.2905 ns in all
+  FAIL  clocks       9 of 11 items passed
+        fail pending/slew/func/TT: nothing fails under the pending row nlc_top:clocks:slew/func/TT: remove the row
+        fail port_skew/func/SS/clk: 0.062486 ns (at most 0.04445), u_ring_node.u_return_output.count_q[0]$_SDFF_PP0_/CLK at 0.619, mean 0.5566; 290 of 953 port registers over
+  FAIL  routing      5 of 8 items passed
+        fail rules/Short/M2: 1 in build/signoff/nlc_top/routing/violations.txt: net2809 and obstruction: ... at 304.846 78.381 um
+        fail rules/Short/M6: 2 ... net2809 and obstruction: ... at 303.800 77.904 um, ... at 303.827 60.432 um
+  PASS  lvs, ir, macros, equiv, bench, gatesim, mutants, coverage, grid, power, crossings, corners, parasitics, design, rtl, structure, size, placement, exceptions, constrained, sdc
+
+Two of the failures are rows of signoff/pending at 5509ae7 under which
+nothing fails any more (hold, and the clock slew at TT): they are removed.
+
+==========================  ============  ============  ============
+figure (M2 top)             SS            TT            FF
+==========================  ============  ============  ============
+setup, func                 -23.2 ps      +76.8 ps      +128.6 ps
+setup, shift                +7.15 ns      +7.61 ns      +7.85 ns
+hold, func and shift        +13.3 ps      +13.8 ps      +8.4 ps
+static drop                 1.64% VDD, 1.20% VSS (TT)
+==========================  ============  ============  ============
+
+The worst setup paths at SS run from the ring's inputs into the strip: the
+strip's registers are clocked at 571 ps against the reference register's
+595.5 ps (``u_spine_row_5/tile_coef[6]``), since the ECO of 5509ae7 padded
+the three taps alike. ``rx_valid`` into band 1's receive gate reads
+-14.0 ps. Excerpts at SS and FF are in ``runs/m2_worst_paths.txt``.
+
+The 4 router markers are shorts of ``net2809``, the slew repair's buffer chain
+from the clock pin to band 1's register tap, with the routing obstructions
+of the gap between the middle tile columns (x = 304 um): the chain was
+routed up that gap and between two rows of tiles. In G16 to G18 that net no
+longer exists. ``runs/top_routed_m2.png`` and ``runs/top_clock_m2.png``
+picture the routed top and its clock nets; the clock picture shows the
+chain in the gap.
+
+The clock report of 794cb38, run on M2's database and sign-off parasitics
+(the tiles at the mean latency of M2's own tile clock report):
+
+==================================  ===========  ===========
+M2 routed, after its ECO stage      SS (ps)      FF (ps)
+==================================  ===========  ===========
+tiles' flops, mean                  572.3        386.6
+spread between tiles                18.2         19.6
+top's registers, mean               583.8        373.7
+tiles after registers (mean)        -11.5        +12.9
+==================================  ===========  ===========
+
+M2_REST
 
 Trials judged at global routing
 -------------------------------
