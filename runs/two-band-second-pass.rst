@@ -100,7 +100,8 @@ top's registers, mean               583.8        373.7
 tiles after registers (mean)        -11.5        +12.9
 ==================================  ===========  ===========
 
-M2_REST
+The layout deck, the top's own checks and flat timing were still running
+when this part was written.
 
 Trials judged at global routing
 -------------------------------

@@ -23,7 +23,7 @@ bench, the gate-level bench, mutants and coverage pass. Setup misses by
 23.2 ps at SS on the ring's input ports, the port registers' clocks stand up
 to 62.5 ps from the mean at SS, 23 pins break the slew limit, and the
 router left 4 shorts of one clock net with the obstructions in the gap
-between the middle tile columns. The layout deck was still running when this was written. Its record is
+between the middle tile columns. The layout deck, the own checks and flat timing were still running when this was written. Its record is
 `runs/two-band-second-pass.rst`, which also holds the trials G12 to G18: on
 global routing they remove the causes of the clock offsets and of the
 strip's early clocks (f24c000, 4d1a8a3, f6fa9b4), and have not yet been
