@@ -23,7 +23,7 @@ bench, the gate-level bench, mutants and coverage pass. Setup misses by
 23.2 ps at SS on the ring's input ports, the port registers' clocks stand up
 to 62.5 ps from the mean at SS, 23 pins break the slew limit, and the
 router left 4 shorts of one clock net with the obstructions in the gap
-between the middle tile columns. The layout deck, the own checks and flat timing were still running when this was written. Its record is
+between the middle tile columns. The layout deck passes with no judged marker (330 of 1,647 windows). Sign-off ends SIGNOFF FAIL with 24 groups passed, routing, slack and clocks failed, and electrical open. Its record is
 `runs/two-band-second-pass.rst`, which also holds the trials G12 to G18: on
 global routing they remove the causes of the clock offsets and of the
 strip's early clocks (f24c000, 4d1a8a3, f6fa9b4), and have not yet been
@@ -43,20 +43,20 @@ their reasons, in the plan (RTL freeze).
 | clock | 889 ps at SS, hold at SS and FF, both modes, 27/8 ps uncertainty, 5% OCV | tile: setup +15.9 ps SS (TNS 0), +240.6 ps TT, +280.4 ps FF; hold +26.9 ps SS, +16.0 ps TT, +8.1 ps FF (func and shift). Top: setup -23.2 ps SS (`ring_req_out_ready` into the strip's ring request output, 18 of 13,632 endpoints, TNS -290.5 ps; T11 -13.6 ps, T10 -29.4 ps), +76.8 ps TT, +128.6 ps FF, shift +7.15 ns at SS; hold +13.3 ps SS, +13.8 ps TT, +8.4 ps FF, alike in shift (T11 -37.7 ps SS, -21.5 ps FF) | tile R3 at 416655c, again in M2; top M2 (make signoff at 5509ae7) |
 | throughput | 8 symbols per polarization per cycle | 8 | sign-off bench, both levels, R3 and T11 |
 | latency | constant, at most 22 cycles | 18, constant | sign-off bench, both levels, R3 and T11 |
-| modes | func and shift, full scan, clock gating | tile: 2,218 scan flops in two chains of 1,109, shift simulated through both (R3); top: 5,003 scan flops of its own and 40,491 in all on 32 chains of 1,265 or 1,266, each through one tile chain and a gate with `scan_en` onto its port, shift simulated through all 32 (T11); no control output unknown after reset at either level (0 of 15,949 samples at the top, T11) | R3, T11 |
+| modes | func and shift, full scan, clock gating | tile: 2,218 scan flops in two chains of 1,109, shift simulated through both (R3); top: 5,003 scan flops of its own and 40,491 in all on 32 chains of 1,265 or 1,266, each through one tile chain and a gate with `scan_en` onto its port, shift simulated through all 32 (M2; T11 too); no control output unknown after reset at either level (0 of 15,949 samples at the top, M2) | R3, M2 |
 | triplets | 16 to 32, nearest 28,000 cells a tile | 16 (31,313 cells synthesized, 38,505 at 24) | S1, S2 at 45b2660 |
 | cells | about 464,000 placed (plan corrected to 493,420 synthesized, R3 and T10) | 521,916 routed (16 x 30,832 + 28,604, taps and fill aside); the top's 28,604 are 11,471 logic, 5,029 flops and clock gates, 1,995 clock buffers (1,130 of them leaf pads), 7,025 hold buffers, 2,207 repeaters, 813 port buffers, 64 scan cells (T10: 26,020, of them 6,195 hold buffers and 3,905 repeaters; T11: 29,266) (`scripts/cell_kinds.tcl`); the two-band top synthesizes to 16,503 cells (T10: 13,772) | R3, M2 |
 | tile outline | 2:1 at 58% starting utilization | die 117.720 x 59.940 um (7,056.1 um2), core 2.000:1 at 57.3%; M1 had 119.934 x 61.020 um before the triplet change | R3 |
 | top outline | about 2.5:1, channels of 10 um at most | die 608.688 x 262.440 um (159,744.1 um2), 2.32:1, two bands of 66.204 um, gaps of 1.08 um between tiles carrying no cell; the ratio is under 2.5:1 because the bands are as wide as their pins need; 32 of 29,790 nets have wire in a gap between tiles (routing obstructions added for the next build, 0de094b) | T11 |
 | edges | buses and ring on the south edge, interleaved; tile pins facing the spine | 846 pins on the south edge: 322 below band 0, 320 below band 1, 204 between them with `clk` at the middle; every tile's pin edge on its band (`make check-floorplan LEVEL=top`, 20 of 20) | T11 |
 | layers | tile to M6, top to M7, M8 and M9 grid only | tile routes M2 to M6, supply pins M6; top routes M2 to M7, supply pins M9 only | M1, T11 |
-| Vt mix | SLVT at most 25% of cells at each level | tile 4.8% (R3); top 8.6% of the standard cells (T11) | R3, T11 |
-| IR drop | 3% per rail (2% top, 1% tile) | tile 0.46% VDD, 0.48% VSS (sign-off, R3 and M2); top 1.64% VDD, 1.20% VSS (sign-off, M2; T11 1.64% and 1.28%); fed at M9 bumps 50 um apart per rail | R3, M2 |
-| power | from the sustained workload | tile 22.03 mW at TT (R3); top 389.6 mW with the sixteen tiles (sign-off, T11; T10 386.6 mW) | R3, T11 |
+| Vt mix | SLVT at most 25% of cells at each level | tile 4.8% (R3, M2); top 8.8% of the standard cells (M2; T11 8.6%) | R3, M2 |
+| IR drop | 3% per rail (2% top, 1% tile) | tile 0.46% VDD, 0.48% VSS (sign-off, R3 and M2); top 1.64% VDD, 1.20% VSS (sign-off, M2; T11 1.64% and 1.28%); split 0.48% tile, 1.64% top, 2.12% in all against 3% (`make ir-split`, passes, M2); fed at M9 bumps 50 um apart per rail | R3, M2 |
+| power | from the sustained workload | tile 22.03 mW at TT (R3, M2); top 388.1 mW with the sixteen tiles (sign-off, M2; T11 389.6 mW) | R3, M2 |
 | slice placement | registers in bit order, within 2 um, on the routed tile | 34 of 34 groups in order and in place | R3 |
 | clock trees | built from a plan, latency matched across the levels | tile: 218.9 to 272.6 ps at SS (mean 238.6, skew 53.7 ps), 137.9 to 172.2 ps at FF (mean 152.6). Top on sign-off's parasitics (`make clock-report` of 794cb38, tiles at their mean latency): tiles' flops mean 572.3 ps at SS and 386.6 ps at FF, spread between tiles 18.2 and 19.6 ps (target 20 met; T11 24.7 and 28.8); the top's registers mean 583.8 and 373.7 ps, so the tiles are 11.5 ps early at SS and 12.9 ps late at FF (target 10 ps, missed; T11 +35.2 and +45.9 ps); port registers up to 62.5 ps from the mean at SS (T11 112.9 ps) | R3, M2 |
-| sign-off | SIGNOFF PASS at both levels | tile PASS (run R3; again at 7e7cc7d, 27 passed, `--record`). Top not signed off: T11's run with every group, before its ECO stage, ends SIGNOFF FAIL with 25 passed and slack, clocks (port skew, one clock slew), electrical (slew), levels (the tile's report predated the two-band RTL) and record (the run's own configuration name has no row) failed; drc passes with no judged marker (330 of 1,647 windows), as do lvs, macros, routing, ir, equiv, bench, gatesim, mutants and coverage | R3; T11 |
-| flat timing | boundary hold margin 25 ps at FF, both modes | fails: spine-to-tile hold at FF -26.6 ps (2,645 endpoints under 25 ps; +21.1 ps at SS), scan into the tiles at FF -16.0 ps (16 under 25 ps); tile-to-spine hold passes, +50.2 ps at FF (T10 -13.5 ps); alike in func, shift and scan_free | T11 (all six cases) |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (R3; again in M2, 26 passed, `--record`). Top not signed off: M2's sign-off with every group ends SIGNOFF FAIL with 24 passed; failed routing (4 shorts of one clock net with the gap obstructions), slack (setup -23.2 ps at SS; and the stale pending row for hold, under which nothing fails any more), clocks (port skew 62.5 ps at SS; and the stale pending row for clock slew); open electrical (23 slew pins); drc passes with no judged marker (330 of 1,647 windows), as do lvs, macros, ir, levels, equiv, bench, gatesim, mutants and coverage | R3; M2 (make signoff at 5509ae7) |
+| flat timing | boundary hold margin 25 ps at FF, both modes | fails the margin, with no path below 0 between the levels: spine-to-tile hold at FF +11.1 ps (275 endpoints under 25 ps; +71.0 ps at SS), tile-to-spine +23.7 ps (6 under), scan into the tiles +23.4 ps (2 under), alike in func and shift (T11: spine-to-tile -26.6 ps) | M2 (five of six cases when written; scan_free at FF was still running) |
 
 Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
 
