@@ -100,8 +100,38 @@ top's registers, mean               583.8        373.7
 tiles after registers (mean)        -11.5        +12.9
 ==================================  ===========  ===========
 
-The layout deck, the top's own checks and flat timing were still running
-when this part was written.
+The layout deck ran on 330 of the die's 1,647 windows in 77 minutes and
+passed with no judged marker (639,184 markers in 16 rules that stock blocks
+break too are not judged). levels and goals passed. The verdict::
+
+  SIGNOFF FAIL nlc_top (not signed off): 24 passed; failed: routing, slack, clocks; open: electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Power at TT is 388.1 mW with the sixteen tiles. ``make ir-split`` passes:
+0.481% in the tile, 1.637% in the top, 2.117% in all. The top's own checks
+passed: scan shift through all 32 chains (1,262 to 1,269 flops, 40,491 in
+all, every bit right), reset (0 unknown of 15,949 samples), SLVT 8.8% of the
+standard cells, and the floorplan targets (bands, tile grid and gaps of
+1.07 to 1.12 um, rows, no cell outside the bands and the strip, pin groups,
+``clk`` at the middle).
+
+Flat timing, the clone's ``make flat-timing`` on M2's databases and sign-off
+parasitics, started beside the sign-off's last group into a folder of its
+own (make signoff's own flat-timing step follows the sign-off); five of its
+six cases had ended when this was written, scan_free at FF still running::
+
+  FAIL boundary/spine_to_tile/func/ff: hold 11.1 ps, u_spine_row_3/window_x_q[33]$_DFF_P_/QN -> u_tile_7/window_other_q[33]$_DFF_P_/D, 275 endpoints below 25 ps
+  FAIL boundary/tile_to_spine/func/ff: hold 23.7 ps, u_tile_11/u_round.result[5]$_SDFF_PN1_/QN -> u_spine_row_5/return_soft[25]$_DFF_P_/D, 6 endpoints below 25 ps
+  FAIL boundary/scan_into_tile/func/ff: hold 23.4 ps, u_spine_row_7/window_y_q[50]$_DFF_P_/QN -> u_tile_15/u_triplets.triplet_q[1][27]$_DFF_P_/SI, 2 endpoints below 25 ps
+  FAIL setup/func/ss: worst -11.9 ps, ring_req_out_ready -> u_ring_node.u_request_output.tail_q[11]$_DFFE_PP_/D, 13 endpoints below 0
+  PASS hold/func/ff: worst 8.4 ps
+  PASS boundary/spine_to_tile/func/ss: hold 71.0 ps
+
+Shift gives the same boundary figures. No path between the levels is below
+0; the 25 ps margin at FF is missed by up to 13.9 ps, because the tiles'
+flops come 12.9 ps after the registers at FF. T11 read -26.6 ps there.
+
+What was not checked: the hand-off views and handoff-check were not run
+on M2, and no trial of G12 to G18 was routed.
 
 Trials judged at global routing
 -------------------------------

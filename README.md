@@ -43,12 +43,12 @@ their reasons, in the plan (RTL freeze).
 | clock | 889 ps at SS, hold at SS and FF, both modes, 27/8 ps uncertainty, 5% OCV | tile: setup +15.9 ps SS (TNS 0), +240.6 ps TT, +280.4 ps FF; hold +26.9 ps SS, +16.0 ps TT, +8.1 ps FF (func and shift). Top: setup -23.2 ps SS (`ring_req_out_ready` into the strip's ring request output, 18 of 13,632 endpoints, TNS -290.5 ps; T11 -13.6 ps, T10 -29.4 ps), +76.8 ps TT, +128.6 ps FF, shift +7.15 ns at SS; hold +13.3 ps SS, +13.8 ps TT, +8.4 ps FF, alike in shift (T11 -37.7 ps SS, -21.5 ps FF) | tile R3 at 416655c, again in M2; top M2 (make signoff at 5509ae7) |
 | throughput | 8 symbols per polarization per cycle | 8 | sign-off bench, both levels, R3 and T11 |
 | latency | constant, at most 22 cycles | 18, constant | sign-off bench, both levels, R3 and T11 |
-| modes | func and shift, full scan, clock gating | tile: 2,218 scan flops in two chains of 1,109, shift simulated through both (R3); top: 5,003 scan flops of its own and 40,491 in all on 32 chains of 1,265 or 1,266, each through one tile chain and a gate with `scan_en` onto its port, shift simulated through all 32 (M2; T11 too); no control output unknown after reset at either level (0 of 15,949 samples at the top, M2) | R3, M2 |
+| modes | func and shift, full scan, clock gating | tile: 2,218 scan flops in two chains of 1,109, shift simulated through both (R3); top: 5,003 scan flops of its own and 40,491 in all on 32 chains of 1,262 to 1,269 (M2), each through one tile chain and a gate with `scan_en` onto its port, shift simulated through all 32 (M2; T11 too); no control output unknown after reset at either level (0 of 15,949 samples at the top, M2) | R3, M2 |
 | triplets | 16 to 32, nearest 28,000 cells a tile | 16 (31,313 cells synthesized, 38,505 at 24) | S1, S2 at 45b2660 |
 | cells | about 464,000 placed (plan corrected to 493,420 synthesized, R3 and T10) | 521,916 routed (16 x 30,832 + 28,604, taps and fill aside); the top's 28,604 are 11,471 logic, 5,029 flops and clock gates, 1,995 clock buffers (1,130 of them leaf pads), 7,025 hold buffers, 2,207 repeaters, 813 port buffers, 64 scan cells (T10: 26,020, of them 6,195 hold buffers and 3,905 repeaters; T11: 29,266) (`scripts/cell_kinds.tcl`); the two-band top synthesizes to 16,503 cells (T10: 13,772) | R3, M2 |
 | tile outline | 2:1 at 58% starting utilization | die 117.720 x 59.940 um (7,056.1 um2), core 2.000:1 at 57.3%; M1 had 119.934 x 61.020 um before the triplet change | R3 |
-| top outline | about 2.5:1, channels of 10 um at most | die 608.688 x 262.440 um (159,744.1 um2), 2.32:1, two bands of 66.204 um, gaps of 1.08 um between tiles carrying no cell; the ratio is under 2.5:1 because the bands are as wide as their pins need; 32 of 29,790 nets have wire in a gap between tiles (routing obstructions added for the next build, 0de094b) | T11 |
-| edges | buses and ring on the south edge, interleaved; tile pins facing the spine | 846 pins on the south edge: 322 below band 0, 320 below band 1, 204 between them with `clk` at the middle; every tile's pin edge on its band (`make check-floorplan LEVEL=top`, 20 of 20) | T11 |
+| top outline | about 2.5:1, channels of 10 um at most | die 608.688 x 262.440 um (159,744.1 um2), 2.32:1, two bands of 66.204 um, gaps of 1.08 um between tiles carrying no cell; the ratio is under 2.5:1 because the bands are as wide as their pins need; 32 of 29,790 nets have wire in a gap between tiles (routing obstructions added for the next build, 0de094b) | T11, M2 (same outline and pins; `make check-floorplan LEVEL=top` passes on M2) |
+| edges | buses and ring on the south edge, interleaved; tile pins facing the spine | 846 pins on the south edge: 322 below band 0, 320 below band 1, 204 between them with `clk` at the middle; every tile's pin edge on its band (`make check-floorplan LEVEL=top`, 20 of 20) | T11, M2 (same outline and pins; `make check-floorplan LEVEL=top` passes on M2) |
 | layers | tile to M6, top to M7, M8 and M9 grid only | tile routes M2 to M6, supply pins M6; top routes M2 to M7, supply pins M9 only | M1, T11 |
 | Vt mix | SLVT at most 25% of cells at each level | tile 4.8% (R3, M2); top 8.8% of the standard cells (M2; T11 8.6%) | R3, M2 |
 | IR drop | 3% per rail (2% top, 1% tile) | tile 0.46% VDD, 0.48% VSS (sign-off, R3 and M2); top 1.64% VDD, 1.20% VSS (sign-off, M2; T11 1.64% and 1.28%); split 0.48% tile, 1.64% top, 2.12% in all against 3% (`make ir-split`, passes, M2); fed at M9 bumps 50 um apart per rail | R3, M2 |
