@@ -54,18 +54,11 @@ if {[info exists ::env(BLOCK_LIBS)]} {
   }
 }
 # Mean latency of each block's flops, from the block's own clock report
+source [file join [file dirname [info script]] .. flow common clock_levels.tcl]
 set block_mean [dict create]
 if {[info exists ::env(BLOCK_MEANS)]} {
   foreach {master report} $::env(BLOCK_MEANS) {
-    if {![file exists $report]} {
-      utl::error FLW 9703 "Clock report: $report, the clock report of $master, does not exist"
-    }
-    set handle [open $report r]
-    set text [read $handle]
-    close $handle
-    if {![regexp -line {^all\s+\d+\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+[-0-9.]+\s*$} $text -> value]} {
-      utl::error FLW 9704 "Clock report: no 'all' line in $report"
-    }
+    set value [clock_report_mean $report]
     dict set block_mean $master $value
   }
 }

@@ -126,22 +126,11 @@ foreach iterm [trim_neighbour_iterms $block $trim_neighbours] {
 # the latest flop at SS and the earliest at FF (the view's clock tree
 # paths, 259.6 and 124.9 ps against means of 238.6 and 152.6 ps on R3), the
 # tiles' mean was left 21 ps early at SS and 28 ps late at FF.
-proc tile_mean_latency {report} {
-  if {![file exists $report]} {
-    utl::error FLW 9813 "ECO: $report, the tile's clock report, does not exist (make clock-report LEVEL=tile)"
-  }
-  set handle [open $report r]
-  set text [read $handle]
-  close $handle
-  if {![regexp -line {^all\s+\d+\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+[-0-9.]+\s*$} $text -> value]} {
-    utl::error FLW 9814 "ECO: no 'all' line in $report"
-  }
-  return $value
-}
-set inside_slow [tile_mean_latency $::env(NLC_TILE_CLOCK_SLOW)]
+source [file join [file dirname [info script]] .. common clock_levels.tcl]
+set inside_slow [clock_report_mean $::env(NLC_TILE_CLOCK_SLOW)]
 # At FF the arrivals are the early ones, so the tile's late mean is scaled
 # by the constraints' early and late derates (0.95 and 1.05).
-set inside_fast [expr {[tile_mean_latency $::env(NLC_TILE_CLOCK_FAST)] * 0.95 / 1.05}]
+set inside_fast [expr {[clock_report_mean $::env(NLC_TILE_CLOCK_FAST)] * 0.95 / 1.05}]
 utl::report [format "ECO clock: the tile's flops' mean latency %.1f ps SS, %.1f ps FF" $inside_slow $inside_fast]
 
 set tiles {}
@@ -306,32 +295,10 @@ proc best_count {offset_slow offset_fast pad_slow pad_fast} {
 # The tiles, when early, are padded at their branches. Otherwise each tap
 # is padded on its own against the tiles' flops, since the strip's tap hangs
 # from the clock pin and the bands' from the trunk's feet.
-proc tap_of {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[string match clock_tap_* [$inst getName]]} {
-      return [$inst getName]
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm CLK]
-    }
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
 set tap_pins [dict create]
 foreach pin $registers {
   set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-  set tap [tap_of [$inst findITerm CLK]]
+  set tap [clock_tap_of [$inst findITerm CLK]]
   if {$tap eq ""} {
     utl::error FLW 9815 "ECO: $pin hangs from no register tap"
   }

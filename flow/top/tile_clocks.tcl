@@ -69,15 +69,8 @@ close $handle
 if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} $view_text -> inside_latest]} {
   utl::error FLW 9801 "Tile clocks: no clock tree path in $view_file"
 }
-if {![file exists $::env(NLC_TILE_CLOCK_SLOW)]} {
-  utl::error FLW 9806 "Tile clocks: $::env(NLC_TILE_CLOCK_SLOW), the tile's clock report, does not exist (make clock-report LEVEL=tile)"
-}
-set handle [open $::env(NLC_TILE_CLOCK_SLOW) r]
-set report_text [read $handle]
-close $handle
-if {![regexp -line {^all\s+\d+\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+[-0-9.]+\s*$} $report_text -> inside_latency]} {
-  utl::error FLW 9807 "Tile clocks: no 'all' line in $::env(NLC_TILE_CLOCK_SLOW)"
-}
+source [file join [file dirname [info script]] .. common clock_levels.tcl]
+set inside_latency [clock_report_mean $::env(NLC_TILE_CLOCK_SLOW)]
 utl::report [format "Tile clocks: the tile's flops %.1f ps after its pin on average at SS, the latest %.1f ps" $inside_latency $inside_latest]
 
 # Bands, clock port and the register tree's root
@@ -511,34 +504,8 @@ if {[llength $register_roots] != 3} {
 # Each tap is delayed on its own until its registers' mean arrival meets the
 # tiles' flops. Delayed alike (G16, G17), the strip's registers, whose tap
 # hangs from the clock pin while the bands' taps hang from the trunk's feet,
-# came 80 ps before the port registers' reference, and the ring's output
+# came 80 ps before the port registers' reference, and the ring's input
 # ports missed setup.
-proc tap_of {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    if {[dict exists $::tap_of_net [$net getName]]} {
-      return [dict get $::tap_of_net [$net getName]]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[string match clock_tap_* [$inst getName]]} {
-      return [$inst getName]
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm CLK]
-    }
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-set ::tap_of_net [dict create]
 set tap_pins [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -547,11 +514,10 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
-      set tap [tap_of $iterm]
+      set tap [clock_tap_of $iterm]
       if {$tap eq ""} {
         utl::error FLW 9808 "Tile clocks: [$inst getName] hangs from no register tap"
       }
-      dict set ::tap_of_net [[$iterm getNet] getName] $tap
       dict lappend tap_pins $tap "[$inst getName]/[[$iterm getMTerm] getName]"
     }
   }
