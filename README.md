@@ -84,7 +84,7 @@ read_slang, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make. Only
 | `make check-floorplan LEVEL=tile` (or `top`), `make ir-split` | floorplan and scan targets of a level's database; the IR split between the levels from both sign-off reports |
 | `make handoff` | GDS, LEF, SS/TT/FF Liberty, netlist, SPEF of each corner and SDC of each mode of both levels in `build/handoff` |
 | `make handoff-check`, `make handoff-check-bad` | each view as chip integration reads it (LEF pins against the netlist, Liberty with the netlist, the top's port timing in a wrapper against sign-off's); the checks must fail on broken views |
-| `make signoff` | rebuilds both levels from a clean checkout to GDS, ECO included, and runs `signoff run` on each, the own checks and flat timing, four steps at a time (about 6 h on 15 cores, outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` from that run |
+| `make signoff` | rebuilds both levels from a clean checkout to GDS, ECO included, and runs `signoff run` on each, the own checks and flat timing, four steps at a time (about 7 h on 15 cores in M2, outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` from that run |
 | `signoff run signoff/nlc_top.toml` | sign-off of the top; `signoff/nlc_tile.toml` for the tile |
 
 `build/` holds every result and is not kept in the repository.
