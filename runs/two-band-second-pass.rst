@@ -116,8 +116,8 @@ standard cells, and the floorplan targets (bands, tile grid and gaps of
 
 Flat timing, the clone's ``make flat-timing`` on M2's databases and sign-off
 parasitics, started beside the sign-off's last group into a folder of its
-own (make signoff's own flat-timing step follows the sign-off); five of its
-six cases had ended when this was written, scan_free at FF still running::
+own (make signoff's own flat-timing step follows the sign-off), all six
+cases::
 
   FAIL boundary/spine_to_tile/func/ff: hold 11.1 ps, u_spine_row_3/window_x_q[33]$_DFF_P_/QN -> u_tile_7/window_other_q[33]$_DFF_P_/D, 275 endpoints below 25 ps
   FAIL boundary/tile_to_spine/func/ff: hold 23.7 ps, u_tile_11/u_round.result[5]$_SDFF_PN1_/QN -> u_spine_row_5/return_soft[25]$_DFF_P_/D, 6 endpoints below 25 ps
@@ -126,7 +126,9 @@ six cases had ended when this was written, scan_free at FF still running::
   PASS hold/func/ff: worst 8.4 ps
   PASS boundary/spine_to_tile/func/ss: hold 71.0 ps
 
-Shift gives the same boundary figures. No path between the levels is below
+Shift and scan_free give the same boundary figures. make signoff's own
+flat-timing step, on the same inputs, was still running when the session
+stopped, so make signoff printed no summary of its own. No path between the levels is below
 0; the 25 ps margin at FF is missed by up to 13.9 ps, because the tiles'
 flops come 12.9 ps after the registers at FF. T11 read -26.6 ps there.
 

@@ -56,7 +56,7 @@ their reasons, in the plan (RTL freeze).
 | slice placement | registers in bit order, within 2 um, on the routed tile | 34 of 34 groups in order and in place | R3 |
 | clock trees | built from a plan, latency matched across the levels | tile: 218.9 to 272.6 ps at SS (mean 238.6, skew 53.7 ps), 137.9 to 172.2 ps at FF (mean 152.6). Top on sign-off's parasitics (`make clock-report` of 794cb38, tiles at their mean latency): tiles' flops mean 572.3 ps at SS and 386.6 ps at FF, spread between tiles 18.2 and 19.6 ps (target 20 met; T11 24.7 and 28.8); the top's registers mean 583.8 and 373.7 ps, so the tiles are 11.5 ps early at SS and 12.9 ps late at FF (target 10 ps, missed; T11 +35.2 and +45.9 ps); port registers up to 62.5 ps from the mean at SS (T11 112.9 ps) | R3, M2 |
 | sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (R3; again in M2, 26 passed, `--record`). Top not signed off: M2's sign-off with every group ends SIGNOFF FAIL with 24 passed; failed routing (4 shorts of one clock net with the gap obstructions), slack (setup -23.2 ps at SS; and the stale pending row for hold, under which nothing fails any more), clocks (port skew 62.5 ps at SS; and the stale pending row for clock slew); open electrical (23 slew pins); drc passes with no judged marker (330 of 1,647 windows), as do lvs, macros, ir, levels, equiv, bench, gatesim, mutants and coverage | R3; M2 (make signoff at 5509ae7) |
-| flat timing | boundary hold margin 25 ps at FF, both modes | fails the margin, with no path below 0 between the levels: spine-to-tile hold at FF +11.1 ps (275 endpoints under 25 ps; +71.0 ps at SS), tile-to-spine +23.7 ps (6 under), scan into the tiles +23.4 ps (2 under), alike in func and shift (T11: spine-to-tile -26.6 ps) | M2 (five of six cases when written; scan_free at FF was still running) |
+| flat timing | boundary hold margin 25 ps at FF, both modes | fails the margin, with no path below 0 between the levels: spine-to-tile hold at FF +11.1 ps (275 endpoints under 25 ps; +71.0 ps at SS), tile-to-spine +23.7 ps (6 under), scan into the tiles +23.4 ps (2 under), alike in func, shift and scan_free (T11: spine-to-tile -26.6 ps) | M2 (all six cases, the clone's `make flat-timing` on M2's sign-off parasitics) |
 
 Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
 
