@@ -1,7 +1,7 @@
 Enns-NLC integration
 ====================
 
-``nlc_top`` is a hard macro of 608.688 by 262.440 um (T11) with one clock,
+``nlc_top`` is a hard macro of 608.688 by 262.440 um with one clock,
 ``clk``. All 846 signal pins stand on M5 along the south edge, below its two
 spine bands and between them, so the macro is placed with that edge facing
 the equalizer and carrier recovery. Its supply pins are the M9 straps over the
@@ -12,19 +12,17 @@ it corrected after a fixed latency (see Latency). The ports, packets and
 registers are in the interface document, and the function and floorplan in
 the plan.
 
-Each figure here names its run. The top's current run is T11, built at
-df97616 and later on the routed views of the tile of run R3 (the tile sources
-of R2, 5ddbec0). The tile R3 passes sign-off (SIGNOFF PASS, 26 passed). T11
-has been placed, its clock trees built and its global route run, and the top
-is not signed off (Open items). T11 holds the RTL change that the plan lists
-after T10 with its reason (RTL freeze). Each spine band has its own receive,
+Each figure here comes from the release run M3, unless it names another run:
+``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of d12d267 with an
+empty build folder, then ``make handoff`` and ``make handoff-check`` on the
+databases that it built (runs record release-1.0). M3 rebuilt the tile to
+the database of R3 and the top from its RTL on that tile's routed views. The
+tile passes sign-off. The top does not (Open items): at SS it misses setup on two
+scan hops from ``scan_in`` and hold on six ring inputs, and the chip must
+read those misses against its own budgets. Each spine band has its own receive,
 slicer, history, staging and transmit registers and a spine row for each of
 its four lanes, and the bands exchange their decisions across the strip
-between them without a register, so the latency stays 18 cycles. The outline
-follows from the pins below each band and the cells of that strip, and it is
-smaller than T10's 663.552 by 274.320 um. Figures of T11 that have not been
-measured yet are named as such, and figures of T10 appear only where they are
-marked as belonging to T10's one-band floorplan.
+between them without a register, so the latency stays 18 cycles.
 
 Outline and orientation
 -----------------------
@@ -33,17 +31,17 @@ Outline and orientation
 item                        value
 ==========================  ====================================================
 die                         608.688 x 262.440 um (159,744.1 um2), 2.32:1, origin
-                            at the south-west corner (T11)
+                            at the south-west corner (M3)
 spine bands                 band 0 from x = 119.880 to 186.084 um and band 1
                             from 422.604 to 488.808 um, each 66.204 um wide
                             with its rows kept 2.052 um clear of the tiles on
-                            either side (T11)
+                            either side (M3)
 tiles                       16 of 117.720 x 59.940 um (R3), in four rows and
-                            four columns (T11)
+                            four columns (M3)
 gaps between tiles          1.080 um between columns 1 and 2, 1.068 to
-                            1.116 um between rows, carrying only the grid (T11)
+                            1.116 um between rows, carrying only the grid (M3)
 south strip                 54 standard-cell rows from y = 0.540 to 15.120 um,
-                            from band 0 to band 1 under the tiles (T11)
+                            from band 0 to band 1 under the tiles (M3)
 signal routing              M2 to M7
 supply                      M8 and M9 carry only the grid, pins on M9
 ==========================  ====================================================
@@ -53,10 +51,10 @@ stands in row l mod 4 of band l div 4, with its X tile west of the band in R0
 and its Y tile east of it in MY, so every tile's pin edge faces its band.
 Columns 1 and 2 therefore stand back to back, and no signal of the top passes
 between two tiles. The rows of tiles have their south edges at y = 17.280,
-78.336, 139.344 and 200.352 um (T11).
+78.336, 139.344 and 200.352 um (M3).
 
 ======  ======================  ===========  ==========================================
-column  x (um, T11)             orientation  tiles, rows 0 to 3 from the south
+column  x (um, M3)              orientation  tiles, rows 0 to 3 from the south
 ======  ======================  ===========  ==========================================
 0       2.160 to 119.880        R0           ``u_tile_0``, ``_2``, ``_4``, ``_6``
                                              (X of lanes 0 to 3)
@@ -94,12 +92,12 @@ and pins 526 to 845 below band 1, from 425.100 to 486.348 um. The stretches
 below the bands are centred on the bands' axes. Between the bands ``clk``
 takes the M5 track nearest the middle of the die (304.344 um), the ring's
 pins stand west of it and the resets and scan pins east of it. The table
-gives the order from west to east, as the pin report of T11
+gives the order from west to east, as the pin report of M3
 (``pin_order.rpt``, written by ``flow/top/pins.tcl``) has it. Bits of a bus
 rise from west to east.
 
 ======================  ====================================  ===  =====  ==================================
-pin index               pins                                  dir  layer  x of centres in T11 (um)
+pin index               pins                                  dir  layer  x of centres in M3 (um) 
 ======================  ====================================  ===  =====  ==================================
 0                       ``rx_valid``                          in   M5     122.172
 1                       ``tx_valid``                          out  M5     122.364
@@ -158,10 +156,10 @@ Supplies
 --------
 
 The supply pins are the macro's M9 straps, 1.6 um wide, running north to
-south over the whole core (y from 0.531 to 261.909 um in T11). VSS and VDD
+south over the whole core (y from 0.531 to 261.909 um in M3). VSS and VDD
 alternate every 2.7 um, starting with VSS at x = 0.2 to 1.8 um and VDD at 2.9
 to 4.5 um, which gives each net a strap every 5.4 um. The floorplan database
-of T11 has 113 VSS and 112 VDD strap shapes as pins, the last VSS strap at
+of M3 has 113 VSS and 112 VDD strap shapes as pins, the last VSS strap at
 x = 605.0 to 606.6 um. In T11's sign-off the macro draws 389.6 mW at TT in the
 sustained workload. The tile R3 draws 22.03 mW at TT.
 

@@ -537,3 +537,25 @@ records named, and in ``runs/signoff.csv``.
      - 4 shorts (router)
      - 159,744.1 die, 28,604 cells
      - two-band-second-pass
+   * - M3
+     - d12d267
+     - tile
+     - make signoff from a clean checkout, the release run of 1.0: rebuilt to R3's database, signed off, and ``--release``
+     - +15.9 (sign-off)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - 0
+     - 7,056.1 die; SIGNOFF PASS, 27 passed; 28 passed with ``--release``
+     - release-1.0
+   * - M3
+     - d12d267
+     - top, two bands
+     - make signoff from a clean checkout, the release run of 1.0: routed (4 router markers), ECO stage, signed off
+     - -22.0 (sign-off)
+     - -25.9 (sign-off)
+     - -7.6 (sign-off, SS); +2.7 (FF)
+     - 0
+     - 4 shorts (router)
+     - 159,744.1 die, 27,856 cells
+     - release-1.0

@@ -10,24 +10,23 @@ copies of the hardened tile `nlc_tile`, one per lane and polarization, inside
 the top `nlc_top` with the slicer, the spine, a control ring node and the
 register bank.
 
-![routed top, run M2: sixteen tiles in four columns, two spine bands with their routing, and the strip between the bands along the south edge](runs/top_routed_m2.png)
+![routed top, run M3: sixteen tiles in four columns, two spine bands with their routing, and the strip between the bands along the south edge](runs/top_routed_m3.png)
 
 The design is not signed off. The tile passes sign-off (SIGNOFF PASS, R3 at
-416655c, and again in M2, the clean `make signoff` of 5509ae7, which rebuilt
-the tile to R3's very database). The top has two spine bands, so that every
-tile's pin edge abuts a band (the plan, Floorplan). M2 is its first build
-from a clean checkout: routed, repaired by its ECO stage and signed off with
-every group. In M2's top sign-off, hold passes at every corner in both modes
-(+13.3 ps SS, +8.4 ps FF), and lvs, static IR drop, macros, equivalence, the
-bench, the gate-level bench, mutants and coverage pass. Setup misses by
-23.2 ps at SS on the ring's input ports, the port registers' clocks stand up
-to 62.5 ps from the mean at SS, 23 pins break the slew limit, and the
-router left 4 shorts of one clock net with the obstructions in the gap
-between the middle tile columns. The layout deck passes with no judged marker (330 of 1,647 windows). Sign-off ends SIGNOFF FAIL with 24 groups passed, routing, slack and clocks failed, and electrical open. Its record is
-`runs/two-band-second-pass.rst`, which also holds the trials G12 to G18: on
-global routing they remove the causes of the clock offsets and of the
-strip's early clocks (f24c000, 4d1a8a3, f6fa9b4), and have not yet been
-routed.
+416655c, and again in M2 and M3, which rebuilt the tile to R3's very
+database). The top has two spine bands, so that every tile's pin edge abuts
+a band (the plan, Floorplan). M3, the clean `make signoff` of d12d267 and
+the release run of 1.0, routed it, repaired it by its ECO stage and signed
+it off with every group. In M3's top sign-off setup misses by 22.0 ps at SS
+on two scan hops from `scan_in` into band 1's spine row 4 in func mode,
+hold misses by 7.6 ps at SS on six ring inputs into the strip, 20 pins
+break the slew limit at SS, and the router left 4 shorts of one clock net
+(the trunk's feed to band 1) with the obstructions in the gap between the
+middle tile columns. The port registers' clocks now lie within the limit,
+and M2's setup misses on the ring inputs and `rx_valid` pass. Its record is
+`runs/release-1.0.rst`. M2, the first clean build of the two-band top, and
+the trials G12 to G18 that led to M3's clock changes are in
+`runs/two-band-second-pass.rst`.
 
 T11, the two-band top's first build, is in `runs/two-band-top.rst`; the
 one-band top's passes are in `runs/closure-fourth-pass.rst` (T10),
@@ -40,12 +39,12 @@ their reasons, in the plan (RTL freeze).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 889 ps at SS, hold at SS and FF, both modes, 27/8 ps uncertainty, 5% OCV | tile: setup +15.9 ps SS (TNS 0), +240.6 ps TT, +280.4 ps FF; hold +26.9 ps SS, +16.0 ps TT, +8.1 ps FF (func and shift). Top: setup -23.2 ps SS (`ring_req_out_ready` into the strip's ring request output, 18 of 13,632 endpoints, TNS -290.5 ps; T11 -13.6 ps, T10 -29.4 ps), +76.8 ps TT, +128.6 ps FF, shift +7.15 ns at SS; hold +13.3 ps SS, +13.8 ps TT, +8.4 ps FF, alike in shift (T11 -37.7 ps SS, -21.5 ps FF) | tile R3 at 416655c, again in M2; top M2 (make signoff at 5509ae7) |
+| clock | 889 ps at SS, hold at SS and FF, both modes, 27/8 ps uncertainty, 5% OCV | tile: setup +15.9 ps SS (TNS 0), +240.6 ps TT, +280.4 ps FF; hold +26.9 ps SS, +16.0 ps TT, +8.1 ps FF (func and shift). Top: setup -22.0 ps SS (`scan_in[25]` into a spine row 4 register's scan input in func mode, 2 of 13,632 endpoints, TNS -25.9 ps; M2 -23.2 ps on the ring inputs, which now pass, T10 -29.4 ps), +79.5 ps TT, +127.9 ps FF, shift +7.14 ns at SS; hold -7.6 ps SS (`ring_ret_in_data[4]` into the strip's return buffer, 6 endpoints, TNS -33.3 ps; M2 +13.3 ps), +3.5 ps TT, +2.7 ps FF, alike in shift | tile R3 at 416655c, again in M2 and M3; top M3 (make signoff at d12d267) |
 | throughput | 8 symbols per polarization per cycle | 8 | sign-off bench, both levels, R3 and T11 |
 | latency | constant, at most 22 cycles | 18, constant | sign-off bench, both levels, R3 and T11 |
 | modes | func and shift, full scan, clock gating | tile: 2,218 scan flops in two chains of 1,109, shift simulated through both (R3); top: 5,003 scan flops of its own and 40,491 in all on 32 chains of 1,262 to 1,269 (M2), each through one tile chain and a gate with `scan_en` onto its port, shift simulated through all 32 (M2; T11 too); no control output unknown after reset at either level (0 of 15,949 samples at the top, M2) | R3, M2 |
 | triplets | 16 to 32, nearest 28,000 cells a tile | 16 (31,313 cells synthesized, 38,505 at 24) | S1, S2 at 45b2660 |
-| cells | about 464,000 placed (plan corrected to 493,420 synthesized, R3 and T10) | 521,916 routed (16 x 30,832 + 28,604, taps and fill aside); the top's 28,604 are 11,471 logic, 5,029 flops and clock gates, 1,995 clock buffers (1,130 of them leaf pads), 7,025 hold buffers, 2,207 repeaters, 813 port buffers, 64 scan cells (T10: 26,020, of them 6,195 hold buffers and 3,905 repeaters; T11: 29,266) (`scripts/cell_kinds.tcl`); the two-band top synthesizes to 16,503 cells (T10: 13,772) | R3, M2 |
+| cells | about 464,000 placed (plan corrected to 493,420 synthesized, R3 and T10) | 521,168 routed (16 x 30,832 + 27,856, taps and fill aside); the top's 27,856 are 11,471 logic, 5,029 flops and clock gates, 1,911 clock buffers (1,026 of them leaf pads), 6,368 hold buffers, 2,200 repeaters, 813 port buffers, 64 scan cells (T10: 26,020, of them 6,195 hold buffers and 3,905 repeaters; M2: 28,604) (`scripts/cell_kinds.tcl`); the two-band top synthesizes to 16,503 cells (T10: 13,772) | R3, M3 |
 | tile outline | 2:1 at 58% starting utilization | die 117.720 x 59.940 um (7,056.1 um2), core 2.000:1 at 57.3%; M1 had 119.934 x 61.020 um before the triplet change | R3 |
 | top outline | about 2.5:1, channels of 10 um at most | die 608.688 x 262.440 um (159,744.1 um2), 2.32:1, two bands of 66.204 um, gaps of 1.08 um between tiles carrying no cell; the ratio is under 2.5:1 because the bands are as wide as their pins need; 32 of 29,790 nets have wire in a gap between tiles (routing obstructions added for the next build, 0de094b) | T11, M2 (same outline and pins; `make check-floorplan LEVEL=top` passes on M2) |
 | edges | buses and ring on the south edge, interleaved; tile pins facing the spine | 846 pins on the south edge: 322 below band 0, 320 below band 1, 204 between them with `clk` at the middle; every tile's pin edge on its band (`make check-floorplan LEVEL=top`, 20 of 20) | T11, M2 (same outline and pins; `make check-floorplan LEVEL=top` passes on M2) |
