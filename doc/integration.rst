@@ -17,8 +17,8 @@ Each figure here comes from the release run M3, unless it names another run:
 empty build folder, then ``make handoff`` and ``make handoff-check`` on the
 databases that it built (runs record release-1.0). M3 rebuilt the tile to
 the database of R3 and the top from its RTL on that tile's routed views. The
-tile passes sign-off. The top does not (Open items): at SS it misses setup on two
-scan hops from ``scan_in`` and hold on six ring inputs, and the chip must
+tile passes sign-off. The top does not (Open items): at SS it misses setup on a
+scan hop from ``scan_in`` and on ``rx_valid``, and hold on six ring inputs, and the chip must
 read those misses against its own budgets. Each spine band has its own receive,
 slicer, history, staging and transmit registers and a spine row for each of
 its four lanes, and the bands exchange their decisions across the strip
@@ -167,7 +167,8 @@ The specification allows 3% static drop per rail, 2% to the top and 1% to the
 tile, because the two drops add. Sign-off measures it from ideal sources on
 the M9 straps under 16 um bump pads, on a 50 um lattice per rail, with VDD at
 (25 + 50 i, 25 + 50 j) um and VSS at (50 + 50 i, 50 + 50 j) um, which on
-the outline of T11 gives 60 bumps per rail. Each pad feeds the straps of its
+the outline gives 60 bumps per rail (``signoff/nlc_top_power.toml``, which
+M3's ``make top-power-sources`` wrote again unchanged). Each pad feeds the straps of its
 net that run under it, at points 2 um apart. No share is left for the chip's
 grid. The bumps must stand on that lattice straight on the straps, and any
 drop between a bump and the M9 straps comes on top of the 3%.
@@ -305,14 +306,47 @@ resets get half the period to their synchronizers in the strip beside the
 south pins, and their metastability is left to the synchronizers. The ring's
 inputs and outputs get half the period each. ``rx_valid`` stands below band 0
 and also reaches band 1, so the macro's share of its period includes the wire
-across the strip. In M2's sign-off the macro misses the ring's input budget
-by 23.2 ps at SS, from ``ring_req_out_ready`` into the strip's ring request
-output (18 endpoints), because the strip's registers are clocked 25 ps
-before the reference register, and its port registers stand up to 62.5 ps
-from the mean arrival at SS, within the limit at TT and FF (Open items).
-``rx_valid`` misses its budget by 14.0 ps at SS in M2, into band 1's
-receive clock gate (T11: 13.6 ps), and is the worst setup path at FF with
-+128.6 ps.
+across the strip.
+
+Sign-off of M3 gives the macro's own slack on each port group against these
+budgets, the worst port of the group, in ``func`` (``shift`` gives the same
+hold, and its setup has the 10 ns period). A negative figure is a miss of
+the macro, which the chip must make up from its share of the period.
+
+=========================  =============  =============  =============  =============
+ports                      setup SS (ps)  hold SS (ps)   setup FF (ps)  hold FF (ps)
+=========================  =============  =============  =============  =============
+``rx_valid``               -3.9           +78.7          +127.9         +21.3
+``rx_data``                +86.3          +60.9          +268.1         +15.4
+``tx_valid``               +333.3         +139.4         +404.0         +84.1
+``tx_data``                +311.1         +84.8          +401.0         +46.8
+``ring_req_in_data``       +6.6           -6.6           +167.3         +12.0
+``ring_req_in_valid``      +36.4          +2.3           +182.5         +18.0
+``ring_req_in_ready``      +151.2         +209.2         +303.5         +86.5
+``ring_req_out_data``      +236.5         +119.1         +356.7         +31.4
+``ring_req_out_valid``     +270.0         +119.8         +372.7         +32.9
+``ring_req_out_ready``     +31.8          -4.9           +164.6         +15.3
+``ring_ret_in_data``       +22.1          -7.6           +177.7         +11.8
+``ring_ret_in_valid``      +51.0          +7.0           +185.2         +21.7
+``ring_ret_in_ready``      +149.0         +217.5         +310.3         +83.4
+``ring_ret_out_data``      +222.6         +119.3         +350.2         +31.9
+``ring_ret_out_valid``     +248.9         +140.1         +364.3         +41.3
+``ring_ret_out_ready``     +24.7          -0.6           +170.4         +19.0
+``rst_n``                  +127.9         +42.2          +234.0         +39.5
+``ring_rst_n``             +125.6         +45.2          +231.8         +42.1
+``scan_in``                -22.0          +1.5           +178.7         +2.7
+=========================  =============  =============  =============  =============
+
+These figures are sign-off's, as ``make handoff-check`` lists them beside
+the wrapper's (Hand-off views). At SS the macro misses setup on
+``scan_in[25]`` into band 1's spine row 4 by 22.0 ps (a scan hop that func
+mode also times) and on ``rx_valid`` into band 1's receive clock gate by
+3.9 ps. It misses hold on the ring's inputs by up to 7.6 ps, because the
+strip's ring registers are clocked up to 102 ps after the reference
+register's early clock and the minimum budget is 0 ps. A neighbour that
+launches those inputs with 8 ps or more of clock-to-output and wire delay
+meets them. At FF every port meets its budget. In ``shift``, ``scan_en``
+keeps 7.14 ns of setup at SS.
 
 Reset sequence
 --------------
@@ -356,34 +390,30 @@ reaches ``scan_out[k]`` through an AND with ``scan_en`` beside the port, so
 ``scan_out`` is low in operation. The stitch takes each chain's share from the
 half of the die where its tile stands. Chains 0 to 15 therefore serve the
 tiles of band 0 and chains 16 to 31 those of band 1, and no chain crosses the
-strip between the bands. In T11 the top has 5,003 scan flops, 156 or 157 on
-each chain, so each chain holds 1,265 or 1,266 flops, and all 40,491 scan
-flops (the top's 5,003 and 16 x 2,218 in the tiles) are on a chain. The kit's scan flop has only an inverted output, and
-each flop inverts. A chain of 1,265 flops therefore delivers the inverse of
-what it was given, and a chain of 1,266 the true value. The flow's reports
-list each chain in shift order (the top's and the tile's
+strip between the bands. In M3 the top has 5,003 scan flops, so each chain
+holds 1,262 to 1,269 flops (14 chains of 1,262, 2 of 1,263, 7 of 1,268 and
+9 of 1,269), and all 40,491 scan flops (the top's 5,003 and 16 x 2,218 in
+the tiles) are on a chain. The kit's scan flop has only an inverted output,
+and each flop inverts. A chain of an even number of flops therefore delivers
+the true value of what it was given, and one of an odd number the inverse.
+The flow's reports list each chain in shift order (the top's and the tile's
 ``scan_chains.txt``).
-
-T11 was stitched before the chains were kept to their half of the die. That
-stitch cut the top's flops into tiers across both bands, and in its placed
-database chains 7, 16, 24 and 28 take flops from beyond the middle of the
-die. The chain lengths above are those of T11, and a top stitched again has
-its chains listed in its own report.
 
 Shift runs at 100 MHz (10 ns) on ``clk``. On the tester ``scan_en`` is held
 at 1 for the whole shift, which opens all clock gates and the ``scan_out``
 gates. A bit set up on ``scan_in[k]`` before edge n is on ``scan_out[k]``
-after edge n + L - 1, for a chain of L flops, so 1,266 edges load or unload
-every chain in T11. The shift constraints leave ``scan_en`` free rather than
+after edge n + L - 1, for a chain of L flops, so 1,269 edges load or unload
+every chain in M3. The shift constraints leave ``scan_en`` free rather than
 holding it at 1, because the timer passes no edge through a clock gate whose
 test enable is held at 1 and would leave the scan hop into every gated flop
 untimed. Sign-off therefore times each scan hop at the shift period with hold
 at SS and FF. The inputs and outputs keep their 445 ps budgets and
 ``scan_en`` its 200 ps. The values of ``rst_n`` and ``ring_rst_n`` do not
 matter while shifting. After scan, both resets are applied before operation.
-In T11's sign-off shift setup keeps 7.20 ns at SS, and shift hold equals
-func's. The shift simulation passes through all 32 chains of T11 (40,491
-flops). The tile's own shift check on R3 shifted 65 of 65 bits right.
+In M3's sign-off shift setup keeps 7.14 ns at SS, and shift hold equals
+func's. The shift simulation passes through all 32 chains of M3 (40,491
+flops, every bit right), and the tile's own shift check on M3's tile shifted
+65 of 65 bits right on each of its two chains.
 
 Latency
 -------
@@ -399,7 +429,7 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels from their final databases,
-the top's from ``build/nlc_top/results/asap7/nlc_top/base`` and the tile's
+the top's from ``build/nlc_top/results/asap7/nlc_top/eco`` and the tile's
 from ``build/nlc_tile/results/asap7/nlc_tile/eco``. Each OpenROAD session
 runs on two threads and logs into ``build/handoff/logs``, and a failing
 session stops the target with the last 20 lines of its log. The chip needs
@@ -425,8 +455,73 @@ constraints                            ``nlc_top_func.sdc``,                the 
 the slice placement script, its check with the verdict helper that the check
 sources, and the places that the placement assigned.
 
-The hand-off of T11 has not been written yet. The views written from T10 have T10's one-band outline and pin
-order and do not apply to T11. No hand-off check has been run on T11.
+The hand-off of 1.0 was written by ``make handoff`` from M3's databases, on
+two threads in 17 min 34 s. Its reference registers, from its own
+extraction at each corner, are ``u_spine_row_0/tile_coef[55]`` at SS (early
+515.0, late 587.6 ps, mean 551.3 ps), ``u_band_1/slice_soft_q[150]`` at TT
+(400.1 to 461.1 ps) and ``u_spine_row_2/tile_coef[52]`` at FF (336.9 to
+383.2 ps). Sign-off found ``u_band_1/history_y_q[9]`` at SS (524.3 to
+607.1 ps) on its own parasitics. ``make handoff-check`` read the views as
+the chip will and gave 90 passed, 12 failed. Every LEF abstract loads
+beside the kit's LEF and its pins match the netlist's ports, every Liberty
+loads with the netlist, the GDS matches the LEF outline, the slice check
+passes on the routed tile, and the wrapper with the port budgets meets
+sign-off's figure within 5 ps on all other checks. The twelve failures are
+three weaknesses of the Liberty view, each failing in func and shift and as
+the worst at any port and at its port group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 12 10 34
+
+   * - check
+     - corner
+     - wrapper (ps)
+     - sign-off (ps)
+     - error
+     - which way it errs
+   * - hold at the outputs (``tx_data[152]``)
+     - SS
+     - +103.0
+     - +84.8
+     - +18.2
+     - optimistic: the view's clock-to-output arc is the late one, so the
+       chip would see 18.2 ps more output hold than the macro has
+   * - hold at the outputs (``ring_req_out_data[26]``)
+     - FF
+     - +41.9
+     - +31.4
+     - +10.5
+     - optimistic by 10.5 ps, as above
+   * - hold at the inputs (``ring_ret_in_data[4]``)
+     - SS
+     - -1.5
+     - -7.6
+     - +6.1
+     - optimistic: the view's hold check holds one input and one clock slew
+       where sign-off follows each path's own; at FF the two agree within
+       5 ps
+   * - setup at ``scan_en`` in ``shift``
+     - SS
+     - +7126.7
+     - +7144.7
+     - -17.9
+     - pessimistic: the view's arc ends at the macro's pin, where sign-off
+       times it into ``u_tile_7``'s pin
+   * - setup at ``scan_en`` in ``shift``
+     - FF
+     - +7806.2
+     - +7819.4
+     - -13.2
+     - pessimistic by 13.2 ps, as above
+
+The chip should therefore time hold at the macro's outputs, and its inputs
+at SS, with the netlist and the SPEF of ``build/handoff/nlc_top`` rather
+than with the Liberty view, or take 18.2 ps (SS) and 10.5 ps (FF) off the
+view's output hold and 6.1 ps off its input hold at SS. The scan enable's
+error costs nothing at the shift period. The mode SDCs were not loaded
+with the netlist and SPEF in a check, the SPEF files are checked only for
+presence, TT is loaded but not timed, and the tile has no wrapper timing.
 
 Slice placement and its check
 -----------------------------
@@ -462,38 +557,39 @@ check reads an OpenDB database, which the hand-off does not carry.
 Open items
 ----------
 
-The top is not signed off. M2, the clean ``make signoff`` at 5509ae7, routed
-it, ran its ECO stage and signed it off with every group (runs record
-two-band-second-pass). signoff/pending lists each open item with its figure
-and cause.
+The top is not signed off. M3, the clean ``make signoff`` at d12d267 and
+the release run of 1.0, routed it, ran its ECO stage and signed it off with
+every group (runs record release-1.0). signoff/pending lists each open item
+with its figure and cause.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 48 30
 
    * - item
-     - state in M2
+     - state in M3
      - for the chip
    * - timing in ``func`` and ``shift``
-     - Setup -23.2 ps at SS on 18 endpoints, from the ring's inputs
-       (``ring_req_out_ready``, ``ring_ret_in_valid``) into the strip, and
-       -14.0 ps from ``rx_valid`` into band 1's receive clock gate. Hold met
-       at every corner (+13.3 ps SS, +8.4 ps FF). 23 slew misses at SS.
-     - The budgets stand; the macro misses the ring's input budget by
-       23.2 ps and ``rx_valid``'s by 14.0 ps at SS.
+     - Setup -22.0 ps at SS from ``scan_in[25]`` into band 1's spine row 4
+       (a scan hop, timed in func mode too) and -3.9 ps from ``rx_valid``
+       into band 1's receive clock gate, TNS -25.9 ps. Hold -7.6 ps at SS on
+       6 endpoints from the ring's inputs into the strip, alike in shift;
+       +3.5 ps at TT and +2.7 ps at FF. 20 slew misses at SS.
+     - The budgets stand. At SS the macro misses ``scan_in``'s setup budget
+       by 22.0 ps, ``rx_valid``'s by 3.9 ps, and the ring inputs' hold
+       budget by up to 7.6 ps (Port budgets).
    * - clock of the tiles against the registers
-     - Tiles 11.5 ps early at SS and 12.9 ps late at FF on sign-off's
-       parasitics, spread between tiles 18.2 and 19.6 ps; port registers up to
-       62.5 ps from the mean at SS (Clock insertion).
+     - Clock insertion gives M3's figures. The port registers' clocks lie
+       within sign-off's limit at every corner.
      - inside the macro
    * - routing
-     - 4 shorts of one clock net (the slew repair's chain from ``clk`` to band
-       1's tap) with the routing obstructions in the gap between the middle
-       tile columns; lvs passes.
+     - 4 shorts of one clock net (the slew repair's buffer from ``clk`` to
+       the tile trunks' buffers between rows 0 and 1, routed through the gap
+       between the middle tile columns) with that gap's routing
+       obstructions; lvs passes.
      - inside the macro
-   * - power and static drop
-     - Drop 1.64% on VDD and 1.20% on VSS (M2).
-     - The bumps follow the lattice of Supplies.
    * - hand-off views
-     - Not yet written from M2 (release 1.0).
-     - The views of T10 do not apply.
+     - Written from M3. ``make handoff-check``: 90 passed, 12 failed, the
+       three weaknesses of the Liberty view in Hand-off views.
+     - Time output hold, and input hold at SS, with the netlist and SPEF, or
+       take the errors given there off the view's figures.

@@ -112,7 +112,8 @@ groups as the tool printed them::
 
 The port registers' clocks now lie within 44.45 ps of the mean arrival at
 every corner, so the pending row for port skew has nothing under it and is
-removed. The ring inputs and ``rx_valid``, M2's setup misses, pass at SS.
+removed. The ring inputs, M2's worst setup miss, pass at SS, and
+``rx_valid`` came from -14.0 ps to -3.9 ps.
 
 ==========================  ============  ============  ============
 figure (M3 top)             SS            TT            FF
@@ -124,7 +125,8 @@ static drop                 1.64% VDD, 1.27% VSS (TT)
 ==========================  ============  ============  ============
 
 - Setup at SS: ``scan_in[25]`` into ``u_spine_row_4/return_soft[13]``
-  (SI) in func mode, and one other endpoint, TNS -25.9 ps. The scan input
+  (SI) in func mode, and ``rx_valid`` into band 1's receive gate at
+  -3.9 ps, TNS -25.9 ps. The scan input
   runs 311 ps from its pin in the strip to band 1's spine row 4, and that
   row's registers are clocked 79 ps before the reference register
   (``u_band_1/history_y_q[9]``, 607 ps at SS), from which the 445 ps budget

@@ -18,12 +18,13 @@ database). The top has two spine bands, so that every tile's pin edge abuts
 a band (the plan, Floorplan). M3, the clean `make signoff` of d12d267 and
 the release run of 1.0, routed it, repaired it by its ECO stage and signed
 it off with every group. In M3's top sign-off setup misses by 22.0 ps at SS
-on two scan hops from `scan_in` into band 1's spine row 4 in func mode,
+on a scan hop from `scan_in` into band 1's spine row 4 in func mode and
+by 3.9 ps on `rx_valid`,
 hold misses by 7.6 ps at SS on six ring inputs into the strip, 20 pins
 break the slew limit at SS, and the router left 4 shorts of one clock net
 (the trunk's feed to band 1) with the obstructions in the gap between the
 middle tile columns. The port registers' clocks now lie within the limit,
-and M2's setup misses on the ring inputs and `rx_valid` pass. Its record is
+and M2's setup misses on the ring inputs pass. Its record is
 `runs/release-1.0.rst`. M2, the first clean build of the two-band top, and
 the trials G12 to G18 that led to M3's clock changes are in
 `runs/two-band-second-pass.rst`.
@@ -39,17 +40,17 @@ their reasons, in the plan (RTL freeze).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 889 ps at SS, hold at SS and FF, both modes, 27/8 ps uncertainty, 5% OCV | tile: setup +15.9 ps SS (TNS 0), +240.6 ps TT, +280.4 ps FF; hold +26.9 ps SS, +16.0 ps TT, +8.1 ps FF (func and shift). Top: setup -22.0 ps SS (`scan_in[25]` into a spine row 4 register's scan input in func mode, 2 of 13,632 endpoints, TNS -25.9 ps; M2 -23.2 ps on the ring inputs, which now pass, T10 -29.4 ps), +79.5 ps TT, +127.9 ps FF, shift +7.14 ns at SS; hold -7.6 ps SS (`ring_ret_in_data[4]` into the strip's return buffer, 6 endpoints, TNS -33.3 ps; M2 +13.3 ps), +3.5 ps TT, +2.7 ps FF, alike in shift | tile R3 at 416655c, again in M2 and M3; top M3 (make signoff at d12d267) |
+| clock | 889 ps at SS, hold at SS and FF, both modes, 27/8 ps uncertainty, 5% OCV | tile: setup +15.9 ps SS (TNS 0), +240.6 ps TT, +280.4 ps FF; hold +26.9 ps SS, +16.0 ps TT, +8.1 ps FF (func and shift). Top: setup -22.0 ps SS (`scan_in[25]` into a spine row 4 register's scan input in func mode, and `rx_valid` -3.9 ps, 2 of 13,632 endpoints, TNS -25.9 ps; M2 -23.2 ps on the ring inputs, which now pass, T10 -29.4 ps), +79.5 ps TT, +127.9 ps FF, shift +7.14 ns at SS; hold -7.6 ps SS (`ring_ret_in_data[4]` into the strip's return buffer, 6 endpoints, TNS -33.3 ps; M2 +13.3 ps), +3.5 ps TT, +2.7 ps FF, alike in shift | tile R3 at 416655c, again in M2 and M3; top M3 (make signoff at d12d267) |
 | throughput | 8 symbols per polarization per cycle | 8 | sign-off bench, both levels, R3 and T11 |
 | latency | constant, at most 22 cycles | 18, constant | sign-off bench, both levels, R3 and T11 |
-| modes | func and shift, full scan, clock gating | tile: 2,218 scan flops in two chains of 1,109, shift simulated through both (R3); top: 5,003 scan flops of its own and 40,491 in all on 32 chains of 1,262 to 1,269 (M2), each through one tile chain and a gate with `scan_en` onto its port, shift simulated through all 32 (M2; T11 too); no control output unknown after reset at either level (0 of 15,949 samples at the top, M2) | R3, M2 |
+| modes | func and shift, full scan, clock gating | tile: 2,218 scan flops in two chains of 1,109, shift simulated through both (R3, M3); top: 5,003 scan flops of its own and 40,491 in all on 32 chains of 1,262 to 1,269 (M3), each through one tile chain and a gate with `scan_en` onto its port, shift simulated through all 32 (M3); no control output unknown after reset at either level (0 of 15,949 samples at the top, M3) | R3, M3 |
 | triplets | 16 to 32, nearest 28,000 cells a tile | 16 (31,313 cells synthesized, 38,505 at 24) | S1, S2 at 45b2660 |
 | cells | about 464,000 placed (plan corrected to 493,420 synthesized, R3 and T10) | 521,168 routed (16 x 30,832 + 27,856, taps and fill aside); the top's 27,856 are 11,471 logic, 5,029 flops and clock gates, 1,911 clock buffers (1,026 of them leaf pads), 6,368 hold buffers, 2,200 repeaters, 813 port buffers, 64 scan cells (T10: 26,020, of them 6,195 hold buffers and 3,905 repeaters; M2: 28,604) (`scripts/cell_kinds.tcl`); the two-band top synthesizes to 16,503 cells (T10: 13,772) | R3, M3 |
 | tile outline | 2:1 at 58% starting utilization | die 117.720 x 59.940 um (7,056.1 um2), core 2.000:1 at 57.3%; M1 had 119.934 x 61.020 um before the triplet change | R3 |
 | top outline | about 2.5:1, channels of 10 um at most | die 608.688 x 262.440 um (159,744.1 um2), 2.32:1, two bands of 66.204 um, gaps of 1.08 um between tiles carrying no cell; the ratio is under 2.5:1 because the bands are as wide as their pins need; 32 of 29,790 nets have wire in a gap between tiles (routing obstructions added for the next build, 0de094b) | T11, M2 (same outline and pins; `make check-floorplan LEVEL=top` passes on M2) |
 | edges | buses and ring on the south edge, interleaved; tile pins facing the spine | 846 pins on the south edge: 322 below band 0, 320 below band 1, 204 between them with `clk` at the middle; every tile's pin edge on its band (`make check-floorplan LEVEL=top`, 20 of 20) | T11, M2 (same outline and pins; `make check-floorplan LEVEL=top` passes on M2) |
 | layers | tile to M6, top to M7, M8 and M9 grid only | tile routes M2 to M6, supply pins M6; top routes M2 to M7, supply pins M9 only | M1, T11 |
-| Vt mix | SLVT at most 25% of cells at each level | tile 4.8% (R3, M2); top 8.8% of the standard cells (M2; T11 8.6%) | R3, M2 |
+| Vt mix | SLVT at most 25% of cells at each level | tile 4.8% (R3, M3); top 9.0% of the standard cells (M3; M2 8.8%) | R3, M3 |
 | IR drop | 3% per rail (2% top, 1% tile) | tile 0.46% VDD, 0.48% VSS (sign-off, R3 and M2); top 1.64% VDD, 1.20% VSS (sign-off, M2; T11 1.64% and 1.28%); split 0.48% tile, 1.64% top, 2.12% in all against 3% (`make ir-split`, passes, M2); fed at M9 bumps 50 um apart per rail | R3, M2 |
 | power | from the sustained workload | tile 22.03 mW at TT (R3, M2); top 388.1 mW with the sixteen tiles (sign-off, M2; T11 389.6 mW) | R3, M2 |
 | slice placement | registers in bit order, within 2 um, on the routed tile | 34 of 34 groups in order and in place | R3 |
