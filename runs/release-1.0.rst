@@ -140,6 +140,43 @@ static drop                 1.64% VDD, 1.27% VSS (TT)
 - Excerpts of the worst paths at SS and FF are in ``runs/m3_worst_paths.txt``
   (``scripts/worst_paths.py``).
 
+The layout deck passed (drc 3 of 3, 4,007 s), as did levels and goals. The
+verdict, and the rest of make signoff's summary::
+
+  FAIL top_signoff: SIGNOFF FAIL nlc_top (not signed off): 25 passed; failed: slack, clocks; open: routing, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+  PASS ir_split
+  PASS top_clock
+  FAIL flat_timing (build/signoff_logs/flat_timing.log)
+
+Power at TT is 387.6 mW with the sixteen tiles. ``make ir-split``: 0.481%
+in the tile, 1.637% in the top, 2.117% in all, against 3%. ``runs/signoff.csv``
+is renewed from M3 (``--record``).
+
+The top's own checks passed (20 of 20 floorplan targets, 32 chains of 1,262
+to 1,269 flops with every bit right, 0 unknown of 15,949 reset samples,
+SLVT 9.0%).
+
+The clock report on sign-off's parasitics, tiles at their mean latency:
+
+==================================  ===========  ===========
+M3 routed, after its ECO stage      SS (ps)      FF (ps)
+==================================  ===========  ===========
+tiles' flops, mean                  581.7        393.0
+spread between tiles                17.1         22.4
+top's registers, mean               589.8        384.3
+tiles after registers (mean)        -8.1         +8.7
+==================================  ===========  ===========
+
+The 10 ps target between the tiles and the registers is met at both
+corners; the 20 ps spread is missed at FF by 2.4 ps.
+
+Flat timing (make signoff's own step, all six cases): no path between the
+levels is below 0. At FF tile-to-spine hold is +2.6 ps (246 endpoints under
+the 25 ps margin), spine-to-tile +18.3 ps (39 under), scan into the tiles
++27.1 ps, alike in func, shift and scan_free. The top's own misses read
+-30.3 ps (setup, ``scan_in[25]``) and -2.1 ps (hold, ``ring_ret_in_data[4]``)
+at SS flat. The step therefore fails.
+
 Release bars
 ------------
 
@@ -152,3 +189,23 @@ and sign-off, in 31 minutes::
 Beside the groups of the run above, it passed record (M3's figures against
 ``runs/signoff.csv``, which the tile's ``--record`` run of M3 had left
 unchanged).
+
+The top's ``signoff run --release`` was not made. The release run's first
+hours and the session's time were taken by make signoff itself, and a top
+sign-off takes about 70 minutes (the deck alone 67), more than was left when
+make signoff ended. It would fail in any case, since an open item fails the
+release bars. The top's verdict of 1.0 is therefore the one above.
+
+Hand-off
+--------
+
+``make handoff`` (17 min 34 s on two threads) and ``make handoff-check``
+ran on M3's databases while the top's deck was running; the checks read
+sign-off's finished timing reports. 90 passed, 12 failed: output hold
+optimistic by 18.2 ps at SS and 10.5 ps at FF, input hold at SS optimistic
+by 6.1 ps, and shift's ``scan_en`` setup pessimistic by 17.9 ps at SS and
+13.2 ps at FF, each in func and shift and as port and group. The integration
+notes (Hand-off views) give the table.
+
+Not checked: the top's release bars, and a hold ECO on sign-off's
+parasitics for the six ring inputs, which was not attempted.

@@ -17,15 +17,15 @@ nlc_tile,wire_length_um,133256
 nlc_top,bench_cycles,2320
 nlc_top,bench_latency_cycles,18
 nlc_top,bench_symbols_per_cycle,8
-nlc_top,cell_area_um2,4312.46
+nlc_top,cell_area_um2,4255.89
 nlc_top,core_area_um2,159087
 nlc_top,die_area_um2,159744
 nlc_top,excepted_endpoints,0
 nlc_top,exceptions,1
-nlc_top,hold_slack_ns,0.008422
+nlc_top,hold_slack_ns,-0.00758
 nlc_top,period_ns,0.889
-nlc_top,power_mw,388.075
-nlc_top,setup_slack_ns,-0.023163
+nlc_top,power_mw,387.59
+nlc_top,setup_slack_ns,-0.021985
 nlc_top,synth_cells,16503
 nlc_top,timed_endpoints,33119
-nlc_top,wire_length_um,515914
+nlc_top,wire_length_um,517630

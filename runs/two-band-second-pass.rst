@@ -83,8 +83,11 @@ the three taps alike. ``rx_valid`` into band 1's receive gate reads
 The 4 router markers are shorts of ``net2809``, the slew repair's buffer chain
 from the clock pin to band 1's register tap, with the routing obstructions
 of the gap between the middle tile columns (x = 304 um): the chain was
-routed up that gap and between two rows of tiles. In G16 to G18 that net no
-longer exists. ``runs/top_routed_m2.png`` and ``runs/top_clock_m2.png``
+routed up that gap and between two rows of tiles. This record first said
+that the net no longer exists in G16 to G18. That was wrong: M3, routed from
+f6fa9b4, has a net of the same name on the same way, the slew repair's
+buffer from the clock pin to the tile trunk's buffers, with the same 4
+shorts (runs record release-1.0). ``runs/top_routed_m2.png`` and ``runs/top_clock_m2.png``
 picture the routed top and its clock nets; the clock picture shows the
 chain in the gap.
 

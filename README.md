@@ -51,12 +51,12 @@ their reasons, in the plan (RTL freeze).
 | edges | buses and ring on the south edge, interleaved; tile pins facing the spine | 846 pins on the south edge: 322 below band 0, 320 below band 1, 204 between them with `clk` at the middle; every tile's pin edge on its band (`make check-floorplan LEVEL=top`, 20 of 20) | T11, M2 (same outline and pins; `make check-floorplan LEVEL=top` passes on M2) |
 | layers | tile to M6, top to M7, M8 and M9 grid only | tile routes M2 to M6, supply pins M6; top routes M2 to M7, supply pins M9 only | M1, T11 |
 | Vt mix | SLVT at most 25% of cells at each level | tile 4.8% (R3, M3); top 9.0% of the standard cells (M3; M2 8.8%) | R3, M3 |
-| IR drop | 3% per rail (2% top, 1% tile) | tile 0.46% VDD, 0.48% VSS (sign-off, R3 and M2); top 1.64% VDD, 1.20% VSS (sign-off, M2; T11 1.64% and 1.28%); split 0.48% tile, 1.64% top, 2.12% in all against 3% (`make ir-split`, passes, M2); fed at M9 bumps 50 um apart per rail | R3, M2 |
-| power | from the sustained workload | tile 22.03 mW at TT (R3, M2); top 388.1 mW with the sixteen tiles (sign-off, M2; T11 389.6 mW) | R3, M2 |
+| IR drop | 3% per rail (2% top, 1% tile) | tile 0.46% VDD, 0.48% VSS (sign-off, R3 and M3); top 1.64% VDD, 1.27% VSS (sign-off, M3; M2 1.64% and 1.20%); split 0.48% tile, 1.64% top, 2.12% in all against 3% (`make ir-split`, passes, M3); fed at M9 bumps 50 um apart per rail | R3, M3 |
+| power | from the sustained workload | tile 22.03 mW at TT (R3, M3); top 387.6 mW with the sixteen tiles (sign-off, M3; M2 388.1 mW) | R3, M3 |
 | slice placement | registers in bit order, within 2 um, on the routed tile | 34 of 34 groups in order and in place | R3 |
-| clock trees | built from a plan, latency matched across the levels | tile: 218.9 to 272.6 ps at SS (mean 238.6, skew 53.7 ps), 137.9 to 172.2 ps at FF (mean 152.6). Top on sign-off's parasitics (`make clock-report` of 794cb38, tiles at their mean latency): tiles' flops mean 572.3 ps at SS and 386.6 ps at FF, spread between tiles 18.2 and 19.6 ps (target 20 met; T11 24.7 and 28.8); the top's registers mean 583.8 and 373.7 ps, so the tiles are 11.5 ps early at SS and 12.9 ps late at FF (target 10 ps, missed; T11 +35.2 and +45.9 ps); port registers up to 62.5 ps from the mean at SS (T11 112.9 ps) | R3, M2 |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (R3; again in M2, 26 passed, `--record`). Top not signed off: M2's sign-off with every group ends SIGNOFF FAIL with 24 passed; failed routing (4 shorts of one clock net with the gap obstructions), slack (setup -23.2 ps at SS; and the stale pending row for hold, under which nothing fails any more), clocks (port skew 62.5 ps at SS; and the stale pending row for clock slew); open electrical (23 slew pins); drc passes with no judged marker (330 of 1,647 windows), as do lvs, macros, ir, levels, equiv, bench, gatesim, mutants and coverage | R3; M2 (make signoff at 5509ae7) |
-| flat timing | boundary hold margin 25 ps at FF, both modes | fails the margin, with no path below 0 between the levels: spine-to-tile hold at FF +11.1 ps (275 endpoints under 25 ps; +71.0 ps at SS), tile-to-spine +23.7 ps (6 under), scan into the tiles +23.4 ps (2 under), alike in func, shift and scan_free (T11: spine-to-tile -26.6 ps) | M2 (all six cases, the clone's `make flat-timing` on M2's sign-off parasitics) |
+| clock trees | built from a plan, latency matched across the levels | tile: 218.9 to 272.6 ps at SS (mean 238.6, skew 53.7 ps), 137.9 to 172.2 ps at FF (mean 152.6). Top on sign-off's parasitics (`make clock-report`, tiles at their mean latency): tiles' flops mean 581.7 ps at SS and 393.0 ps at FF, the top's registers 589.8 and 384.3 ps, so the tiles are 8.1 ps early at SS and 8.7 ps late at FF (target 10 ps, met; M2 -11.5 and +12.9 ps); spread between tiles 17.1 ps at SS and 22.4 ps at FF (target 20 ps, missed at FF; M2 18.2 and 19.6 ps); port registers within sign-off's 44.45 ps of the mean at every corner (M2 62.5 ps at SS) | R3, M3 |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (R3; again in M3, 27 passed, `--record`, and 28 passed with `--release`). Top not signed off: M3's sign-off with every group ends SIGNOFF FAIL with 25 passed; failed slack (setup -22.0 ps and hold -7.6 ps at SS) and clocks (only the stale pending row for port skew, under which nothing fails any more; removed); open routing (4 shorts of the trunk's feed with the gap obstructions) and electrical (20 slew pins); drc passes with no judged marker, as do lock, lvs, macros, ir, levels, goals, equiv, bench, gatesim, mutants and coverage. The top's `--release` run was not made (below) | R3; M3 (make signoff at d12d267) |
+| flat timing | boundary hold margin 25 ps at FF, both modes | fails the margin, with no path below 0 between the levels: tile-to-spine hold at FF +2.6 ps (246 endpoints under 25 ps), spine-to-tile +18.3 ps (39 under; +80.5 ps at SS), scan into the tiles +27.1 ps (met), alike in func, shift and scan_free; flat setup at SS -30.3 ps and hold -2.1 ps on the top's own misses (M2: spine-to-tile +11.1 ps) | M3 (make signoff's own `make flat-timing`) |
 
 Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
 
