@@ -160,8 +160,8 @@ south over the whole core (y from 0.531 to 261.909 um in M3). VSS and VDD
 alternate every 2.7 um, starting with VSS at x = 0.2 to 1.8 um and VDD at 2.9
 to 4.5 um, which gives each net a strap every 5.4 um. The floorplan database
 of M3 has 113 VSS and 112 VDD strap shapes as pins, the last VSS strap at
-x = 605.0 to 606.6 um. In T11's sign-off the macro draws 389.6 mW at TT in the
-sustained workload. The tile R3 draws 22.03 mW at TT.
+x = 605.0 to 606.6 um. In M3's sign-off the macro draws 387.6 mW at TT in the
+sustained workload, of which each tile draws 22.03 mW.
 
 The specification allows 3% static drop per rail, 2% to the top and 1% to the
 tile, because the two drops add. Sign-off measures it from ideal sources on
@@ -173,8 +173,8 @@ net that run under it, at points 2 um apart. No share is left for the chip's
 grid. The bumps must stand on that lattice straight on the straps, and any
 drop between a bump and the M9 straps comes on top of the 3%.
 
-In T11's sign-off the top's drop is 1.64% on VDD and 1.28% on VSS, within its
-2% share. The tile R3 has 0.46% on VDD and 0.48% on VSS, within its 1% share.
+In M3's sign-off the top's drop is 1.64% on VDD and 1.27% on VSS, within its
+2% share. The tile has 0.46% on VDD and 0.48% on VSS, within its 1% share.
 Together they make 2.12% of the 3%, which ``make ir-split`` passes.
 
 Clock insertion
@@ -196,59 +196,26 @@ the mean arrival at the tiles' flops, on placement estimates of the slow
 corner. After routing, the ECO stage pads the tiles and the taps again on the
 extracted parasitics at SS and FF. From f6fa9b4 each band's tap hangs from the
 tile trunk's buffer at that band's foot and each tap is balanced on its own
-(the plan, Clock trees); M2, built at 5509ae7, still has the taps on the clock
-pin, delayed alike.
+(the plan, Clock trees), as in M3.
 
-The clock report on the tree step's database of T11 gives these arrivals
-after the edge at ``clk``, on placement estimates with the clock wires taken
-as M5. They are not sign-off figures.
-
-====================================  =========================  =========================
-sinks                                 SS (ps), T11 tree step     FF (ps), T11 tree step
-====================================  =========================  =========================
-tiles' flops (pin plus inside)        mean 586.8, spread 6.5     mean 401.1, spread 9.7
-top's ungated registers               mean 586.8, spread 111.8   mean 382.6, spread 81.5
-all sinks                             mean 587.6, spread 113.5   mean 393.2, spread 81.5
-====================================  =========================  =========================
-
-At SS the tiles' flops and the top's registers meet on these estimates. At FF
-the tiles' flops come 18.5 ps after the registers. On sign-off's parasitics
-of the routed T11, before its ECO stage, the clock report gives:
+On sign-off's parasitics of M3, after its ECO stage, ``make clock-report``
+gives these arrivals after the edge at ``clk``, with each tile at its mean
+latency (238.6 ps inside the tile at SS, 152.6 ps at FF):
 
 ====================================  =========================  =========================
-sinks                                 SS (ps), T11 routed        FF (ps), T11 routed
+sinks                                 SS (ps), M3                FF (ps), M3
 ====================================  =========================  =========================
-tiles' flops (pin plus inside)        550.1 to 574.8, mean       365.0 to 393.8, mean
-                                      562.1, spread 24.7         381.2, spread 28.8
-top's ungated registers               386.8 to 580.7, mean       261.9 to 344.9, mean
-                                      523.3                      328.2
-all sinks, 5,019                      mean 506.1                 mean 324.0
-====================================  =========================  =========================
-
-The routed tiles came 38.8 ps after the registers at SS and 53.0 ps at FF.
-This T11 table takes each tile at its latest flop; taken at the tile's mean
-latency, as the clock report does from 794cb38, T11's tiles come 35.2 ps
-(SS) and 45.9 ps (FF) after the mean of all the top's registers.
-
-After its ECO stage, M2 (``make signoff`` at 5509ae7) gives on sign-off's
-parasitics, with the tiles at their mean latency (238.6 ps at SS, 152.6 ps
-at FF):
-
-====================================  =========================  =========================
-sinks                                 SS (ps), M2 routed         FF (ps), M2 routed
-====================================  =========================  =========================
-tiles' flops (pin plus mean inside)   564.5 to 582.6, mean       379.3 to 398.9, mean
-                                      572.3, spread 18.2         386.6, spread 19.6
-top's registers, 5,003                553.9 to 651.5, mean       354.6 to 387.3, mean
-                                      583.8                      373.7
-all sinks, 5,019                      mean 583.8                 mean 373.8
+tiles' flops (pin plus mean inside)   573.9 to 591.0, mean       383.6 to 406.0, mean
+                                      581.7, spread 17.1         393.0, spread 22.4
+top's registers, 5,003                565.7 to 620.5, mean       359.9 to 403.5, mean
+                                      589.8                      384.3
+all sinks, 5,019                      mean 589.8                 mean 384.4
 ====================================  =========================  =========================
 
-The tiles' flops come 11.5 ps before the registers at SS and 12.9 ps after
-them at FF. Of the tiles' arrival, 260 ps at SS and 164 ps at FF lie
-inside the tile, as the clock tree path of R3's views. The tile's own tree in
-R3 reaches its flops 218.9 to 272.6 ps after its clock pin at SS (skew
-53.7 ps) and 137.9 to 172.2 ps at FF (skew 34.3 ps).
+The tiles' flops come 8.1 ps before the registers at SS and 8.7 ps after
+them at FF. The tile's own tree reaches its flops 218.9 to 272.6 ps after
+its clock pin at SS (skew 53.7 ps) and 137.9 to 172.2 ps at FF (skew
+34.3 ps).
 
 The port budgets count from one register, the one whose clock, taken midway
 between its early and late arrival, is nearest the mean of the top's
@@ -262,13 +229,10 @@ the inputs and setup at the outputs. All minimum budgets are 0 ps. The inputs
 therefore hold for a neighbour that launches at the reference register's
 clock with no delay at all, and a neighbour clocked earlier must make up the
 difference with its clock-to-output and wire delay. The macro pays for the
-0 ps with hold buffers. In T11 the tree step added 6,714 of them on placement
-estimates, and the repair after global routing 502 more. The reference
-register is found at each corner on sign-off's parasitics. In M2 it is
-``u_spine_row_5/tile_coef[6]`` at SS (clocked at 595.5 ps), ``u_band_0/tx_fields[9]``
-at TT (458.4 ps) and ``u_band_0/receive_data_q[8]`` at FF (380.6 ps). In
-T11 it was ``u_band_0/receive_data_q[153]``, ``u_band_0/stage_data_q[64]``
-and ``u_spine_row_1/tile_soft[18]``. The hand-off views carry the insertion and the
+0 ps with hold buffers. In M3 the routed top holds 6,368 of them. The reference
+register is found at each corner on sign-off's parasitics. In M3's sign-off it is
+``u_band_1/history_y_q[9]`` at SS (early 524.3 ps, late 607.1 ps); the
+hand-off's own extraction finds other registers (Hand-off views). The hand-off views carry the insertion and the
 reference register (Hand-off views).
 
 Port budgets
