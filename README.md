@@ -24,8 +24,8 @@ hold misses by 7.6 ps at SS on six ring inputs into the strip, 20 pins
 break the slew limit at SS, and the router left 4 shorts of one clock net
 (the trunk's feed to band 1) with the obstructions in the gap between the
 middle tile columns. The port registers' clocks now lie within the limit,
-and M2's setup misses on the ring inputs pass. Its record is
-`runs/release-1.0.rst`. M2, the first clean build of the two-band top, and
+and M2's setup misses on the ring inputs pass. Release 1.0 is the annotated tag `v1.0` on d12d267, the commit that M3
+built. Its record is `runs/release-1.0.rst`. M2, the first clean build of the two-band top, and
 the trials G12 to G18 that led to M3's clock changes are in
 `runs/two-band-second-pass.rst`.
 
