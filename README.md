@@ -57,6 +57,7 @@ their reasons, in the plan (RTL freeze).
 | clock trees | built from a plan, latency matched across the levels | tile: 218.9 to 272.6 ps at SS (mean 238.6, skew 53.7 ps), 137.9 to 172.2 ps at FF (mean 152.6). Top on sign-off's parasitics (`make clock-report`, tiles at their mean latency): tiles' flops mean 581.7 ps at SS and 393.0 ps at FF, the top's registers 589.8 and 384.3 ps, so the tiles are 8.1 ps early at SS and 8.7 ps late at FF (target 10 ps, met; M2 -11.5 and +12.9 ps); spread between tiles 17.1 ps at SS and 22.4 ps at FF (target 20 ps, missed at FF; M2 18.2 and 19.6 ps); port registers within sign-off's 44.45 ps of the mean at every corner (M2 62.5 ps at SS) | R3, M3 |
 | sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (R3; again in M3, 27 passed, `--record`, and 28 passed with `--release`). Top not signed off: M3's sign-off with every group ends SIGNOFF FAIL with 25 passed; failed slack (setup -22.0 ps and hold -7.6 ps at SS) and clocks (only the stale pending row for port skew, under which nothing fails any more; removed); open routing (4 shorts of the trunk's feed with the gap obstructions) and electrical (20 slew pins); drc passes with no judged marker, as do lock, lvs, macros, ir, levels, goals, equiv, bench, gatesim, mutants and coverage. The top's `--release` run was not made (below) | R3; M3 (make signoff at d12d267) |
 | flat timing | boundary hold margin 25 ps at FF, both modes | fails the margin, with no path below 0 between the levels: tile-to-spine hold at FF +2.6 ps (246 endpoints under 25 ps), spine-to-tile +18.3 ps (39 under; +80.5 ps at SS), scan into the tiles +27.1 ps (met), alike in func, shift and scan_free; flat setup at SS -30.3 ps and hold -2.1 ps on the top's own misses (M2: spine-to-tile +11.1 ps) | M3 (make signoff's own `make flat-timing`) |
+| hand-off | views of both levels, handoff-check at 0 failed or each failure listed | `make handoff-check`: 90 passed, 12 failed, three errors of the top's Liberty view, each in func and shift: hold at the outputs optimistic by 18.2 ps at SS and 10.5 ps at FF, hold at the inputs optimistic by 6.1 ps at SS, `scan_en` setup in shift pessimistic by 17.9 ps at SS and 13.2 ps at FF (doc/integration.rst, Hand-off views) | M3 (make handoff on its databases) |
 
 Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
 
