@@ -107,3 +107,18 @@ check-floorplan: check-level
 	  openroad -exit -no_init $(CHECKS_ROOT)/scripts/check_floorplan.tcl > $(CHECKS_OUT)/$(LEVEL)_floorplan.log 2>&1 \
 	    || { grep -E '^(PASS|FAIL)|Error' $(CHECKS_OUT)/$(LEVEL)_floorplan.log; exit 1; }
 	grep -E '^(PASS|FAIL)|passed' $(CHECKS_OUT)/$(LEVEL)_floorplan.log
+	$(if $(filter top,$(LEVEL)),$(call clock_gaps_run,$(CHECK_DB_top),$(CHECKS_OUT)/top_clock_gaps.log))
+
+# Clock wires in the gaps between the top's tiles, on the routed top
+clock_gaps_run = NLC_DB=$(1) openroad -python -no_init -exit $(CHECKS_ROOT)/scripts/clock_gaps.py > $(2) 2>&1 \
+	  || { grep -E '^(PASS|FAIL|info)|Error' $(2); exit 1; }; grep -E '^(PASS|FAIL|info)' $(2)
+
+# A clock wire added to a gap must fail the check.
+.PHONY: check-clock-gaps-bad
+check-clock-gaps-bad:
+	mkdir -p $(CHECKS_OUT)/bad
+	! NLC_DB=$(CHECK_DB_top) NLC_INJECT_GAP_WIRE=1 openroad -python -no_init -exit $(CHECKS_ROOT)/scripts/clock_gaps.py \
+	  > $(CHECKS_OUT)/bad/clock_gaps.log 2>&1
+	grep -q '^FAIL clock_gaps: 1 clock nets with wire in a gap' $(CHECKS_OUT)/bad/clock_gaps.log
+	grep -E '^(FAIL|info)' $(CHECKS_OUT)/bad/clock_gaps.log
+	@echo "check-clock-gaps-bad: a clock wire added to a gap fails the check, as it must"

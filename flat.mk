@@ -128,5 +128,9 @@ flat-bad: flat-netlists
 	grep -qE '^ *OR2x2_ASAP7_75t_[A-Z]+ scan_out_gate0 ' $(FLAT_BAD)/nlc_top_gate_open.v
 	! $(call flat_session,func,ff,$(FLAT_BAD)/gate_open.log,NLC_TOP_NETLIST=$(FLAT_BAD)/nlc_top_gate_open.v)
 	grep -q '^FAIL boundary/scan_out_of_tile/func/ff: timed paths with scan_en held 0' $(FLAT_BAD)/gate_open.log
-	grep -h -E '^(FAIL|[0-9]+ passed)' $(FLAT_BAD)/missing.log $(FLAT_BAD)/link.log $(FLAT_BAD)/clock_cut.log $(FLAT_BAD)/margin.log $(FLAT_BAD)/gate_open.log
-	@echo "flat-bad: the flat run fails on a missing netlist, a failed link, an unclocked scan flop, a 1000 ps boundary margin and a scan_out gate that passes scan data in func, as it must"
+	sed -E 's/^( *)AND2x2_ASAP7_75t_([A-Z]+) (scan_in_gate0 )/\1OR2x2_ASAP7_75t_\2 \3/' $(FLAT_TOP_NETLIST) > $(FLAT_BAD)/nlc_top_in_gate_open.v
+	grep -qE '^ *OR2x2_ASAP7_75t_[A-Z]+ scan_in_gate0 ' $(FLAT_BAD)/nlc_top_in_gate_open.v
+	! $(call flat_session,func,ff,$(FLAT_BAD)/in_gate_open.log,NLC_TOP_NETLIST=$(FLAT_BAD)/nlc_top_in_gate_open.v)
+	grep -q '^FAIL scan_in_gated/func/ff: timed paths from scan_in with scan_en held 0' $(FLAT_BAD)/in_gate_open.log
+	grep -h -E '^(FAIL|[0-9]+ passed)' $(FLAT_BAD)/missing.log $(FLAT_BAD)/link.log $(FLAT_BAD)/clock_cut.log $(FLAT_BAD)/margin.log $(FLAT_BAD)/gate_open.log $(FLAT_BAD)/in_gate_open.log
+	@echo "flat-bad: the flat run fails on a missing netlist, a failed link, an unclocked scan flop, a 1000 ps boundary margin and a scan_out or scan_in gate that passes scan data in func, as it must"

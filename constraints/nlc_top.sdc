@@ -18,18 +18,23 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]
 }
 
-# Flat timing asks 25 ps of hold on the paths into the tiles, and the flow's
-# repair keeps 10 ps on every path, so in the flow the tiles' clock pins get
-# the other 15 on top of the clock's 8.
-if {$sdc_mode eq "flow"} {
-  set_clock_uncertainty -hold 23 [get_pins u_tile_*/clk]
-}
-
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+
+# Flat timing asks 25 ps of hold at FF on the paths between the levels, and
+# the flow's repair keeps 10 ps on every path. Paths into the tiles get the
+# rest as hold uncertainty on the tiles' clock pins, 23 ps over the clock's 8,
+# since 15 ps left them 6.7 ps short in flat timing (M3). Paths out of the
+# tiles end at the top's registers, which also take scan hops, so their
+# margin is an early derate of the tiles' arcs instead: 0.82 takes 25 ps
+# off the fastest clock-to-output at FF (195 ps) and 42 ps at SS.
+if {$sdc_mode eq "flow"} {
+  set_clock_uncertainty -hold 31 [get_pins u_tile_*/clk]
+  set_timing_derate -early -cell_delay 0.82 [get_cells u_tile_*]
+}
 
 # Mode
 # scan_en is held at 0 in func only. Shift leaves it free, as the flow does: a

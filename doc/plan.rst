@@ -216,7 +216,11 @@ test enable tied to ``scan_en``, which opens all gates during shift. Each tile
 has two scan chains of 1,145 flops. Top chain k (0 to 31) runs through 124 or
 125 of the top's 3,986 flops and then chain k mod 2 of tile k div 2, whose
 ``scan_out`` pin reaches the top's ``scan_out[k]`` through an AND with
-``scan_en`` beside the port, so that the ports stay low outside shift. The
+``scan_en`` beside the port, so that the ports stay low outside shift.
+Each ``scan_in[k]`` likewise reaches its chain's first flop through an AND
+with ``scan_en`` beside its pin. A chain's first flop can stand 300 um from
+the pin, and without the gate func mode timed that scan input against the
+port's budget at 889 ps (-22.0 ps at SS in M3). The
 kit's scan flop has only an inverted output, and each stage inverts the
 shifted value. Scan flops replace the plain ones after the floorplan, and the
 chains are stitched by location after global placement. Placed timing
@@ -256,8 +260,13 @@ put the tiles on one macro tree together with the clock gates and balance it
 against the registers only at the root, which left the tile pins 180 ps
 apart. The tiles are therefore taken off the clock net before the tree is
 built and fed afterwards by a trunk of their own. A root buffer beside the
-clock pin, at the middle of the south edge, drives a buffer at the foot of
-each band, mirrored about the pin. Up each band's axis, one buffer between the
+clock pin, at the middle of the south edge, drives a repeater halfway along
+the strip towards each band and, through it, a buffer at the band's foot,
+mirrored about the pin. The tree step's clock net repair buffers the wire
+from the pin to the band taps before the trunk exists, and in M3 one such
+buffer stayed beside the pin and fed the trunk. Its net ran up the middle
+column gap, where the router left four shorts, so the tree step now removes
+those buffers and the pin drives the root and the strip's tap directly. Up each band's axis, one buffer between the
 two lower rows and one between the two upper rows each drive a buffer at
 their two rows' clock pins, and each row buffer drives a leaf buffer at each
 edge of the band, beside the row's X and Y tile. Both tiles of a row so get
@@ -294,7 +303,10 @@ extracted parasitics at SS and FF, pads each tile to the latest, pads each
 tap (or, when the tiles come early, the trunk's four branch buffers) to the
 count that leaves the smaller largest offset of the two corners, and
 repairs hold, slew and capacitance before the changed nets are routed
-again. A pad delays SS about twice as much as FF, so the pads meet both
+again. Its second pass then extracts that routed result, reads the
+constraints on it and repairs the slew and hold that the reroute left,
+before routing its own few changes. In M3 the first pass alone left 20
+slew misses and six hold misses at SS that its own figures showed met. A pad delays SS about twice as much as FF, so the pads meet both
 corners only where the tiles' and the registers' paths hold alike shares
 of wire and cells, which is what the shared foot is for.
 

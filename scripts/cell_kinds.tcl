@@ -52,7 +52,7 @@ set inserted {
   hold {^hold[0-9]+$ ^hold_path_buffer_[0-9]+$}
   repair {^wire[0-9]+$ ^load_slew[0-9]+$ ^rebuffer[0-9]+$ ^place[0-9]+$ ^split[0-9]+$ ^clone[0-9]+$ ^max_length[0-9]+$ ^fanout[0-9]+$}
   port {^input[0-9]+$ ^output[0-9]+$}
-  scan {^scan_in_buffer[0-9]+$ ^scan_out_gate[0-9]+$ ^scan_out_buffer[0-9]+$}
+  scan {^scan_in_buffer[0-9]+$ ^scan_in_gate[0-9]+$ ^scan_out_gate[0-9]+$ ^scan_out_buffer[0-9]+$}
 }
 
 set kinds {logic sequential clock hold repair port scan}

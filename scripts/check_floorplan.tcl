@@ -76,8 +76,8 @@ proc next_hop {net index} {
       if {[regexp {^(BUF|INV|HB)} [$master getName]] && [$iterm isInputSignal]} {
         lappend nets [[$inst getFirstOutput] getNet]
       }
-      # the top's AND of a chain's end with scan_en, ahead of scan_out
-      if {[string match "scan_out_gate*" [$inst getName]] && $pin eq "A"} {
+      # the top's ANDs with scan_en, behind scan_in and ahead of scan_out
+      if {[string match "scan_*_gate*" [$inst getName]] && $pin eq "A"} {
         lappend nets [[$inst getFirstOutput] getNet]
       }
     }
@@ -556,9 +556,9 @@ if {$level eq "nlc_tile"} {
   verdict pin_side [expr {[llength $south] && ![llength $off]}] "[llength $south] pins on the south edge, [llength $off] elsewhere [lrange $off 0 4]"
 
   # Pin groups from the port names
-  # Field f of a data bus is its bits 10 f to 10 f + 9. Band 0 takes the
-  # valids and the first half of the fields, band 1 the second half, and
-  # the middle the ring, clock, reset and scan pins.
+  # Field f of a data bus is its bits 10 f to 10 f + 9. Band 0 takes
+  # tx_valid and the first half of the fields, band 1 the second half, and
+  # the middle the ring, clock, rx_valid, reset and scan pins.
   set field_width 10
   set bits [dict create rx_data {} tx_data {}]
   set middle {}
@@ -569,13 +569,13 @@ if {$level eq "nlc_tile"} {
     set name [$bterm getName]
     if {[regexp {^([rt]x_data)\[(\d+)\]$} $name -> bus bit]} {
       dict lappend bits $bus $bit
-    } elseif {$name ni {rx_valid tx_valid}} {
+    } elseif {$name ne "tx_valid"} {
       lappend middle $name
     }
   }
   set width [llength [dict get $bits rx_data]]
   set fields [expr {$width / $field_width}]
-  set planned_order [dict create 0 {rx_valid tx_valid} 1 {}]
+  set planned_order [dict create 0 {tx_valid} 1 {}]
   for {set field 0} {$field < $fields} {incr field} {
     set band [expr {$field < $fields / 2 ? 0 : 1}]
     foreach bus {rx_data tx_data} {
@@ -620,10 +620,12 @@ if {$level eq "nlc_tile"} {
       "[llength $below] pins below band $band, [llength $want] planned, [lindex $want 0] to [lindex $want end] in field order$difference"
   }
 
-  set kinds [dict create ring {} clock {} reset {} scan {} other {}]
+  set kinds [dict create ring {} clock {} receive {} reset {} scan {} other {}]
   foreach name $middle {
     if {$name eq "clk"} {
       dict lappend kinds clock $name
+    } elseif {$name eq "rx_valid"} {
+      dict lappend kinds receive $name
     } elseif {[string match *rst* $name]} {
       dict lappend kinds reset $name
     } elseif {[string match scan_* $name]} {
@@ -641,9 +643,9 @@ if {$level eq "nlc_tile"} {
       lappend astray $name
     }
   }
-  verdict pins_middle [expr {[llength $middle] && ![llength [dict get $kinds other]] && ![llength $astray]}] \
-    [format "%d ring, %d clock, %d reset and %d scan pins; %d not between the bands %s; %d in no group %s" \
-      [llength [dict get $kinds ring]] [llength [dict get $kinds clock]] [llength [dict get $kinds reset]] \
+  verdict pins_middle [expr {[llength $middle] && [llength [dict get $kinds receive]] == 1 && ![llength [dict get $kinds other]] && ![llength $astray]}] \
+    [format "%d ring, %d clock, %d receive valid, %d reset and %d scan pins; %d not between the bands %s; %d in no group %s" \
+      [llength [dict get $kinds ring]] [llength [dict get $kinds clock]] [llength [dict get $kinds receive]] [llength [dict get $kinds reset]] \
       [llength [dict get $kinds scan]] [llength $astray] [lrange $astray 0 2] \
       [llength [dict get $kinds other]] [lrange [dict get $kinds other] 0 2]]
 

@@ -432,6 +432,15 @@ foreach {name selection} $boundaries {
   verdict boundary/$name/$mode/$corner $ok $detail
 }
 
+# In func the scan_in gates hold each chain's first scan input at 0, so no
+# path from the scan_in ports may be timed there.
+if {$mode eq "func"} {
+  set setup [worst_path max [list -from [get_ports scan_in*]]]
+  set hold [worst_path min [list -from [get_ports scan_in*]]]
+  verdict scan_in_gated/$mode/$corner [expr {![llength $setup] && ![llength $hold]}] \
+    "timed paths from scan_in with scan_en held 0: setup [describe $setup], hold [describe $hold] (none expected, the scan_in gates block them)"
+}
+
 # Scan
 # Every scan flop must see the clock. The shift constraints leave scan_en
 # free, so every clock gate passes the rising edge in shift too.

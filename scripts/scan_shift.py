@@ -238,7 +238,7 @@ def flop_count(modules, name, memo):
 # Chain tracing
 
 def next_stops(modules, module, net):
-    """Scan inputs, scan ports of submodules and scan outputs reached through buffers and scan_out gates."""
+    """Scan inputs, scan ports of submodules and scan outputs reached through buffers and the scan gates."""
     stops = []
     seen = set()
     pending = [(net, 0)]
@@ -258,8 +258,8 @@ def next_stops(modules, module, net):
                 pending.append((outputs["Y"][0], inverted))
             elif INVERTER.match(cell) and pin == "A":
                 pending.append((outputs["Y"][0], inverted ^ 1))
-            elif name.startswith("scan_out_gate") and pin == "A":
-                # the top's AND of the chain's end with scan_en, ahead of scan_out
+            elif name.startswith(("scan_in_gate", "scan_out_gate")) and pin == "A":
+                # the top's ANDs with scan_en, behind scan_in and ahead of scan_out
                 pending.append((outputs["Y"][0], inverted))
             elif SCAN_FLOP.match(cell) and pin == "SI":
                 stops.append(("flop", index, inverted))

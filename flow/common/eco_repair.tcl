@@ -22,17 +22,8 @@ report_tns -digits 1
 set block [ord::get_db_block]
 
 # Places and masters before the repair
-proc cell_state {block} {
-  set state [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isFiller]} {
-      continue
-    }
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $state
-}
-set before [cell_state $block]
+source [file join [file dirname [info script]] eco_steps.tcl]
+set before [eco_cell_state $block]
 
 # Repair
 # Fill comes out first, so that new and resized cells find room. Unchanged
@@ -113,45 +104,9 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Nets to reroute
-set after [cell_state $block]
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $after $name]} {
-    continue
-  }
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set removed 0
-dict for {name inst_state} $before {
-  if {![dict exists $after $name]} {
-    incr removed
-  }
-}
-utl::report "ECO: [expr {[dict size $after] - [dict size $before] + $removed}] cells added, $removed removed, [dict size $touched] nets to reroute"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# Detailed route of the changed nets, then fill
-source [file join [file dirname [info script]] eco_route.tcl]
-eco_detailed_route $::env(REPORTS_DIR)/eco_route_drc.rpt [file join $::env(LOG_DIR) 6_eco.log]
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+# Nets to reroute, routed again, then fill
+eco_reroute [eco_touched_nets $block $before] $::env(REPORTS_DIR)/congestion_eco.rpt \
+  $::env(REPORTS_DIR)/eco_route_drc.rpt [file join $::env(LOG_DIR) 6_eco.log]
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -151,10 +151,26 @@ foreach a $tile_boxes {
     }
   }
 }
+# Crossings
+# Where four tiles meet, neither gap's box covers the square between their
+# corners. In run M3 a clock net was routed through such a square in the
+# middle column gap and left four shorts with the boxes around it.
+set crossings {}
+foreach a $gap_boxes {
+  foreach b $gap_boxes {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    if {$ax0 == $bx0 && $ax1 == $bx1 && $by0 > $ay1 && $by0 - $ay1 <= $gap_limit} {
+      lappend crossings [list $ax0 $ay1 $ax1 $by0]
+    }
+  }
+}
+lappend gap_boxes {*}$crossings
+
 set tech [[ord::get_db] getTech]
 foreach box $gap_boxes {
   foreach layer_name {M2 M3 M4 M5 M6} {
     odb::dbObstruction_create $block [$tech findLayer $layer_name] {*}$box
   }
 }
-utl::info FLW 926 "nlc_top: [llength $gap_boxes] gaps between tiles closed to signal routing on M2 to M6"
+utl::info FLW 926 "nlc_top: [llength $gap_boxes] gaps between tiles, [llength $crossings] of them crossings, closed to signal routing on M2 to M6"

@@ -16,18 +16,8 @@ report_worst_slack -min -digits 1
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-proc cell_state {block} {
-  set state [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isFiller]} {
-      continue
-    }
-    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $state
-}
-set before [cell_state $block]
+source [file join [file dirname [info script]] .. common eco_steps.tcl]
+set before [eco_cell_state $block]
 
 # Hold buffers beyond need
 # The tree step repairs hold on placement estimates. On T10's global routing
@@ -378,44 +368,10 @@ set means [clock_means]
 report_means "final" $means
 
 # Legalization moves only new and resized cells.
-set statuses [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  dict set statuses $name [$inst getPlacementStatus]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-  } elseif {![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[dict exists $statuses [$inst getName]]} {
-    $inst setPlacementStatus [dict get $statuses [$inst getName]]
-  } else {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
+eco_legalize $block $before
 
 # Nets to reroute
-set after [cell_state $block]
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $after $name]} {
-    continue
-  }
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
+set touched [eco_touched_nets $block $before]
 foreach iterm [trim_neighbour_iterms $block $trim_neighbours] {
   set net [$iterm getNet]
   dict set touched [$net getName] $net
@@ -435,28 +391,8 @@ if {[file exists $route_markers]} {
   }
   close $markers
 }
-set removed 0
-dict for {name inst_state} $before {
-  if {![dict exists $after $name]} {
-    incr removed
-  }
-}
-
-utl::report "ECO: [expr {[dict size $after] - [dict size $before] + $removed}] cells added, $removed removed ($trimmed hold buffers trimmed), $::eco_pads clock pads, [dict size $touched] nets to reroute"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# Detailed route of the changed nets, then fill
-source [file join [file dirname [info script]] .. common eco_route.tcl]
-eco_detailed_route $::env(REPORTS_DIR)/eco_route_drc.rpt [file join $::env(LOG_DIR) 6_eco.log]
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+utl::report "ECO: $trimmed hold buffers trimmed, $::eco_pads clock pads"
+eco_reroute $touched $::env(REPORTS_DIR)/congestion_eco.rpt $::env(REPORTS_DIR)/eco_route_drc.rpt [file join $::env(LOG_DIR) 6_eco.log]
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -19,8 +19,8 @@ namespace eval ::top_geometry {
   }
 
   # Signal ports by the stretch of the south edge they belong to: below
-  # band 0 the valids and the first half of the data fields, below band 1
-  # the second half, and between the bands the clock and the rest.
+  # band 0 tx_valid and the first half of the data fields, below band 1
+  # the second half, and between the bands the clock, rx_valid and the rest.
   proc port_groups { field_width } {
     set block [ord::get_db_block]
     set fields 0
@@ -37,7 +37,7 @@ namespace eval ::top_geometry {
       }
       set name [$bterm getName]
       lassign [bus_of $name] base index
-      if { [regexp {^(rx|tx)_valid$} $base] } {
+      if { $base eq "tx_valid" } {
         dict lappend groups band_0 $name
       } elseif { [regexp {^(rx|tx)_data$} $base] } {
         set band [expr { $index / $field_width < $fields / 2 ? 0 : 1 }]

@@ -54,18 +54,24 @@ foreach clock [all_clocks] {
 }
 
 # Runs of pins, each with the stretch of the edge it is centred in
-# Band 0 takes the valids and then its fields, band 1 its fields. Between
-# the bands the clock pin stands at the middle of the die, the ring's pins
-# to its west, the resets and scan pins to its east.
+# Band 0 takes tx_valid and then its fields, band 1 its fields. Between the
+# bands the clock pin stands at the middle of the die, the ring's pins to its
+# west, and rx_valid, the resets and the scan pins to its east. rx_valid
+# enables both bands' receive gates, which are clocked about 116 ps before
+# their registers. From the west end of band 0's pins, 300 um from band 1's
+# gate, it missed setup there by 3.9 ps at SS (M3).
 lassign [::top_pins::interleaved [dict get $groups band_0] $::top_geometry::field_width] valids fields_0
 lassign [::top_pins::interleaved [dict get $groups band_1] $::top_geometry::field_width] unused fields_1
 set ring {}
 set clock {}
+set receive {}
 set test {}
 foreach name [dict get $groups middle] {
   lassign [::top_geometry::bus_of $name] base
   if { $name in $clock_ports } {
     lappend clock $name
+  } elseif { $name eq "rx_valid" } {
+    lappend receive $name
   } elseif { [string match ring_* $base] && ![string match *rst* $base] } {
     lappend ring $name
   } elseif { [string match *rst* $base] || [string match scan_* $base] } {
@@ -105,7 +111,8 @@ set runs [list \
   band_0 [concat $valids $fields_0] [nearest_track $tracks [expr { round([lindex $band_middles 0] * $dbu) }]] centre \
   ring [::top_pins::sorted_bits $ring] [expr { $middle_track - $step }] west \
   clock $clock $middle_track centre \
-  test [::top_pins::sorted_bits $test] [expr { $middle_track + $step }] east \
+  receive $receive [expr { $middle_track + $step }] east \
+  test [::top_pins::sorted_bits $test] [expr { $middle_track + 2 * $step }] east \
   band_1 $fields_1 [nearest_track $tracks [expr { round([lindex $band_middles 1] * $dbu) }]] centre]
 
 set report [open $::env(REPORTS_DIR)/pin_order.rpt w]

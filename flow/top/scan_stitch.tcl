@@ -175,16 +175,31 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # Scan input: off the tile pin, through the port buffer or a new one
   set in_term [$block findBTerm "scan_in\[$chain\]"]
   $tile_pin disconnect
+  set pin_box [$in_term getBBox]
+  set pin_middle [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   if {$net eq [$in_term getNet]} {
     set output [odb::dbNet_create $block "scan_in_buffer${chain}_out"]
     set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer$chain"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
-    set pin_box [$in_term getBBox]
-    $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax] - [$buffer_master getWidth]) / 2}] [$core yMin]
+    $buffer setLocation [expr {$pin_middle - [$buffer_master getWidth] / 2}] [$core yMin]
     $buffer setPlacementStatus PLACED
     set net $output
   }
+
+  # Scan input: gated by scan_en
+  # A chain's first flop can stand 300 um from its port, and func mode times
+  # its scan input against the port's budget at the functional period (-22.0
+  # ps at SS in M3). An AND with scan_en beside the port holds that input at
+  # 0 in func, as the scan_out gates do, and passes the chain in shift.
+  set gate_output [odb::dbNet_create $block "scan_in_gate${chain}_out"]
+  set in_gate [odb::dbInst_create $block $gate_master "scan_in_gate$chain"]
+  [$in_gate findITerm A] connect $net
+  [$in_gate findITerm B] connect $scan_en_net
+  [$in_gate findITerm Y] connect $gate_output
+  $in_gate setLocation [expr {$pin_middle - [$gate_master getWidth] / 2}] [expr {[$core yMin] + $row_height}]
+  $in_gate setPlacementStatus PLACED
+  set net $gate_output
 
   # Flop to flop
   # SDFH has only QN, so every stage inverts, and the tile chain follows the
@@ -240,7 +255,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   utl::report [format "Scan stitch: chain %d, %d flops, %.0f um flop to flop, %.0f um on to %s, bands of %d rows" \
     $chain [llength $ordered] [expr {double($length) / $dbu}] [expr {double($last_hop) / $dbu}] \
     $tile_pin_name $band_rows]
-  puts $report_file "chain $chain scan_in\[$chain\] -> $tile_pin_name [llength $ordered] flops, then [$tile getName] chain $tile_chain and scan_out_gate$chain to scan_out\[$chain\]"
+  puts $report_file "chain $chain scan_in\[$chain\] and scan_in_gate$chain -> $tile_pin_name [llength $ordered] flops, then [$tile getName] chain $tile_chain and scan_out_gate$chain to scan_out\[$chain\]"
   foreach inst $ordered {
     puts $report_file "  [$inst getName]"
   }

@@ -81,6 +81,30 @@ foreach x0 $::top_geometry::band_x0 x1 $::top_geometry::band_x1 {
     [expr {round(($x1 - $::top_geometry::keepout) * $dbu)}]]
 }
 set port [$block findBTerm clk]
+
+# Root wire buffers taken out
+# The tree step's clock net repair buffers the long wire from the port to
+# the band taps, which this step then moves to the trunk's feet. In run M3
+# such a buffer (wire2809) was left beside the port, and its net was routed
+# up the middle column gap. The port drives the trunk's root and the
+# strip's tap directly instead.
+set root_wires {}
+set nets [list [$port getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets end]
+  set nets [lrange $nets 0 end-1]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match "BUF*" [[$inst getMaster] getName]] && ![string match clock_tap_* [$inst getName]]} {
+      lappend root_wires [$inst getName]
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+if {[llength $root_wires]} {
+  remove_buffers {*}$root_wires
+}
+utl::report "Tile clocks: [llength $root_wires] buffers between the clock port and the register taps removed ([lrange $root_wires 0 5])"
 set port_net [$port getNet]
 set port_box [[lindex [$port getBPins] 0] getBBox]
 set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
@@ -124,7 +148,12 @@ dict for {band pins} $rows {
   if {[llength $row_ys] != 4 || [llength $pins] != 8} {
     utl::error FLW 9802 "Tile clocks: band $band has [llength $pins] tile clock pins in [llength $row_ys] rows, 8 in 4 expected"
   }
-  set foot [add_buffer $feed_master tile_clock_band_$band [[$tile_root findITerm Y] getNet] $axis [expr {$strip_top - 4 * $dbu}]]
+  # A repeater halfway along the strip keeps each stretch of the trunk near
+  # 75 um, so that no later repair has cause to buffer it again.
+  set trunk_y [expr {$strip_top - 4 * $dbu}]
+  set repeater [add_buffer $feed_master tile_clock_trunk_$band [[$tile_root findITerm Y] getNet] \
+    [expr {($root_x + $axis) / 2}] $trunk_y]
+  set foot [add_buffer $feed_master tile_clock_band_$band [[$repeater findITerm Y] getNet] $axis $trunk_y]
   # The band's register tap hangs from the same foot, so that the 150 um
   # from the root to the foot is one wire, driven by one buffer, for the
   # band's tiles and registers alike. Fed from the clock pin on a wire of
