@@ -275,7 +275,11 @@ upper rows'.
 
 The registers hang from three taps: one at the foot of each band for the
 registers in that band, and one in the strip for the registers between the
-bands. The strip's tap hangs from the clock pin. Each band's tap hangs from
+bands. The strip's tap hangs from band 0's trunk repeater, 75 um back along
+the strip, so that its feed holds about the same share of wire as the bands'
+feeds. Hung from the clock pin, its registers came 45 ps before the mean at
+FF on the first global route of these changes (G19), while at SS they met it,
+because pads slow down at SS about twice as much as wire. Each band's tap hangs from
 the tile trunk's buffer at that band's foot (f6fa9b4), so that the 150 um
 from the root to the foot is one net, driven by one buffer, for the band's
 tiles and registers alike. Fed from the clock pin on a wire of its own, as

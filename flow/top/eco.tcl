@@ -284,7 +284,7 @@ proc best_count {offset_slow offset_fast pad_slow pad_fast} {
 }
 # The tiles, when early, are padded at their branches. Otherwise each tap
 # is padded on its own against the tiles' flops, since the strip's tap hangs
-# from the clock pin and the bands' from the trunk's feet.
+# from a trunk repeater and the bands' from the trunk's feet.
 set tap_pins [dict create]
 foreach pin $registers {
   set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]

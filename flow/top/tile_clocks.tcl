@@ -86,8 +86,8 @@ set port [$block findBTerm clk]
 # The tree step's clock net repair buffers the long wire from the port to
 # the band taps, which this step then moves to the trunk's feet. In run M3
 # such a buffer (wire2809) was left beside the port, and its net was routed
-# up the middle column gap. The port drives the trunk's root and the
-# strip's tap directly instead.
+# up the middle column gap. The port drives the trunk's root directly
+# instead.
 set root_wires {}
 set nets [list [$port getNet]]
 while {[llength $nets]} {
@@ -154,6 +154,17 @@ dict for {band pins} $rows {
   set repeater [add_buffer $feed_master tile_clock_trunk_$band [[$tile_root findITerm Y] getNet] \
     [expr {($root_x + $axis) / 2}] $trunk_y]
   set foot [add_buffer $feed_master tile_clock_band_$band [[$repeater findITerm Y] getNet] $axis $trunk_y]
+  # The strip's tap hangs from band 0's repeater, 75 um back along the
+  # strip, so that its registers' feed holds about the same share of wire
+  # as the bands' feeds. Hung from the clock pin and delayed by pads, which
+  # slow down at SS about twice as much as at FF, the strip's registers
+  # came 45 ps before the mean at FF on the first global route of these
+  # changes while meeting it at SS.
+  if {$band == 0} {
+    set strip_tap [$block findInst clock_tap_strip]
+    [$strip_tap findITerm A] disconnect
+    [$strip_tap findITerm A] connect [[$repeater findITerm Y] getNet]
+  }
   # The band's register tap hangs from the same foot, so that the 150 um
   # from the root to the foot is one wire, driven by one buffer, for the
   # band's tiles and registers alike. Fed from the clock pin on a wire of
@@ -532,9 +543,9 @@ if {[llength $register_roots] != 3} {
 }
 # Each tap is delayed on its own until its registers' mean arrival meets the
 # tiles' flops. Delayed alike (G16, G17), the strip's registers, whose tap
-# hangs from the clock pin while the bands' taps hang from the trunk's feet,
-# came 80 ps before the port registers' reference, and the ring's input
-# ports missed setup.
+# then hung from the clock pin while the bands' taps hung from the trunk's
+# feet, came 80 ps before the port registers' reference, and the ring's
+# input ports missed setup.
 set tap_pins [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
