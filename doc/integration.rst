@@ -86,46 +86,52 @@ Signal pins
 
 Each signal pin is an M5 shape of 0.024 by 0.096 um on the die edge at
 y = 0, on every fourth M5 track (0.192 um). The pins stand in three stretches
-of the south edge. Pins 0 to 321 stand below band 0, from x = 122.172 to
-183.804 um, pins 322 to 525 between the bands, from 278.220 to 317.196 um,
-and pins 526 to 845 below band 1, from 425.100 to 486.348 um. The stretches
+of the south edge. Pins 0 to 320 stand below band 0, from x = 122.172 to
+183.612 um, pins 321 to 525 between the bands, from 278.028 to 317.196 um,
+and pins 526 to 845 below band 1, from 424.764 to 486.012 um. The stretches
 below the bands are centred on the bands' axes. Between the bands ``clk``
-takes the M5 track nearest the middle of the die (304.344 um), the ring's
-pins stand west of it and the resets and scan pins east of it. The table
-gives the order from west to east, as the pin report of M3
+takes the M5 track nearest the middle of the die (304.140 um), the ring's
+pins stand west of it, and ``rx_valid``, the resets and the scan pins east of
+it. The table gives the order from west to east, as the pin report of T12
 (``pin_order.rpt``, written by ``flow/top/pins.tcl``) has it. Bits of a bus
 rise from west to east.
 
+``rx_valid`` moved in T12 from the west end of band 0's stretch (122.172 um
+in M3) to the track east of ``clk``. It enables both bands' receive clock
+gates, and from band 0's west end it was about 300 um from band 1's gate and
+missed setup there by 3.9 ps at SS in M3. The die is 0.432 um narrower than
+M3's, since band 0 now takes one pin fewer.
+
 ======================  ====================================  ===  =====  ==================================
-pin index               pins                                  dir  layer  x of centres in M3 (um) 
+pin index               pins                                  dir  layer  x of centres in T12 (um)
 ======================  ====================================  ===  =====  ==================================
-0                       ``rx_valid``                          in   M5     122.172
-1                       ``tx_valid``                          out  M5     122.364
-2 + 20f to 11 + 20f     ``rx_data[10f+9:10f]``, field f       in   M5     122.556 + 3.84f to 124.284 + 3.84f
+0                       ``tx_valid``                          out  M5     122.172
+1 + 20f to 10 + 20f     ``rx_data[10f+9:10f]``, field f       in   M5     122.364 + 3.84f to 124.092 + 3.84f
                         from 0 to 15
-12 + 20f to 21 + 20f    ``tx_data[10f+9:10f]``, field f       out  M5     124.476 + 3.84f to 126.204 + 3.84f
+11 + 20f to 20 + 20f    ``tx_data[10f+9:10f]``, field f       out  M5     124.284 + 3.84f to 126.012 + 3.84f
                         from 0 to 15
-322 to 353              ``ring_req_in_data[0]`` to ``[31]``   in   M5     278.220 to 284.172
-354                     ``ring_req_in_ready``                 out  M5     284.364
-355                     ``ring_req_in_valid``                 in   M5     284.556
-356 to 387              ``ring_req_out_data[0]`` to ``[31]``  out  M5     284.748 to 290.700
-388                     ``ring_req_out_ready``                in   M5     290.892
-389                     ``ring_req_out_valid``                out  M5     291.084
-390 to 421              ``ring_ret_in_data[0]`` to ``[31]``   in   M5     291.276 to 297.228
-422                     ``ring_ret_in_ready``                 out  M5     297.420
-423                     ``ring_ret_in_valid``                 in   M5     297.612
-424 to 455              ``ring_ret_out_data[0]`` to ``[31]``  out  M5     297.804 to 303.756
-456                     ``ring_ret_out_ready``                in   M5     303.948
-457                     ``ring_ret_out_valid``                out  M5     304.140
-458                     ``clk``                               in   M5     304.332
+321 to 352              ``ring_req_in_data[0]`` to ``[31]``   in   M5     278.028 to 283.980
+353                     ``ring_req_in_ready``                 out  M5     284.172
+354                     ``ring_req_in_valid``                 in   M5     284.364
+355 to 386              ``ring_req_out_data[0]`` to ``[31]``  out  M5     284.556 to 290.508
+387                     ``ring_req_out_ready``                in   M5     290.700
+388                     ``ring_req_out_valid``                out  M5     290.892
+389 to 420              ``ring_ret_in_data[0]`` to ``[31]``   in   M5     291.084 to 297.036
+421                     ``ring_ret_in_ready``                 out  M5     297.228
+422                     ``ring_ret_in_valid``                 in   M5     297.420
+423 to 454              ``ring_ret_out_data[0]`` to ``[31]``  out  M5     297.612 to 303.564
+455                     ``ring_ret_out_ready``                in   M5     303.756
+456                     ``ring_ret_out_valid``                out  M5     303.948
+457                     ``clk``                               in   M5     304.140
+458                     ``rx_valid``                          in   M5     304.332
 459                     ``ring_rst_n``                        in   M5     304.524
 460                     ``rst_n``                             in   M5     304.716
 461                     ``scan_en``                           in   M5     304.908
 462 to 493              ``scan_in[0]`` to ``[31]``            in   M5     305.100 to 311.052
 494 to 525              ``scan_out[0]`` to ``[31]``           out  M5     311.244 to 317.196
-206 + 20f to 215 + 20f  ``rx_data[10f+9:10f]``, field f       in   M5     363.660 + 3.84f to 365.388 + 3.84f
+206 + 20f to 215 + 20f  ``rx_data[10f+9:10f]``, field f       in   M5     363.324 + 3.84f to 365.052 + 3.84f
                         from 16 to 31
-216 + 20f to 225 + 20f  ``tx_data[10f+9:10f]``, field f       out  M5     365.580 + 3.84f to 367.308 + 3.84f
+216 + 20f to 225 + 20f  ``tx_data[10f+9:10f]``, field f       out  M5     365.244 + 3.84f to 366.972 + 3.84f
                         from 16 to 31
 ======================  ====================================  ===  =====  ==================================
 
@@ -136,11 +142,11 @@ polarization p on both buses, so each receive field sits next to the transmit
 field of the same lane, polarization and component, as the equalizer and
 carrier recovery number them. Fields 0 to 15 (lanes 0 to 3) stand below
 band 0, which serves those lanes, and fields 16 to 31 (lanes 4 to 7) below
-band 1. For example, ``rx_data[159:150]`` (lane 3, Y, Q) occupies pins 302 to
-311 and ``tx_data[159:150]`` pins 312 to 321, at the east end of band 0's
+band 1. For example, ``rx_data[159:150]`` (lane 3, Y, Q) occupies pins 301 to
+310 and ``tx_data[159:150]`` pins 311 to 320, at the east end of band 0's
 stretch, and ``rx_data[169:160]`` (lane 4, X, I) occupies pins 526 to 535 at
-the west end of band 1's. ``rx_valid`` and ``tx_valid`` serve the whole bus
-and stand at the west end of band 0's stretch.
+the west end of band 1's. ``tx_valid`` serves the whole bus and stands at the
+west end of band 0's stretch, and ``rx_valid`` beside ``clk``.
 
 The control ring's two channels have a two-entry buffer at each input and
 another at each output. ``ring_req_in_ready`` and ``ring_ret_in_ready`` are

@@ -428,23 +428,27 @@ carries every signal that crosses between the bands.
 
 The sizes follow from the tile and the pin groups (``flow/top/geometry.tcl``).
 A band takes its pins at one M5 pin every fourth track (0.192 um) with 2 um
-kept clear either side. Band 0 takes 322 pins (the two valids and fields 0 to
-15 of both buses), so each band is (322 + 1) x 0.192 + 4 = 66.2 um wide. The
+kept clear either side. Band 0 takes 321 pins (``tx_valid`` and fields 0 to
+15 of both buses), so each band is (321 + 1) x 0.192 + 4 = 65.9 um wide. The
 strip holds 546 um2 of synthesized cells, which we allow twice over (scan
 flops, hold and repair buffers) at 30% density across the 236.5 um between the
 bands, above four rows kept for the port buffers: 16.74 um. With the tile of
 R3 (117.720 by 59.940 um), gaps of 1.08 um, 2.16 um of margin and the core
-two rows inside the south and north edges, the die is 608.688 by 262.440 um
-(159,744 um2, 2.32:1, against the outline goal of 187,400 um2). The ratio
+two rows inside the south and north edges, the die is 608.256 by 262.440 um
+(159,631 um2, 2.32:1, against the outline goal of 187,400 um2). The ratio
 comes out under the 2.5:1 asked for, because the pins need narrower bands than
 first estimated (about 88 um); we did not widen the bands to reach the ratio.
 
-The south edge carries, below band 0, ``rx_valid``, ``tx_valid`` and the
-fields 0 to 15 of both buses interleaved in bit order (receive field 0,
-transmit field 0, receive field 1 and so on, each field's bits together), and
-below band 1 the fields 16 to 31 in the same way. Between the bands, the clock
-pin stands at the middle of the edge, the ring's 136 pins to its west and both
-resets and the scan ports to its east. The order comes from the port lists of
+The south edge carries, below band 0, ``tx_valid`` and the fields 0 to 15 of
+both buses interleaved in bit order (receive field 0, transmit field 0,
+receive field 1 and so on, each field's bits together), and below band 1 the
+fields 16 to 31 in the same way. Between the bands, the clock pin stands at
+the middle of the edge, the ring's 136 pins to its west, and ``rx_valid``,
+both resets and the scan ports to its east. ``rx_valid`` enables both bands'
+receive clock gates, which are clocked about 116 ps before their registers.
+At the west end of band 0's pins it stood 300 um from band 1's gate and
+missed setup there by 3.9 ps at SS (M3), so it stands beside the clock pin
+from T12 on. The order comes from the port lists of
 the neighbours, and ``flow/top/pins.tcl`` derives the groups from the port
 list. Each band's receive, slicer, history, staging and transmit registers
 stand at its foot above its pins, and each row's spine registers in the band

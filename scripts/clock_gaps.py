@@ -63,7 +63,7 @@ def overlaps(box, rect):
 
 
 def wire_shapes(wire):
-    """(layer name, box) of every segment and via cut of a routed wire."""
+    """(layer name, box) of every segment of a routed wire, and of each via on both its layers."""
     shapes = []
     paths = odb.dbWirePathItr()
     paths.begin(wire)
@@ -72,11 +72,13 @@ def wire_shapes(wire):
     while paths.getNextPath(path):
         while paths.getNextShape(piece):
             shape = piece.shape
+            rect = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
             if shape.isVia():
-                for box in shape.getViaBoxes():
-                    shapes.append((box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+                via = shape.getTechVia() if shape.getTechVia() is not None else shape.getVia()
+                for layer in (via.getBottomLayer(), via.getTopLayer()):
+                    shapes.append((layer.getName(), rect))
             else:
-                shapes.append((piece.layer.getName(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+                shapes.append((piece.layer.getName(), rect))
     return shapes
 
 

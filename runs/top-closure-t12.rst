@@ -1,0 +1,90 @@
+Top closure from M3's causes (G19, G20, T12)
+============================================
+
+M3, the clean ``make signoff`` of d12d267, left the top at SIGNOFF FAIL with
+25 passed, and its records name a cause for each miss. This pass fixes each
+at its cause, judges the result at global routing, then routes it, runs the
+ECO stage and signs the top off with every group. The tile does not change.
+
+The machine was replaced before this pass, so the tile was rebuilt first
+(12 threads, from 91d9ffd, the same tile sources as R3). ``signoff run
+signoff/nlc_tile.toml`` on it gave ``SIGNOFF PASS nlc_tile: 28 passed``, with
+its ``record`` group passing 17 of 17 items against ``runs/signoff.csv``. The
+tile's ECO stage met the same pin without an access point as in R3
+(``valid_q[9]``'s SI) and its own route report ended on 199 markers (187
+metal spacing, 9 shorts, 3 rechecks) between the tile's gated clock nets,
+which carry the double-spacing rule, and the M2 rails. Sign-off's drc and
+routing groups pass on that database. Whether R3's ECO route ended the same
+way is not on record.
+
+Fixes (f43651c, ea869a1)
+------------------------
+
+================================  ==========================================================  ==========================================================
+M3's miss                         cause                                                       fix
+================================  ==========================================================  ==========================================================
+setup -22.0 ps at SS, func,       func mode times a chain's first scan input against the      an AND with ``scan_en`` beside each ``scan_in`` pin, as on
+``scan_in[25]`` into a spine      port's 445 ps budget, and that flop stood 311 ps of wire    ``scan_out``; flat timing checks that no path from
+row's SI                          away                                                        ``scan_in`` is timed in func (``make flat-bad`` shows it
+                                                                                              failing on a netlist with the gate opened)
+setup -3.9 ps at SS,              the pin stood at the west end of band 0's pins, 300 um      the pin moved beside ``clk`` (304.332 um), about 150 um
+``rx_valid`` into band 1's        from band 1's gate                                          from either gate
+receive gate
+4 router shorts of ``net2809``    the tree step's clock net repair left a buffer beside the   the tree step removes those buffers, and the trunk gets a
+in the middle column gap          pin between the port and the band taps, whose net then      repeater halfway to each band's foot; the squares where
+                                  fed the trunk, and the router took it up the gap through    four tiles meet are closed on M2 to M6 as the gaps are;
+                                  the open square where four tiles meet                       ``make check-floorplan LEVEL=top`` checks that no clock
+                                                                                              net has wire in a gap, and ``make check-clock-gaps-bad``
+                                                                                              shows it failing on a wire added to a gap
+hold -7.6 ps at SS on six ring    repair worked on the first pass's estimate, and the ECO     a second ECO pass extracts the routed result, reads the
+inputs, 20 slew pins at SS        route lengthened nets again                                 constraints on it and repairs slew and hold before routing
+                                                                                              its own changes (``make top-eco`` runs both passes)
+flat hold margin at FF,           the flow's extra 15 ps of hold sat on the tiles' clock      paths out of the tiles get an early derate of 0.82 on the
+tile-to-spine +2.6 ps,            pins only, so paths launched in a tile had none; paths      tiles' arcs in the flow (25 ps off the fastest
+spine-to-tile +18.3 ps            into the tiles came 6.7 ps short of their 25 ps             clock-to-output at FF, 195 ps), and the tiles' clock pins
+                                                                                              23 ps of hold uncertainty over the clock's 8
+================================  ==========================================================  ==========================================================
+
+``make clock-report LEVEL=top`` now judges the plan's clock targets at SS and
+FF: the tiles' flops against the top's registers (10 ps), the spread between
+the tiles (20 ps) and every port register against the mean arrival (20 ps).
+Before the tree exists on routed parasitics it must be run with
+``CLOCK_WIRE_LAYER=M5``, the layer the tree was built for. With the
+platform's default clock wire resistance the G19 figures came out up to
+100 ps off.
+
+Global route (G19, G20)
+-----------------------
+
+Both ran the committed flow on 10 threads to global routing, on the rebuilt
+tile's views. Clock figures are ``make clock-report`` on the global-route
+database with placement estimates and M5 clock wires.
+
+==========================================  ============================  ============================
+figure                                      G19 (f43651c)                 G20 (ea869a1)
+==========================================  ============================  ============================
+setup WNS at SS (flow's report)             -8.25 ps                      +3.39 ps
+setup TNS at SS                             -43.25 ps                     0
+worst setup path                            ``ring_ret_out_ready`` into   met
+                                            the ring's return output
+hold, worst after repair                    +9.87 ps                      +10.00 ps
+overflow                                    0                             0
+slew repair after global routing            168 nets, 171 buffers         159 nets, 162 buffers
+hold repair after global routing            404 endpoints, 401 buffers    475 endpoints, 475 buffers
+root wire buffers removed by the tree step  3                             3
+tiles against registers, SS / FF            +2.4 / +15.7 ps               -3.6 / +10.2 ps
+spread between tiles, SS / FF               21.0 / 10.6 ps                21.0 / 13.9 ps
+port registers, worst SS / FF               +13.4 / -44.9 ps              +21.0 / -30.0 ps
+port registers over 20 ps, SS / FF          0 / 288 of 931                34 / 288 of 931
+==========================================  ============================  ============================
+
+In G19 the strip's registers (the ring node's, the register bank's, the
+reset synchronizers') met the mean at SS and came 45 ps before it at FF. Their
+tap hung from the clock pin and took its delay from pads, which slow down at
+SS about twice as much as at FF, while the bands' registers hang from 150 um
+of trunk. G20 hangs the strip's tap from band 0's trunk repeater, 75 um back
+along the strip (ea869a1). That took 15 ps off the strip's lead at FF and
+met setup, but band 0's registers now come 14 ps after band 1's on
+placement estimates, since the repeater carries the strip's tap too. The
+port registers still miss 20 ps at both corners there. The ECO stage
+balances each tap again on routed parasitics, so the routed run decides.
