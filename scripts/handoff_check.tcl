@@ -183,11 +183,128 @@ proc check_lef {} {
     "[llength [$master getObstructions]] boxes, routing layers [join $routed " "], others [join [lmap layer [dict keys $obstructed] { if {$layer in $routing_layers} continue; set layer }] " "]"
 }
 
+# Tables of a Liberty file by pin, related pin, timing type and table name,
+# each as its index and values. Transition tables are left out.
+proc liberty_tables {file} {
+  set in [open $file r]
+  set lines [split [read $in] "\n"]
+  close $in
+  set tables {}
+  set pin ""
+  set related ""
+  set type ""
+  set table ""
+  set index ""
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      set related ""
+      set type ""
+    } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\s*\(} $line -> table]} {
+      set index ""
+    } elseif {[regexp {^\s*(rise|fall)_transition\s*\(} $line]} {
+      set table ""
+    } elseif {$table ne "" && [regexp {^\s*index_1\("([^"]+)"\)} $line -> index]} {
+    } elseif {$table ne "" && [regexp {^\s*values\("([^"]+)"\)} $line -> values]} {
+      set key [list $pin $related $type $table]
+      if {[dict exists $tables $key]} {
+        error "[file tail $file] gives the $table table of $pin from $related ($type) twice"
+      }
+      dict set tables $key [list [string map {" " ""} $index] [split [string map {" " ""} $values] ,]]
+      set table ""
+    }
+  }
+  return $tables
+}
+
+# The early view against the late one: the same tables, the same checks and
+# no delay later than the late view's
+proc compare_views {late_file early_file} {
+  set late [liberty_tables $late_file]
+  set early [liberty_tables $early_file]
+  set faults {}
+  set only_late [lmap key [dict keys $late] { if {[dict exists $early $key]} continue; set key }]
+  set only_early [lmap key [dict keys $early] { if {[dict exists $late $key]} continue; set key }]
+  if {[llength $only_late]} {
+    lappend faults "[llength $only_late] tables only in the late view, such as [lindex $only_late 0]"
+  }
+  if {[llength $only_early]} {
+    lappend faults "[llength $only_early] tables only in the early view, such as [lindex $only_early 0]"
+  }
+  set later {}
+  set unlike {}
+  set delays 0
+  set checks 0
+  set widest 0.0
+  dict for {key entry} $late {
+    if {![dict exists $early $key]} {
+      continue
+    }
+    lassign $entry late_index late_values
+    lassign [dict get $early $key] early_index early_values
+    if {$late_index ne $early_index || [llength $late_values] != [llength $early_values]} {
+      lappend unlike "[lindex $key 3] of [lindex $key 0] (its axis)"
+      continue
+    }
+    lassign $key pin related type table
+    set label "$table of $pin[expr {$related eq "" ? "" : " from $related"}] ($type)"
+    set check [string match *_constraint $table]
+    incr [expr {$check ? "checks" : "delays"}]
+    foreach late_value $late_values early_value $early_values {
+      set gap [expr {$late_value - $early_value}]
+      if {$check && abs($gap) > 1e-4} {
+        lappend unlike "$label [format %+.2f [expr {-$gap}]] ps"
+        break
+      }
+      if {!$check && $gap < -1e-4} {
+        lappend later "$label [format %+.2f [expr {-$gap}]] ps"
+        break
+      }
+      set widest [expr {max($widest, $gap)}]
+    }
+  }
+  if {[llength $later]} {
+    lappend faults "[llength $later] delay tables later than the late view's: [join [lrange $later 0 2] ", "]"
+  }
+  if {[llength $unlike]} {
+    lappend faults "[llength $unlike] tables unlike the late view's: [join [lrange $unlike 0 2] ", "]"
+  }
+  return [list [join $faults "; "] $delays $checks $widest]
+}
+
+# Signal pins of a Liberty cell as {name direction}, bus members one by one,
+# and its supply pins
+proc cell_pins {cell} {
+  set pins {}
+  set supplies {}
+  set iterator [$cell liberty_port_iterator]
+  while {[$iterator has_next]} {
+    set port [$iterator next]
+    if {[$port is_pwr_gnd]} {
+      lappend supplies [$port name]
+    } elseif {[$port is_bus]} {
+      set members [$port member_iterator]
+      while {[$members has_next]} {
+        set member [$members next]
+        lappend pins [list [$member name] [sta::liberty_port_direction $member]]
+      }
+      $members finish
+    } else {
+      lappend pins [list [$port name] [sta::liberty_port_direction $port]]
+    }
+  }
+  $iterator finish
+  return [list $pins $supplies]
+}
+
 # Liberty with the netlist
 proc check_liberty {} {
   set level [setting HANDOFF_LEVEL]
   set corner_tag [setting HANDOFF_CORNER]
   set lib_file [input_file HANDOFF_LIB]
+  set early_file [input_file HANDOFF_EARLY_LIB]
   set netlist [input_file HANDOFF_NETLIST]
   set block_libs [expr {[info exists ::env(HANDOFF_BLOCK_LIBS)] ? [input_file HANDOFF_BLOCK_LIBS] : {}}]
 
@@ -212,25 +329,7 @@ proc check_liberty {} {
     "[llength $leaves] instances link, [llength $unbound] without a Liberty cell [lrange $unbound 0 4]"
 
   set ports [lmap port [get_ports *] { list [get_full_name $port] [get_property $port direction] }]
-  set pins {}
-  set supplies {}
-  set iterator [$cell liberty_port_iterator]
-  while {[$iterator has_next]} {
-    set port [$iterator next]
-    if {[$port is_pwr_gnd]} {
-      lappend supplies [$port name]
-    } elseif {[$port is_bus]} {
-      set members [$port member_iterator]
-      while {[$members has_next]} {
-        set member [$members next]
-        lappend pins [list [$member name] [sta::liberty_port_direction $member]]
-      }
-      $members finish
-    } else {
-      lappend pins [list [$port name] [sta::liberty_port_direction $port]]
-    }
-  }
-  $iterator finish
+  lassign [cell_pins $cell] pins supplies
   set fault [port_fault "Liberty" "netlist" [compare_ports $pins $ports]]
   verdict "$level $corner_tag pins" [expr {$fault eq "" && [llength $pins]}] \
     [expr {$fault eq "" ? "[llength $pins] Liberty pins match the netlist's ports by name and direction, supplies [lsort $supplies]" : $fault}]
@@ -245,8 +344,26 @@ proc check_liberty {} {
   set untimed [lmap name $outputs { if {[dict exists $timed $name]} continue; set name }]
   set counts [join [lmap {role count} $roles { format "%s %d" $role $count }] ", "]
   verdict "$level $corner_tag arcs" \
-    [expr {[dict exists $roles setup] && [dict exists $roles hold] && [dict exists $roles "Reg Clk to Q"]}] \
+    [expr {[dict exists $roles setup] && [dict exists $roles hold] && [dict exists $roles "Reg Clk to Q"] && ![llength $untimed]}] \
     "$counts; [llength $untimed] of [llength $outputs] outputs without an arc [lrange $untimed 0 4]"
+
+  # Early view
+  read_liberty $early_file
+  set early_library [sta::find_liberty ${level}_[string tolower $corner_tag]_early]
+  set early_cell [expr {$early_library eq "NULL" ? "NULL" : [$early_library find_liberty_cell $level]}]
+  verdict "$level $corner_tag early liberty" [expr {$early_cell ne "NULL"}] \
+    "[file tail $early_file] holds library ${level}_[string tolower $corner_tag]_early with cell $level"
+  if {$early_cell eq "NULL"} {
+    return
+  }
+  lassign [cell_pins $early_cell] early_pins early_supplies
+  set fault [port_fault "early view" "late view" [compare_ports [concat $early_pins [lmap name $early_supplies { list $name supply }]] \
+                                                   [concat $pins [lmap name $supplies { list $name supply }]]]]
+  verdict "$level $corner_tag early pins" [expr {$fault eq ""}] \
+    [expr {$fault eq "" ? "[llength $early_pins] signal and [llength $early_supplies] supply pins match the late view's" : $fault}]
+  lassign [compare_views $lib_file $early_file] fault delays checks widest
+  verdict "$level $corner_tag early arcs" [expr {$fault eq "" && $delays}] \
+    [expr {$fault eq "" ? "$delays delay tables at or before the late view's, by up to [format %.1f $widest] ps, and $checks checks alike" : $fault}]
 }
 
 # Port budgets of the specification
@@ -365,7 +482,7 @@ proc keep_worst {worst_var keys value start end} {
 }
 
 # Worst setup (max) and hold (min) of sign-off's paths that start or end at
-# a port: overall, at inputs and outputs, and for each port group
+# a port: overall, at inputs and outputs, for each port group and each port
 proc signoff_worst {tsv_file} {
   set in [open $tsv_file r]
   set ended 0
@@ -388,8 +505,10 @@ proc signoff_worst {tsv_file} {
           continue
         }
         set direction [expr {$at_port ? "outputs" : "inputs"}]
-        set group [regsub {\[.*} [expr {$at_port ? $endpoint : $startpoint}] ""]
-        keep_worst worst [list $side $side,$direction $side,group,$group] [expr {$slack * 1000.0}] $startpoint $endpoint
+        set port [expr {$at_port ? $endpoint : $startpoint}]
+        set group [regsub {\[.*} $port ""]
+        keep_worst worst [list $side $side,$direction $side,group,$group $side,$direction,port,$port] \
+          [expr {$slack * 1000.0}] $startpoint $endpoint
       }
     }
   }
@@ -475,18 +594,37 @@ proc render {call} {
   join [lmap word $call { expr {[string match {\[*\]} $word] ? $word : [list $word]} }] " "
 }
 
-# The top's port timing in a wrapper
+# Errors over the pessimistic limit that the integration notes list, as
+# mode/corner/check/port group/largest error in ps
+proc listed_errors {text} {
+  set listed {}
+  foreach entry $text {
+    set fields [split $entry /]
+    if {[llength $fields] != 5 || [lindex $fields 2] ni {setup hold} || ![string is double -strict [lindex $fields 4]]} {
+      error "unparsed entry $entry in HANDOFF_LISTED"
+    }
+    dict set listed [lrange $fields 0 3] [lindex $fields 4]
+  }
+  return $listed
+}
+
+# A level's port timing in a wrapper
 proc check_timing {} {
+  set level [setting HANDOFF_LEVEL]
   set mode [setting HANDOFF_MODE]
   set corner_tag [setting HANDOFF_CORNER]
   set tag [string tolower $corner_tag]
   set lib_file [input_file HANDOFF_LIB]
+  set early_file [input_file HANDOFF_EARLY_LIB]
   set clock_file [input_file HANDOFF_CLOCK]
   set spec_sdc [input_file HANDOFF_SPEC_SDC]
   set toml [input_file HANDOFF_SIGNOFF_TOML]
   set tsv [input_file HANDOFF_SIGNOFF_TSV]
   set build [setting HANDOFF_BUILD]
-  set tolerance [setting HANDOFF_TOLERANCE]
+  set optimistic [setting HANDOFF_OPTIMISTIC]
+  set pessimistic [setting HANDOFF_PESSIMISTIC]
+  set listed [listed_errors [expr {[info exists ::env(HANDOFF_LISTED)] ? $::env(HANDOFF_LISTED) : ""}]]
+  set limits [list $optimistic $pessimistic $listed]
   file mkdir $build
 
   set calls [spec_constraints $spec_sdc $mode]
@@ -496,24 +634,30 @@ proc check_timing {} {
   verdict "timing $mode $corner_tag budgets" 1 \
     "[llength $calls] commands of [file tail $spec_sdc], driver $driver and load $load fF from [file tail $toml], clock early [dict get $arrival clock_early] late [dict get $arrival clock_late] ps at [dict get $arrival clock_reference]"
 
+  # The late view times max delays and setup, the early view min delays and
+  # hold.
   kit_libraries $corner_tag
-  read_liberty $lib_file
-  set library [sta::find_liberty nlc_top_$tag]
-  if {$library eq "NULL" || [$library find_liberty_cell nlc_top] eq "NULL"} {
-    verdict "timing $mode $corner_tag liberty" 0 "[file tail $lib_file] holds no cell nlc_top in library nlc_top_$tag"
+  read_liberty -max $lib_file
+  read_liberty -min $early_file
+  set library [sta::find_liberty ${level}_$tag]
+  set early_library [sta::find_liberty ${level}_${tag}_early]
+  if {$library eq "NULL" || [$library find_liberty_cell $level] eq "NULL"
+      || $early_library eq "NULL" || [$early_library find_liberty_cell $level] eq "NULL"} {
+    verdict "timing $mode $corner_tag liberty" 0 \
+      "[file tail $lib_file] and [file tail $early_file] must hold cell $level in libraries ${level}_$tag and ${level}_${tag}_early"
     return
   }
-  set wrapper $build/nlc_top_wrapper.v
-  write_wrapper [$library find_liberty_cell nlc_top] $wrapper
+  set wrapper $build/${level}_wrapper.v
+  write_wrapper [$library find_liberty_cell $level] $wrapper
   read_verilog $wrapper
-  link_design nlc_top_wrapper
+  link_design ${level}_wrapper
 
   # Wrapper constraints
-  set sdc_file $build/nlc_top_wrapper_${mode}_$tag.sdc
+  set sdc_file $build/${level}_wrapper_${mode}_$tag.sdc
   set out [open $sdc_file w]
-  puts $out "# generated by scripts/handoff_check.tcl: nlc_top in a wrapper, mode $mode at $corner_tag"
-  puts $out "# Port budgets of [file tail $spec_sdc] counted from the edge at the top's clk pin, with the"
-  puts $out "# clock arrival inside the top of [file tail $clock_file], and the driver and load of [file tail $toml]"
+  puts $out "# generated by scripts/handoff_check.tcl: $level in a wrapper, mode $mode at $corner_tag"
+  puts $out "# Port budgets of [file tail $spec_sdc] counted from the edge at the level's clk pin, with the"
+  puts $out "# clock arrival inside the level of [file tail $clock_file], and the driver and load of [file tail $toml]"
   foreach call $calls {
     switch -- [lindex $call 0] {
       set_driving_cell - set_load { }
@@ -523,7 +667,7 @@ proc check_timing {} {
   }
   puts $out "set_driving_cell -lib_cell $driver \[all_inputs\]"
   puts $out "set_load $load \[all_outputs\]"
-  if {$mode eq "func"} {
+  if {$level eq "nlc_top" && $mode eq "func"} {
     puts $out "# scan_out is gated by scan_en inside the top, which func holds at 0. Case"
     puts $out "# analysis stops at the Liberty model, so these paths are cut here."
     puts $out "set_false_path -to \[get_ports {scan_out\[*\]}\]"
@@ -532,8 +676,11 @@ proc check_timing {} {
   read_sdc $sdc_file
 
   # Worst setup and hold against sign-off's
-  # Beside the worst at any port, inputs and outputs are compared apart,
-  # since the Liberty models them differently.
+  # The worst at any port, at inputs, at outputs and at each port group is
+  # compared. The wrapper's slack may not exceed sign-off's by more than
+  # HANDOFF_OPTIMISTIC, since the chip would pass paths that fail on the
+  # level. It may fall short by HANDOFF_PESSIMISTIC, or by more where the
+  # error is listed for the port group of the wrapper's worst path.
   foreach side {max min} check {setup hold} {
     set worst {}
     foreach end [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack] {
@@ -542,20 +689,19 @@ proc check_timing {} {
       }
       set pin [get_full_name [$end pin]]
       set direction [expr {[string match u_top/* $pin] ? "inputs" : "outputs"}]
-      set group [regsub {\[.*} [regsub {^u_top/} $pin ""] ""]
-      keep_worst worst [list $side $side,$direction $side,group,$group] [sta::time_sta_ui [$end slack]] \
-        [get_full_name [get_property $end startpoint]] $pin
+      set port [regsub {^u_top/} $pin ""]
+      set group [regsub {\[.*} $port ""]
+      keep_worst worst [list $side $side,$direction $side,group,$group $side,$direction,port,$port] \
+        [sta::time_sta_ui [$end slack]] [get_full_name [get_property $end startpoint]] $pin
     }
     if {![dict exists $worst $side]} {
       verdict "timing $mode $corner_tag $check" 0 "no constrained path in the wrapper"
       continue
     }
-    foreach key [lsort [dict keys $worst $side,group,*]] {
-      set group [lindex [split $key ,] 2]
-      set signoff_group [expr {[dict exists $reference $key] ? [format %8.1f [lindex [dict get $reference $key] 0]] : "    none"}]
-      puts [format "  %s %-5s %-20s wrapper %8.1f  sign-off %s ps" $mode $check $group [lindex [dict get $worst $key] 0] $signoff_group]
-    }
-    foreach key [list $side $side,inputs $side,outputs] label [list "" " at inputs" " at outputs"] {
+    set groups [lsort -unique [concat [dict keys $worst $side,group,*] [dict keys $reference $side,group,*]]]
+    foreach key [concat [list $side $side,inputs $side,outputs] $groups] {
+      set labels [list $side "" $side,inputs " at inputs" $side,outputs " at outputs"]
+      set label [expr {[dict exists $labels $key] ? [dict get $labels $key] : " [lindex [split $key ,] 2]"}]
       if {![dict exists $worst $key] && ![dict exists $reference $key]} {
         continue
       }
@@ -566,18 +712,74 @@ proc check_timing {} {
       }
       lassign [dict get $worst $key] slack start end
       lassign [dict get $reference $key] signoff_slack signoff_start signoff_end
-      set difference [expr {$slack - $signoff_slack}]
-      verdict "timing $mode $corner_tag $check$label" [expr {abs($difference) <= $tolerance}] \
-        [format "wrapper %.1f ps (%s to %s), sign-off %.1f ps (%s to %s), difference %+.1f ps, tolerance %s ps" \
-           $slack $start $end $signoff_slack $signoff_start $signoff_end $difference $tolerance]
+      set group [regsub {\[.*} [regsub {^u_top/} $end ""] ""]
+      lassign [judge_error [expr {$slack - $signoff_slack}] [list $mode $corner_tag $check $group] $limits] ok judged
+      verdict "timing $mode $corner_tag $check$label" $ok \
+        [format "wrapper %.1f ps (%s to %s), sign-off %.1f ps (%s to %s), %s" \
+           $slack $start $end $signoff_slack $signoff_start $signoff_end $judged]
     }
+
+    # Each port
+    # Sign-off lists the worst path of each endpoint, so every output has its
+    # figure, but an input has one only where its path is an endpoint's
+    # worst, and that figure can lie above the input's own worst. An input's
+    # port is therefore judged for optimism alone.
+    set compared 0
+    set faults {}
+    set most {0.0 ""}
+    foreach key [dict keys $worst $side,*,port,*] {
+      lassign [split $key ,] - direction - port
+      if {![dict exists $reference $key]} {
+        if {$direction eq "outputs"} {
+          lappend faults "$port has paths in the wrapper only"
+        }
+        continue
+      }
+      incr compared
+      set difference [expr {[lindex [dict get $worst $key] 0] - [lindex [dict get $reference $key] 0]}]
+      lassign [judge_error $difference [list $mode $corner_tag $check [regsub {\[.*} $port ""]] $limits] ok judged
+      if {!$ok && ($direction eq "outputs" || $difference > 0)} {
+        lappend faults "$port $judged"
+      }
+      if {abs($difference) > abs([lindex $most 0])} {
+        set most [list $difference $port]
+      }
+    }
+    foreach key [dict keys $reference $side,outputs,port,*] {
+      if {![dict exists $worst $key]} {
+        lappend faults "[lindex [split $key ,] 3] has paths in sign-off only"
+      }
+    }
+    verdict "timing $mode $corner_tag $check by port" [expr {$compared && ![llength $faults]}] \
+      [expr {[llength $faults] ? "out of their limits at [llength $faults] ports: [join [lrange $faults 0 4] {; }]" \
+               : "$compared ports within their limits, the largest error [format %+.1f [lindex $most 0]] ps at [lindex $most 1]"}]
   }
+}
+
+# Judges a wrapper's error against sign-off, positive where the wrapper is
+# optimistic, by the limits {optimistic pessimistic listed}, and returns
+# {ok text}
+proc judge_error {error key limits} {
+  lassign $limits optimistic pessimistic listed
+  set difference [format %.1f $error]
+  set shortfall [format %.1f [expr {-$error}]]
+  set group [lindex $key 3]
+  set allowed [expr {[dict exists $listed $key] ? [dict get $listed $key] : $pessimistic}]
+  if {$difference > $optimistic} {
+    return [list 0 "optimistic by $difference ps, over the $optimistic ps allowed"]
+  } elseif {$shortfall > $allowed} {
+    return [list 0 "pessimistic by $shortfall ps, over the $allowed ps allowed"]
+  } elseif {$shortfall > $pessimistic} {
+    return [list 1 "pessimistic by $shortfall ps, within the $allowed ps listed for $group"]
+  }
+  return [list 1 "error [format %+.1f $error] ps, within +$optimistic and -$pessimistic ps"]
 }
 
 # HANDOFF_CHECK picks the part. lef runs in openroad and checks the abstract
 # beside the kit's LEF against the netlist. liberty runs in sta and checks one
-# corner's Liberty with the netlist. timing runs in sta and checks the top's
-# Liberty in a wrapper with the port budgets against sign-off.
+# corner's late and early Liberty with the netlist. timing runs in sta and
+# checks a level's two views in a wrapper with the port budgets against
+# sign-off.
 if {[catch {
   switch -- [setting HANDOFF_CHECK] {
     lef { check_lef }

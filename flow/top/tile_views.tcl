@@ -93,7 +93,8 @@ if { $corner eq "slow" } {
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 }
 
-# Hand-off additions: checks with derates, supply pins and clock arrival
+# Hand-off additions: the early view, checks with derates, supply pins and
+# clock arrival
 if {$handoff} {
   source [file join [file dirname [info script]] ../../scripts/handoff_views.tcl]
 }
