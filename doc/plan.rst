@@ -307,10 +307,12 @@ extracted parasitics at SS and FF, pads each tile to the latest, pads each
 tap (or, when the tiles come early, the trunk's four branch buffers) to the
 count that leaves the smaller largest offset of the two corners, and
 repairs hold, slew and capacitance before the changed nets are routed
-again. Its second pass then extracts that routed result, reads the
-constraints on it and repairs the slew and hold that the reroute left,
-before routing its own few changes. In M3 the first pass alone left 20
-slew misses and six hold misses at SS that its own figures showed met. A pad delays SS about twice as much as FF, so the pads meet both
+again. In M3 that pass left 20 slew misses and six hold misses at SS that
+its own figures showed met. A second pass (``make top-eco-pass``) extracts
+the routed result, reads the constraints on it and repairs the slew and hold
+that the reroute left. On T12 it found 18 slew misses and hold at +3.4 ps
+at SS, and mended both, but its detailed route then failed, so it is not
+yet part of ``make signoff``. A pad delays SS about twice as much as FF, so the pads meet both
 corners only where the tiles' and the registers' paths hold alike shares
 of wire and cells, which is what the shared foot is for.
 

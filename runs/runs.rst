@@ -559,3 +559,25 @@ records named, and in ``runs/signoff.csv``.
      - 4 shorts (router)
      - 159,744.1 die, 27,856 cells
      - release-1.0
+   * - G19
+     - f43651c
+     - top, closure fixes
+     - global route
+     - -8.25
+     - -43.25
+     - +9.87 (401 hold buffers)
+     - 0
+     -
+     - 159,630.7 die; port registers -44.9 ps at FF
+     - top-closure-t12
+   * - G20
+     - ea869a1
+     - top, strip's tap on the trunk
+     - global route
+     - +3.39
+     - 0
+     - +10.00 (475 hold buffers)
+     - 0
+     -
+     - 159,630.7 die; port registers -30.0 ps at FF
+     - top-closure-t12

@@ -80,11 +80,12 @@ read_slang, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make. Only
 | `make tile-views` | the routed tile's LEF abstract and SS, TT and FF Liberty, each corner in a session of its own, and the tile's clock report at SS and FF, whose mean latency the top's tree, ECO stage and clock report add to each tile's clock pin |
 | `make top-synth`, `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the top, with the tile as a macro |
 | `make top-eco` | clock balance of the tiles and the register tree, slew, capacitance, setup (threshold swap and sizing) and hold repair on the routed top (the `eco` variant), then its final report and GDS |
+| `make top-eco-pass` | a second pass on the `eco` variant's own route, extracted: slew and hold repair (variant `eco_pass`); not part of `make signoff`, since its detailed route failed in T12 (runs/top-closure-t12.rst) |
 | `make top-power-sources` | writes sign-off's bump sources (`signoff/nlc_top_power.toml`) from the top's grid |
-| `make clock-report LEVEL=tile` (or `top`) | clock insertion and skew by branch at SS and FF |
-| `make check-floorplan LEVEL=tile` (or `top`), `make ir-split` | floorplan and scan targets of a level's database; the IR split between the levels from both sign-off reports |
-| `make handoff` | GDS, LEF, SS/TT/FF Liberty, netlist, SPEF of each corner and SDC of each mode of both levels in `build/handoff` |
-| `make handoff-check`, `make handoff-check-bad` | each view as chip integration reads it (LEF pins against the netlist, Liberty with the netlist, the top's port timing in a wrapper against sign-off's); the checks must fail on broken views |
+| `make clock-report LEVEL=tile` (or `top`), `make clock-report-bad` | clock insertion and skew by branch at SS and FF; at the top it also judges the tiles' flops against the registers (10 ps), the spread between tiles (20 ps) and every port register against the mean arrival (20 ps); the bad target shows each judgement failing at 0.1 ps |
+| `make check-floorplan LEVEL=tile` (or `top`), `make check-clock-gaps-bad`, `make ir-split` | floorplan and scan targets of a level's database, at the top also that no clock net has wire in a gap between tiles (the bad target adds such a wire and must fail); the IR split between the levels from both sign-off reports |
+| `make handoff` | GDS, LEF, SS/TT/FF Liberty (a late and an early view per corner), netlist, SPEF of each corner and SDC of each mode of both levels in `build/handoff` |
+| `make handoff-check`, `make handoff-check-bad` | each view as chip integration reads it (LEF pins against the netlist, Liberty with the netlist, the top's port timing in a wrapper against sign-off's, by port and group, with no optimistic error allowed); the checks must fail on broken views |
 | `make signoff` | rebuilds both levels from a clean checkout to GDS, ECO included, and runs `signoff run` on each, the own checks and flat timing, four steps at a time (about 7 h on 15 cores in M2, outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` from that run |
 | `signoff run signoff/nlc_top.toml` | sign-off of the top; `signoff/nlc_tile.toml` for the tile |
 
