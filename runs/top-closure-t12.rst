@@ -88,3 +88,65 @@ met setup, but band 0's registers now come 14 ps after band 1's on
 placement estimates, since the repeater carries the strip's tap too. The
 port registers still miss 20 ps at both corners there. The ECO stage
 balances each tap again on routed parasitics, so the routed run decides.
+
+Route and ECO (T12, ea869a1)
+----------------------------
+
+G20's database was routed on 10 threads: 52 passes in 1 h 51 min at a
+40.3 GB peak, ending on one marker, a metal spacing on M3 between VSS and
+``net2740`` at (467.0, 91.8) um in band 1. No clock net was near the middle
+column gap (``runs/top_clock_t12.png``). The flow's final report read
+setup +39.9 ps at SS. The ECO stage's first pass then padded the tiles and
+the taps::
+
+  ECO clock before: ... offset +0.1 ps SS, +17.0 ps FF; tile spread 32.2 ps SS, 24.9 ps FF
+  ECO clock after: ... offset -13.3 ps SS, +9.7 ps FF; tile spread 11.9 ps SS, 14.5 ps FF
+  ECO: 382 cells added, 0 removed
+  ECO: 0 hold buffers trimmed, 42 clock pads
+
+It repaired 46 slew violations and 290 hold endpoints (294 hold buffers) and
+its route ended on the same marker. The strip's tap came out 11.8 ps before
+the tiles' flops at SS and 40.4 ps at FF, and one pad count cannot meet both.
+
+The second pass (``flow/top/eco_pass.tcl``) extracted that route and read
+what the first pass had left::
+
+  ECO pass before: setup 19.9 ps SS, 167.2 ps FF; hold 3.4 ps SS, 7.2 ps FF; 18 slew, 0 capacitance misses
+  ECO pass repaired: setup 7.9 ps SS, 169.0 ps FF; hold 10.2 ps SS, 10.0 ps FF; 0 slew, 0 capacitance misses
+
+That confirms the cause of M3's slew and hold misses. Its detailed route of
+the 165 changed nets, however, climbed to 607,250 violations halfway
+through its first iteration, against 2,210 at the end of the first pass's
+first iteration, and was stopped. Both passes load a routed database and
+start an incremental global route the same way, but the second also
+extracts parasitics in that session before routing. That difference is the
+suspect, and it has not been confirmed. ``make top-eco`` is one pass again,
+the second is ``make top-eco-pass`` outside ``make signoff``, and T12's
+final database is the first pass's result (the ``eco`` variant, with its own
+final report and GDS). Its final report read setup +16.6 ps at SS.
+
+Sign-off (T12)
+--------------
+
+``signoff run signoff/nlc_top.toml -j 12`` on T12's ECO database, with the
+rebuilt tile signed off beside it. Timing from sign-off's reports:
+
+============  ===============  ===============  ===============
+mode          SS               TT               FF
+============  ===============  ===============  ===============
+func setup    +17.6 ps         +113.4 ps        +166.0 ps
+func hold     +1.4 ps          +2.9 ps          +6.2 ps
+shift setup   +7.03 ns         +7.49 ns         +7.73 ns
+shift hold    +1.0 ps          +2.9 ps          +6.2 ps
+============  ===============  ===============  ===============
+
+Setup and hold now pass at every corner in both modes (M3: setup -22.0 ps
+and hold -7.6 ps at SS). The worst setup path runs from
+``ring_req_out_ready`` into the ring's request output, the worst hold at
+SS from ``ring_ret_in_data[0]`` into the strip's return buffer, and at FF
+from ``rx_data[315]`` into band 1's receive register. Hold keeps only 1.0 ps
+at SS. The slack group failed only on the two pending rows for setup and
+hold, under which nothing fails any more, and they are removed. Slew stays
+open: 18 pins at SS (worst 0.381 ns at ``u_spine_row_2/_864_/B``) and one
+at TT (0.327 ns), the very figure that the second ECO pass found before its
+route failed.
