@@ -150,3 +150,88 @@ hold, under which nothing fails any more, and they are removed. Slew stays
 open: 18 pins at SS (worst 0.381 ns at ``u_spine_row_2/_864_/B``) and one
 at TT (0.327 ns), the very figure that the second ECO pass found before its
 route failed.
+
+The clock group passed (10 of 10), so every register on a port path lies
+within sign-off's skew limit at every corner. The routing group is open on
+the one marker that the route and the ECO's reroute left (VSS and
+``net2740`` on M3 at (467.0, 91.8) um); the four shorts of M3 in the middle
+column gap are gone.
+
+Own checks (T12)
+----------------
+
+``make checks check-floorplan check-clock-gaps-bad LEVEL=top`` on T12's
+ECO database passed: scan shift through all 32 chains (1,262 to 1,269
+flops, 40,491 in all, every bit right) through the new ``scan_in`` gates, no
+control output unknown after reset (0 of 15,949 samples), SLVT 9.0% of the
+standard cells, the floorplan and pin targets (20 of 20, ``rx_valid`` in
+the middle group), and::
+
+  PASS clock_gaps: no clock wire in a gap (1515 routed clock nets, 19 gaps and crossings between tiles on M1 to M6)
+  FAIL clock_gaps: 1 clock nets with wire in a gap: clk on M4 at (61.01, 77.77) um (1515 routed clock nets, 19 gaps and crossings between tiles on M1 to M6)
+
+The second line is the bad-input case, with a wire added to ``clk`` in a
+gap. The check could not be run on M3's database, which went with the old
+machine.
+
+The top's standard cells (``scripts/cell_kinds.tcl``):
+
+==========================  =======  =======
+kind                        M3       T12
+==========================  =======  =======
+logic                       11,471   11,471
+flops and clock gates       5,029    5,029
+clock buffers               1,911    1,749
+hold buffers                6,368    6,542
+repair buffers, repeaters   2,200    2,199
+port buffers                813      813
+scan stitch cells           64       96
+all                         27,856   27,899
+==========================  =======  =======
+
+The 32 new cells are the ``scan_in`` gates. The clock buffers include 862
+leaf pads (M3 1,026) and 42 ECO pads.
+
+Clock report (T12)
+------------------
+
+``make clock-report LEVEL=top`` on sign-off's parasitics::
+
+  FAIL clock_report/tiles_vs_registers/SS: tiles' flops -13.2 ps from the top's registers (late mean 582.3 ps at 16 tiles, 595.5 ps at 5003 registers), target 10 ps
+  PASS clock_report/tile_spread/SS: 15.0 ps between the 16 tiles' mean flop arrivals (574.6 to 589.7 ps), target 20 ps
+  PASS clock_report/port_registers/SS: 931 port registers, worst u_ring_node.u_return_output.count_q[0]$_SDFF_PP0_ at +14.5 ps from the mean 556.4 ps (midway between early and late), 0 over 20 ps
+  PASS clock_report/tiles_vs_registers/FF: tiles' flops +4.2 ps from the top's registers (late mean 387.7 ps at 16 tiles, 383.5 ps at 5003 registers), target 10 ps
+  PASS clock_report/tile_spread/FF: 18.3 ps between the 16 tiles' mean flop arrivals (381.2 to 399.6 ps), target 20 ps
+  FAIL clock_report/port_registers/FF: 931 port registers, worst u_ring_node.u_return_output.out_data[18]$_SDFFE_PP0P_ at -20.7 ps from the mean 359.1 ps (midway between early and late), 4 over 20 ps
+
+The spread between tiles now meets 20 ps at both corners (M3 22.4 ps at
+FF). The ECO pads the taps to the count that leaves the smaller largest
+offset of the two corners, and one pad delays SS about twice as much as FF,
+so the tiles ended 13.2 ps early at SS to stay 4.2 ps late at FF. The
+strip's registers still come early at FF. ``make clock-report-bad`` failed
+all three judgements at 0.1 ps, as it must.
+
+Flat timing (T12)
+-----------------
+
+``make flat-timing`` on sign-off's netlists and parasitics:
+
+==============================  =====================  =====================
+case                            T12                    M3
+==============================  =====================  =====================
+tile-to-spine hold at FF        +28.3 ps, 0 under 25   +2.6 ps, 246 under 25
+spine-to-tile hold at FF        +23.7 ps, 2 under 25   +18.3 ps, 39 under 25
+scan into the tiles at FF       +33.4 ps               +27.1 ps
+flat setup at SS                +15.9 ps (in a tile)   -30.3 ps
+flat hold at SS, func           -8.7 ps, 40 endpoints  -2.1 ps, 4 endpoints
+flat hold at SS, shift          -9.1 ps, 42 endpoints  not in M3's record
+``scan_in`` paths in func       none timed             (check new)
+==============================  =====================  =====================
+
+The paths out of the tiles keep the margin now that the flow derates the
+tiles' arcs. The hold misses at SS are on the top's own input ports (ring
+and scan inputs into the strip), which sign-off passes by 1.0 ps. Flat
+timing takes the port budgets from the register nearest the mean of all
+40,491 flops, most of them in the tiles, which sit 13.2 ps before the top's
+registers at SS, so its input hold is about 10 ps tighter than sign-off's.
+Closing the clock offset at SS closes both.

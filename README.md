@@ -10,24 +10,29 @@ copies of the hardened tile `nlc_tile`, one per lane and polarization, inside
 the top `nlc_top` with the slicer, the spine, a control ring node and the
 register bank.
 
-![routed top, run M3: sixteen tiles in four columns, two spine bands with their routing, and the strip between the bands along the south edge](runs/top_routed_m3.png)
+![routed top, run T12: sixteen tiles in four columns, two spine bands with their routing, and the strip between the bands along the south edge](runs/top_routed_t12.png)
 
 The design is not signed off. The tile passes sign-off (SIGNOFF PASS, R3 at
-416655c, and again in M2 and M3, which rebuilt the tile to R3's very
-database). The top has two spine bands, so that every tile's pin edge abuts
-a band (the plan, Floorplan). M3, the clean `make signoff` of d12d267 and
-the release run of 1.0, routed it, repaired it by its ECO stage and signed
-it off with every group. In M3's top sign-off setup misses by 22.0 ps at SS
-on a scan hop from `scan_in` into band 1's spine row 4 in func mode and
-by 3.9 ps on `rx_valid`,
-hold misses by 7.6 ps at SS on six ring inputs into the strip, 20 pins
-break the slew limit at SS, and the router left 4 shorts of one clock net
-(the trunk's feed to band 1) with the obstructions in the gap between the
-middle tile columns. The port registers' clocks now lie within the limit,
-and M2's setup misses on the ring inputs pass. Release 1.0 is the annotated tag `v1.0` on d12d267, the commit that M3
-built. Its record is `runs/release-1.0.rst`. M2, the first clean build of the two-band top, and
-the trials G12 to G18 that led to M3's clock changes are in
-`runs/two-band-second-pass.rst`.
+416655c, and again in M2, M3 and on this machine's rebuild for T12, 28
+passed). The top has two spine bands, so that every tile's pin edge abuts a
+band (the plan, Floorplan). T12 (ea869a1) fixed each of M3's top misses at
+its cause and was routed, repaired by its ECO stage and signed off with
+every group (`runs/top-closure-t12.rst`). Setup and hold now pass at every
+corner in both modes (setup +17.6 ps and hold +1.0 ps at SS), the clock
+wires stay out of the gaps between tiles, and flat timing keeps the 25 ps
+margin at FF on paths out of the tiles. Still open at the top are 18 pins
+over the slew limit at SS, one router marker (a metal spacing on M3 in
+band 1), the tiles' flops 13.2 ps before the top's registers at SS against
+10 ps, four port registers up to 20.7 ps from the mean at FF, and in flat
+timing hold at SS on the ring and scan inputs (-9.1 ps) and 2 paths into the
+tiles under the 25 ps margin at FF. T12 is not a clean `make signoff`; that
+run comes next.
+
+Release 1.0 is commit d12d267, the commit that M3 built, with the top not
+signed off. Its record is `runs/release-1.0.rst`. The tag `v1.0` was made
+on a working machine only, and nothing depends on it. M2, the first clean
+build of the two-band top, and the trials G12 to G18 that led to M3's clock
+changes are in `runs/two-band-second-pass.rst`.
 
 T11, the two-band top's first build, is in `runs/two-band-top.rst`; the
 one-band top's passes are in `runs/closure-fourth-pass.rst` (T10),
