@@ -581,3 +581,14 @@ records named, and in ``runs/signoff.csv``.
      -
      - 159,630.7 die; port registers -30.0 ps at FF
      - top-closure-t12
+   * - T12
+     - ea869a1
+     - top, closure fixes
+     - routed (1 router marker), ECO stage (first pass; the second pass's route failed), signed off
+     - +17.6 (sign-off)
+     - 0 (sign-off)
+     - +1.0 (sign-off, SS); +6.2 (FF)
+     - 0
+     - 1 metal spacing (router)
+     - 159,630.7 die, 27,899 cells
+     - top-closure-t12

@@ -235,3 +235,59 @@ timing takes the port budgets from the register nearest the mean of all
 40,491 flops, most of them in the tiles, which sit 13.2 ps before the top's
 registers at SS, so its input hold is about 10 ps tighter than sign-off's.
 Closing the clock offset at SS closes both.
+
+Verdict (T12)
+-------------
+
+::
+
+  PASS  drc          3 of 3 items passed, 3480 s
+  PASS  clocks       10 of 10 items passed, 474 s
+  OPEN  routing      5 of 6 items passed, 1579 s
+  OPEN  electrical   9 of 13 items passed, 122 s
+  FAIL  slack        30 of 32 items passed, 160 s
+        fail pending/setup/func/SS: nothing fails under the pending row nlc_top:slack:setup/func/SS: remove the row
+        fail pending/hold/*: nothing fails under the pending row nlc_top:slack:hold/*: remove the row
+  FAIL  record       16 of 17 items passed, 0 s
+        fail setup_slack_ns: 0.017559, recorded as -0.021985 (within 0.0178)
+  SIGNOFF FAIL nlc_top (not signed off): 26 passed; failed: slack, record; open: routing, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Both fails are bookkeeping. The slack group fails only on the two rows of
+``signoff/pending`` under which nothing fails any more, and they are
+removed. The record group compares against ``runs/signoff.csv``, which M3's
+``--record`` run wrote, and setup moved from -22.0 to +17.6 ps. The file is
+renewed only by a ``--record`` run of a clean ``make signoff``, which this
+is not. The slack group was not run again after the rows were removed.
+Everything else passes, with lock, lvs, ir (1.59% VDD, 1.29% VSS), power
+(387.3 mW at TT with the sixteen tiles), levels, goals, equiv, bench,
+gatesim, mutants and coverage. ``make ir-split``: tile 0.481%, top 1.591%,
+2.071% in all against 3%.
+
+What was not run
+----------------
+
+- No clean ``make signoff``. T12 is a flow build in a clone of ea869a1 on
+  the rebuilt tile, and its ECO database is the first pass's result copied
+  into the ``eco`` variant after the second pass was stopped.
+- ``signoff run --release`` at either level, and the hand-off (``make
+  handoff``, ``make handoff-check``) on T12.
+- The slack group after the stale rows were removed.
+- The refactor of the tile's ECO script into shared steps (``flow/common/
+  eco_steps.tcl``) was checked by running the tile's ECO stage again on 12
+  threads: its ``6_final.odb`` is byte for byte the one the old script
+  wrote (MD5 958f3119...).
+
+Weaknesses found
+----------------
+
+- Sign-off times the top against the tile's views, which carry one
+  clock-to-output arc per corner, the late one. Hold on paths launched in a
+  tile is therefore optimistic in the top's sign-off by up to the spread
+  between the tile's early and late arcs (20 to 24 ps at SS on the
+  hand-off views). Flat timing sees both trees and is the check that
+  stands for it; the flow's early derate of the tiles' arcs keeps the
+  margin there.
+- The second ECO pass's route fails as described above, with its cause
+  unconfirmed.
+- The strip's registers stay early at FF against the tiles, because pads
+  are the only delay that the tree step and the ECO add.

@@ -45,23 +45,23 @@ their reasons, in the plan (RTL freeze).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 889 ps at SS, hold at SS and FF, both modes, 27/8 ps uncertainty, 5% OCV | tile: setup +15.9 ps SS (TNS 0), +240.6 ps TT, +280.4 ps FF; hold +26.9 ps SS, +16.0 ps TT, +8.1 ps FF (func and shift). Top: setup -22.0 ps SS (`scan_in[25]` into a spine row 4 register's scan input in func mode, and `rx_valid` -3.9 ps, 2 of 13,632 endpoints, TNS -25.9 ps; M2 -23.2 ps on the ring inputs, which now pass, T10 -29.4 ps), +79.5 ps TT, +127.9 ps FF, shift +7.14 ns at SS; hold -7.6 ps SS (`ring_ret_in_data[4]` into the strip's return buffer, 6 endpoints, TNS -33.3 ps; M2 +13.3 ps), +3.5 ps TT, +2.7 ps FF, alike in shift | tile R3 at 416655c, again in M2 and M3; top M3 (make signoff at d12d267) |
+| clock | 889 ps at SS, hold at SS and FF, both modes, 27/8 ps uncertainty, 5% OCV | tile: setup +15.9 ps SS (TNS 0), +240.6 ps TT, +280.4 ps FF; hold +26.9 ps SS, +16.0 ps TT, +8.1 ps FF (func and shift). Top: setup +17.6 ps SS (`ring_req_out_ready` into the ring's request output), +113.4 ps TT, +166.0 ps FF, shift +7.03 ns at SS; hold +1.4 ps SS in func and +1.0 ps in shift (ring and scan inputs into the strip), +2.9 ps TT, +6.2 ps FF (M3: setup -22.0 ps and hold -7.6 ps at SS) | tile R3 at 416655c, again in M2, M3 and T12; top T12 (ea869a1, sign-off) |
 | throughput | 8 symbols per polarization per cycle | 8 | sign-off bench, both levels, R3 and T11 |
 | latency | constant, at most 22 cycles | 18, constant | sign-off bench, both levels, R3 and T11 |
-| modes | func and shift, full scan, clock gating | tile: 2,218 scan flops in two chains of 1,109, shift simulated through both (R3, M3); top: 5,003 scan flops of its own and 40,491 in all on 32 chains of 1,262 to 1,269 (M3), each through one tile chain and a gate with `scan_en` onto its port, shift simulated through all 32 (M3); no control output unknown after reset at either level (0 of 15,949 samples at the top, M3) | R3, M3 |
+| modes | func and shift, full scan, clock gating | tile: 2,218 scan flops in two chains of 1,109, shift simulated through both (R3, M3); top: 5,003 scan flops of its own and 40,491 in all on 32 chains of 1,262 to 1,269 (T12), each entered through a gate with `scan_en` beside its `scan_in` pin, through one tile chain and a gate with `scan_en` onto its port, shift simulated through all 32 (T12); no control output unknown after reset at either level (0 of 15,949 samples at the top, T12) | R3, T12 |
 | triplets | 16 to 32, nearest 28,000 cells a tile | 16 (31,313 cells synthesized, 38,505 at 24) | S1, S2 at 45b2660 |
-| cells | about 464,000 placed (plan corrected to 493,420 synthesized, R3 and T10) | 521,168 routed (16 x 30,832 + 27,856, taps and fill aside); the top's 27,856 are 11,471 logic, 5,029 flops and clock gates, 1,911 clock buffers (1,026 of them leaf pads), 6,368 hold buffers, 2,200 repeaters, 813 port buffers, 64 scan cells (T10: 26,020, of them 6,195 hold buffers and 3,905 repeaters; M2: 28,604) (`scripts/cell_kinds.tcl`); the two-band top synthesizes to 16,503 cells (T10: 13,772) | R3, M3 |
+| cells | about 464,000 placed (plan corrected to 493,420 synthesized, R3 and T10) | 521,211 routed (16 x 30,832 + 27,899, taps and fill aside); the top's 27,899 are 11,471 logic, 5,029 flops and clock gates, 1,749 clock buffers (862 of them leaf pads), 6,542 hold buffers, 2,199 repeaters, 813 port buffers, 96 scan cells (M3: 27,856; T10: 26,020) (`scripts/cell_kinds.tcl`); the two-band top synthesizes to 16,503 cells (T10: 13,772) | R3, T12 |
 | tile outline | 2:1 at 58% starting utilization | die 117.720 x 59.940 um (7,056.1 um2), core 2.000:1 at 57.3%; M1 had 119.934 x 61.020 um before the triplet change | R3 |
-| top outline | about 2.5:1, channels of 10 um at most | die 608.688 x 262.440 um (159,744.1 um2), 2.32:1, two bands of 66.204 um, gaps of 1.08 um between tiles carrying no cell; the ratio is under 2.5:1 because the bands are as wide as their pins need; 32 of 29,790 nets have wire in a gap between tiles (routing obstructions added for the next build, 0de094b) | T11, M2 (same outline and pins; `make check-floorplan LEVEL=top` passes on M2) |
-| edges | buses and ring on the south edge, interleaved; tile pins facing the spine | 846 pins on the south edge: 322 below band 0, 320 below band 1, 204 between them with `clk` at the middle; every tile's pin edge on its band (`make check-floorplan LEVEL=top`, 20 of 20) | T11, M2 (same outline and pins; `make check-floorplan LEVEL=top` passes on M2) |
+| top outline | about 2.5:1, channels of 10 um at most | die 608.256 x 262.440 um (159,631 um2), 2.32:1, two bands of 65.88 um, gaps of 1.07 to 1.12 um between tiles carrying no cell; the ratio is under 2.5:1 because the bands are as wide as their pins need; no clock net has wire in a gap between tiles (`make check-floorplan LEVEL=top`, T12; M3 had 4 shorts of one there) | T12 (ea869a1) |
+| edges | buses and ring on the south edge, interleaved; tile pins facing the spine | 846 pins on the south edge: 321 below band 0, 320 below band 1, 205 between them with `clk` at the middle and `rx_valid` beside it (moved from band 0's west end in T12); every tile's pin edge on its band (`make check-floorplan LEVEL=top`, 20 of 20) | T12 |
 | layers | tile to M6, top to M7, M8 and M9 grid only | tile routes M2 to M6, supply pins M6; top routes M2 to M7, supply pins M9 only | M1, T11 |
-| Vt mix | SLVT at most 25% of cells at each level | tile 4.8% (R3, M3); top 9.0% of the standard cells (M3; M2 8.8%) | R3, M3 |
-| IR drop | 3% per rail (2% top, 1% tile) | tile 0.46% VDD, 0.48% VSS (sign-off, R3 and M3); top 1.64% VDD, 1.27% VSS (sign-off, M3; M2 1.64% and 1.20%); split 0.48% tile, 1.64% top, 2.12% in all against 3% (`make ir-split`, passes, M3); fed at M9 bumps 50 um apart per rail | R3, M3 |
-| power | from the sustained workload | tile 22.03 mW at TT (R3, M3); top 387.6 mW with the sixteen tiles (sign-off, M3; M2 388.1 mW) | R3, M3 |
+| Vt mix | SLVT at most 25% of cells at each level | tile 4.8% (R3, M3); top 9.0% of the standard cells (T12, as M3) | R3, T12 |
+| IR drop | 3% per rail (2% top, 1% tile) | tile 0.46% VDD, 0.48% VSS (sign-off, R3 and M3); top 1.59% VDD, 1.29% VSS (sign-off, T12; M3 1.64% and 1.27%); fed at M9 bumps 50 um apart per rail | R3, T12 |
+| power | from the sustained workload | tile 22.03 mW at TT (R3, M3); top 387.3 mW with the sixteen tiles (sign-off, T12; M3 387.6 mW) | R3, T12 |
 | slice placement | registers in bit order, within 2 um, on the routed tile | 34 of 34 groups in order and in place | R3 |
-| clock trees | built from a plan, latency matched across the levels | tile: 218.9 to 272.6 ps at SS (mean 238.6, skew 53.7 ps), 137.9 to 172.2 ps at FF (mean 152.6). Top on sign-off's parasitics (`make clock-report`, tiles at their mean latency): tiles' flops mean 581.7 ps at SS and 393.0 ps at FF, the top's registers 589.8 and 384.3 ps, so the tiles are 8.1 ps early at SS and 8.7 ps late at FF (target 10 ps, met; M2 -11.5 and +12.9 ps); spread between tiles 17.1 ps at SS and 22.4 ps at FF (target 20 ps, missed at FF; M2 18.2 and 19.6 ps); port registers within sign-off's 44.45 ps of the mean at every corner (M2 62.5 ps at SS) | R3, M3 |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (R3; again in M3, 27 passed, `--record`, and 28 passed with `--release`). Top not signed off: M3's sign-off with every group ends SIGNOFF FAIL with 25 passed; failed slack (setup -22.0 ps and hold -7.6 ps at SS) and clocks (only the stale pending row for port skew, under which nothing fails any more; removed); open routing (4 shorts of the trunk's feed with the gap obstructions) and electrical (20 slew pins); drc passes with no judged marker, as do lock, lvs, macros, ir, levels, goals, equiv, bench, gatesim, mutants and coverage. The top's `--release` run was not made (below) | R3; M3 (make signoff at d12d267) |
-| flat timing | boundary hold margin 25 ps at FF, both modes | fails the margin, with no path below 0 between the levels: tile-to-spine hold at FF +2.6 ps (246 endpoints under 25 ps), spine-to-tile +18.3 ps (39 under; +80.5 ps at SS), scan into the tiles +27.1 ps (met), alike in func, shift and scan_free; flat setup at SS -30.3 ps and hold -2.1 ps on the top's own misses (M2: spine-to-tile +11.1 ps) | M3 (make signoff's own `make flat-timing`) |
+| clock trees | built from a plan, latency matched across the levels | tile: 218.9 to 272.6 ps at SS (mean 238.6, skew 53.7 ps), 137.9 to 172.2 ps at FF (mean 152.6). Top on sign-off's parasitics (`make clock-report LEVEL=top`, which now judges): tiles' flops 13.2 ps before the top's registers at SS (target 10 ps, missed) and 4.2 ps after at FF (met; M3 -8.1 and +8.7 ps); spread between tiles 15.0 ps at SS and 18.3 ps at FF (target 20 ps, met; M3 22.4 ps at FF); port registers within 20 ps of the mean at SS (worst +14.5 ps) and 4 of 931 over at FF (worst -20.7 ps); sign-off's clock group passes | R3, T12 |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (R3; again in M3, 27 passed, `--record`, 28 with `--release`, and on this machine's rebuild, 28 passed). Top not signed off: T12's sign-off with every group ends SIGNOFF FAIL with 26 passed; failed slack (only on the two pending rows for setup and hold, under which nothing fails any more; removed) and record (setup now +17.6 ps against M3's recorded -22.0 ps); open routing (1 metal spacing marker on M3) and electrical (18 slew pins at SS, 1 at TT); drc passes with no judged marker, as do clocks, lock, lvs, macros, ir, levels, goals, equiv, bench, gatesim, mutants and coverage; `make ir-split` 2.071% (passes). No `--release` run at the top | R3; T12 (ea869a1) |
+| flat timing | boundary hold margin 25 ps at FF, both modes | fails: tile-to-spine hold at FF +28.3 ps (met; M3 +2.6 ps), spine-to-tile +23.7 ps (2 endpoints under 25 ps; M3 39), scan into the tiles +33.4 ps, alike in func and shift; flat setup at SS +15.9 ps; flat hold at SS -8.7 ps (func) and -9.1 ps (shift) on the top's ring and scan inputs, which sign-off passes, since flat timing counts the port budgets from the mean of all flops | T12 (`make flat-timing` on sign-off's netlists and parasitics) |
 | hand-off | views of both levels, handoff-check at 0 failed or each failure listed | `make handoff-check`: 90 passed, 12 failed, three errors of the top's Liberty view, each in func and shift: hold at the outputs optimistic by 18.2 ps at SS and 10.5 ps at FF, hold at the inputs optimistic by 6.1 ps at SS, `scan_en` setup in shift pessimistic by 17.9 ps at SS and 13.2 ps at FF (doc/integration.rst, Hand-off views) | M3 (make handoff on its databases) |
 
 Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
