@@ -1,7 +1,7 @@
 Enns-NLC integration
 ====================
 
-``nlc_top`` is a hard macro of 608.688 by 262.440 um with one clock,
+``nlc_top`` is a hard macro of 608.256 by 262.440 um with one clock,
 ``clk``. All 846 signal pins stand on M5 along the south edge, below its two
 spine bands and between them, so the macro is placed with that edge facing
 the equalizer and carrier recovery. Its supply pins are the M9 straps over the
@@ -12,14 +12,20 @@ it corrected after a fixed latency (see Latency). The ports, packets and
 registers are in the interface document, and the function and floorplan in
 the plan.
 
-Each figure here comes from the release run M3, unless it names another run:
+Each figure here comes from the release run M3, unless it names another run.
+T12, the closure build after it (runs record top-closure-t12), changed the
+pins, the die and the timing, and its figures stand where they are named:
+the outline, the pins, and these sign-off results at SS (setup +17.6 ps,
+hold +1.0 ps, both met at every corner in both modes). The other tables
+are renewed from the next release run. M3 was
 ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of d12d267 with an
 empty build folder, then ``make handoff`` and ``make handoff-check`` on the
 databases that it built (runs record release-1.0). M3 rebuilt the tile to
 the database of R3 and the top from its RTL on that tile's routed views. The
-tile passes sign-off. The top does not (Open items): at SS it misses setup on a
-scan hop from ``scan_in`` and on ``rx_valid``, and hold on six ring inputs, and the chip must
-read those misses against its own budgets. Each spine band has its own receive,
+tile passes sign-off. The top did not (Open items): in M3 it missed setup at
+SS on a scan hop from ``scan_in`` and on ``rx_valid``, and hold on six ring
+inputs. T12 meets both, and is not signed off either, for 18 slew pins and
+one router marker. Each spine band has its own receive,
 slicer, history, staging and transmit registers and a spine row for each of
 its four lanes, and the bands exchange their decisions across the strip
 between them without a register, so the latency stays 18 cycles.
@@ -30,12 +36,12 @@ Outline and orientation
 ==========================  ====================================================
 item                        value
 ==========================  ====================================================
-die                         608.688 x 262.440 um (159,744.1 um2), 2.32:1, origin
-                            at the south-west corner (M3)
-spine bands                 band 0 from x = 119.880 to 186.084 um and band 1
-                            from 422.604 to 488.808 um, each 66.204 um wide
+die                         608.256 x 262.440 um (159,630.7 um2), 2.32:1, origin
+                            at the south-west corner (T12)
+spine bands                 band 0 from x = 119.880 to 185.868 um and band 1
+                            from 422.388 to 488.376 um, each 65.988 um wide
                             with its rows kept 2.052 um clear of the tiles on
-                            either side (M3)
+                            either side (T12)
 tiles                       16 of 117.720 x 59.940 um (R3), in four rows and
                             four columns (M3)
 gaps between tiles          1.080 um between columns 1 and 2, 1.068 to
