@@ -257,7 +257,9 @@ Both fails are bookkeeping. The slack group fails only on the two rows of
 removed. The record group compares against ``runs/signoff.csv``, which M3's
 ``--record`` run wrote, and setup moved from -22.0 to +17.6 ps. The file is
 renewed only by a ``--record`` run of a clean ``make signoff``, which this
-is not. The slack group was not run again after the rows were removed.
+is not. Run again alone after the rows were removed (``signoff run
+signoff/nlc_top.toml --only slack``, its own output folder), the slack group
+gave ``PASS slack 30 of 30 items passed``.
 Everything else passes, with lock, lvs, ir (1.59% VDD, 1.29% VSS), power
 (387.3 mW at TT with the sixteen tiles), levels, goals, equiv, bench,
 gatesim, mutants and coverage. ``make ir-split``: tile 0.481%, top 1.591%,
@@ -271,7 +273,6 @@ What was not run
   into the ``eco`` variant after the second pass was stopped.
 - ``signoff run --release`` at either level, and the hand-off (``make
   handoff``, ``make handoff-check``) on T12.
-- The slack group after the stale rows were removed.
 - The refactor of the tile's ECO script into shared steps (``flow/common/
   eco_steps.tcl``) was checked by running the tile's ECO stage again on 12
   threads: its ``6_final.odb`` is byte for byte the one the old script
