@@ -123,10 +123,13 @@ handoff: handoff-tile handoff-top
 # HANDOFF_LISTED gives for a port group as mode/corner/check/group/ps, each
 # an error that the integration notes list. In shift, the view's setup arc of
 # scan_en ends at the top's pin, where sign-off times the path on into
-# u_tile_7's pin.
+# u_tile_7's pin. In func, the top's views keep the scan_in arcs of shift,
+# since a timing model holds no logic for scan_en to gate, while sign-off
+# times no path from scan_in there.
 HANDOFF_OPTIMISTIC ?= 0
 HANDOFF_PESSIMISTIC ?= 10
-HANDOFF_LISTED ?= shift/SS/setup/scan_en/18 shift/FF/setup/scan_en/14
+HANDOFF_LISTED ?= shift/SS/setup/scan_en/18 shift/FF/setup/scan_en/14 \
+  func/SS/setup/scan_in/wrapper func/SS/hold/scan_in/wrapper func/FF/setup/scan_in/wrapper func/FF/hold/scan_in/wrapper
 HANDOFF_CHECK_OUT = $(HANDOFF_OUT)/check
 HANDOFF_STA = sta -no_init -exit
 HANDOFF_TECH_LEF = $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef

@@ -499,6 +499,19 @@ error costs nothing at the shift period. The mode SDCs were not loaded
 with the netlist and SPEF in a check, the SPEF files are checked only for
 presence, TT is loaded but not timed, and the tile has no wrapper timing.
 
+From 2cb781a each corner has an early view beside the late one, whose
+clock-to-output and input-to-output arcs come from the level's earliest
+paths, and the input checks are counted without the driving cell's delay.
+On T12's databases ``make handoff-check`` gave 288 passed and 0 failed over
+both levels, with no error in the optimistic direction. Two pessimistic
+errors stand, both listed in ``handoff.mk``. In ``shift`` the view's setup
+arc of ``scan_en`` ends at the macro's pin, 13.6 ps (SS) and 12.7 ps (FF)
+short of sign-off's figure. In ``func`` the top's views keep the
+``scan_in`` arcs of shift, because a timing model holds no logic for
+``scan_en`` to gate, while sign-off times no path from ``scan_in`` in that
+mode. The chip therefore sees setup and hold checks at ``scan_in`` in func
+that the macro does not need.
+
 Slice placement and its check
 -----------------------------
 

@@ -595,12 +595,14 @@ proc render {call} {
 }
 
 # Errors over the pessimistic limit that the integration notes list, as
-# mode/corner/check/port group/largest error in ps
+# mode/corner/check/port group/largest error in ps, or "wrapper" for a group
+# whose paths the views carry in a mode where sign-off times none
 proc listed_errors {text} {
   set listed {}
   foreach entry $text {
     set fields [split $entry /]
-    if {[llength $fields] != 5 || [lindex $fields 2] ni {setup hold} || ![string is double -strict [lindex $fields 4]]} {
+    if {[llength $fields] != 5 || [lindex $fields 2] ni {setup hold}
+        || !([string is double -strict [lindex $fields 4]] || [lindex $fields 4] eq "wrapper")} {
       error "unparsed entry $entry in HANDOFF_LISTED"
     }
     dict set listed [lrange $fields 0 3] [lindex $fields 4]
@@ -706,8 +708,11 @@ proc check_timing {} {
         continue
       }
       if {![dict exists $worst $key] || ![dict exists $reference $key]} {
-        verdict "timing $mode $corner_tag $check$label" 0 \
-          "paths in [expr {[dict exists $worst $key] ? {the wrapper} : {sign-off}}] only"
+        set listed_key [list $mode $corner_tag $check [lindex [split $key ,] 2]]
+        set wrapper_listed [expr {[dict exists $worst $key] && [dict exists $listed $listed_key]
+                                  && [dict get $listed $listed_key] eq "wrapper"}]
+        verdict "timing $mode $corner_tag $check$label" $wrapper_listed \
+          "paths in [expr {[dict exists $worst $key] ? {the wrapper} : {sign-off}}] only[expr {$wrapper_listed ? {, as listed} : {}}]"
         continue
       }
       lassign [dict get $worst $key] slack start end
@@ -764,7 +769,10 @@ proc judge_error {error key limits} {
   set difference [format %.1f $error]
   set shortfall [format %.1f [expr {-$error}]]
   set group [lindex $key 3]
-  set allowed [expr {[dict exists $listed $key] ? [dict get $listed $key] : $pessimistic}]
+  set allowed $pessimistic
+  if {[dict exists $listed $key] && [string is double -strict [dict get $listed $key]]} {
+    set allowed [dict get $listed $key]
+  }
   if {$difference > $optimistic} {
     return [list 0 "optimistic by $difference ps, over the $optimistic ps allowed"]
   } elseif {$shortfall > $allowed} {
