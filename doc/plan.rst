@@ -303,18 +303,27 @@ latency after its pin, the mean of the tile's own clock report, which is
 written with its views (238.6 ps at SS and 152.6 ps at FF on R3); the
 clock report and the ECO stage take the same mean. After routing, the ECO
 stage (``make top-eco``) measures the means and the tiles' arrivals on the
-extracted parasitics at SS and FF, pads each tile to the latest, pads each
-tap (or, when the tiles come early, the trunk's four branch buffers) to the
-count that leaves the smaller largest offset of the two corners, and
-repairs hold, slew and capacitance before the changed nets are routed
-again. In M3 that pass left 20 slew misses and six hold misses at SS that
-its own figures showed met. A second pass (``make top-eco-pass``) extracts
-the routed result, reads the constraints on it and repairs the slew and hold
-that the reroute left. On T12 it found 18 slew misses and hold at +3.4 ps
-at SS, and mended both, but its detailed route then failed, so it is not
-yet part of ``make signoff``. A pad delays SS about twice as much as FF, so the pads meet both
-corners only where the tiles' and the registers' paths hold alike shares
-of wire and cells, which is what the shared foot is for.
+extracted parasitics, late at SS and at FF as the clock report takes them,
+pads each tile to the latest, pads each tap (or, when the tiles come early,
+the trunk's four branch buffers) to the count that leaves the smaller
+largest offset of the two corners, and then swaps single pads between LVT
+and SLVT while that brings the worse corner closer. A whole BUFx4f pad is
+about 16 ps at SS and 8 ps at FF, which left T12 13.2 ps from the registers
+at SS whichever count it chose. A pad's flavour is a fraction of that, and a
+tile's own pad moves the tiles' mean by a sixteenth of it. The first pass
+then repairs hold, slew and capacitance and routes the changed nets again.
+Those nets come out longer than the repair saw, because a net that the
+repair creates has no parasitics until it is routed (the repair reads the
+route's SPEF and has no estimate for new nets). In T12 that left 18 slew
+misses on 83 um window nets driven by HB1xp67 repeaters of that repair, a
+cell of the dont-use list that the ECO sessions did not load. The second
+pass therefore repairs slew and hold once more on the first pass's own
+extraction, which the final report writes in a session of its own, and
+routes its few changes. Extracted in the same session as the route, its
+detailed route climbed to 607,250 violations in T12. A pad delays SS about
+twice as much as FF, so the pads meet both corners only where the tiles'
+and the registers' paths hold alike shares of wire and cells, which is what
+the shared foot is for.
 
 ``make clock-report LEVEL=tile`` (or ``top``) gives insertion and skew by
 clock branch at SS and FF.

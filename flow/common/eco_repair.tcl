@@ -9,6 +9,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set source_dir $::env(ECO_SOURCE)
 load_design [file join $source_dir 6_final.odb] [file join $source_dir 6_final.sdc]
+
+# The stage scripts set the dont-use list in each session, and the database
+# does not keep it. Without it, T12's ECO buffered 83 um window nets with
+# HB1xp67 and fixed hold with HB4xp67.
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 
 # Extracted parasitics at every corner

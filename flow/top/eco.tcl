@@ -3,6 +3,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 set source_dir $::env(ECO_SOURCE)
 load_design [file join $source_dir 6_final.odb] [file join $source_dir 6_final.sdc]
+
+# The stage scripts set the dont-use list in each session, and the database
+# does not keep it. Without it, T12's ECO buffered 83 um window nets with
+# HB1xp67 and fixed hold with HB4xp67.
+set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(NLC_SDC)
 
@@ -110,17 +115,17 @@ foreach iterm [trim_neighbour_iterms $block $trim_neighbours] {
 
 # Clock balance on routed parasitics
 # The balance is judged as the clock report judges it: the mean arrival at
-# the tiles' flops against the mean arrival at the top's registers, at SS
-# (late arrivals) and at FF (early ones). A tile's flops are clocked, on average, the
-# mean latency of its own clock report after its pin. Balanced before on
+# the tiles' flops against the mean arrival at the top's registers, late
+# arrivals at SS and at FF. A tile's flops are clocked, on average, the
+# mean latency of its own clock report after its pin. T12 counted FF from
+# early arrivals, and its ECO read +9.7 ps at FF where the clock report
+# read +4.2 ps. Balanced before on
 # the latest flop at SS and the earliest at FF (the view's clock tree
 # paths, 259.6 and 124.9 ps against means of 238.6 and 152.6 ps on R3), the
 # tiles' mean was left 21 ps early at SS and 28 ps late at FF.
 source [file join [file dirname [info script]] .. common clock_levels.tcl]
 set inside_slow [clock_report_mean $::env(NLC_TILE_CLOCK_SLOW)]
-# At FF the arrivals are the early ones, so the tile's late mean is scaled
-# by the constraints' early and late derates (0.95 and 1.05).
-set inside_fast [expr {[clock_report_mean $::env(NLC_TILE_CLOCK_FAST)] * 0.95 / 1.05}]
+set inside_fast [clock_report_mean $::env(NLC_TILE_CLOCK_FAST)]
 utl::report [format "ECO clock: the tile's flops' mean latency %.1f ps SS, %.1f ps FF" $inside_slow $inside_fast]
 
 set tiles {}
@@ -134,21 +139,50 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc clock_means {} {
-  upvar #0 tiles tiles registers registers inside_slow inside_slow inside_fast inside_fast
-  set slow 0.0
-  set fast 0.0
-  foreach pin $registers {
-    set slow [expr {$slow + [get_property [get_pins $pin] arrival_max_rise]}]
-    set fast [expr {$fast + [get_property [get_pins $pin] arrival_min_rise]}]
+# Late arrival of a clock pin at each corner
+# The clock report judges late arrivals at SS and at FF. With both corners
+# loaded, arrival_max_rise gives the slower corner's only, so the paths are
+# read by corner. The path iterator does not bring the arrivals up to date
+# by itself, so a slack query does that first, once a batch: after a
+# netlist edit each query costs some 50 ms.
+proc late_arrivals {pin_name} {
+  set pin [get_pins $pin_name]
+  set arrivals [dict create]
+  dict for {key seconds} [::clock_arrival::edges [lindex [$pin vertices] 0] rise max] {
+    lassign $key clock corner edge
+    if {$edge eq "rise"} {
+      dict set arrivals $corner [expr {$seconds * 1e12}]
+    }
   }
-  set means [dict create reg_slow [expr {$slow / [llength $registers]}] reg_fast [expr {$fast / [llength $registers]}]]
+  if {![dict exists $arrivals slow] || ![dict exists $arrivals fast]} {
+    utl::error FLW 9816 "ECO: $pin_name has no late clock arrival at both corners"
+  }
+  return [list [dict get $arrivals slow] [dict get $arrivals fast]]
+}
+
+# With earlier means given, the registers' are taken from them, for a change
+# that reaches only the tiles.
+proc clock_means {{earlier {}}} {
+  upvar #0 tiles tiles registers registers inside_slow inside_slow inside_fast inside_fast
+  sta::worst_slack_cmd max
+  if {[dict size $earlier]} {
+    set means [dict create reg_slow [dict get $earlier reg_slow] reg_fast [dict get $earlier reg_fast]]
+  } else {
+    set slow 0.0
+    set fast 0.0
+    foreach pin $registers {
+      lassign [late_arrivals $pin] pin_slow pin_fast
+      set slow [expr {$slow + $pin_slow}]
+      set fast [expr {$fast + $pin_fast}]
+    }
+    set means [dict create reg_slow [expr {$slow / [llength $registers]}] reg_fast [expr {$fast / [llength $registers]}]]
+  }
   set slow_arrivals {}
   set fast_arrivals {}
   foreach tile $tiles {
-    set pin [get_pins [$tile getName]/clk]
-    lappend slow_arrivals [expr {[get_property $pin arrival_max_rise] + $inside_slow}]
-    lappend fast_arrivals [expr {[get_property $pin arrival_min_rise] + $inside_fast}]
+    lassign [late_arrivals [$tile getName]/clk] pin_slow pin_fast
+    lappend slow_arrivals [expr {$pin_slow + $inside_slow}]
+    lappend fast_arrivals [expr {$pin_fast + $inside_fast}]
   }
   dict set means tile_slow [expr {[tcl::mathop::+ {*}$slow_arrivals] / [llength $tiles]}]
   dict set means tile_fast [expr {[tcl::mathop::+ {*}$fast_arrivals] / [llength $tiles]}]
@@ -167,7 +201,7 @@ proc report_means {label means} {
 # Pads ahead of a clock buffer's input, beside it
 set pad_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set ::eco_pads 0
-proc insert_pads {cell count} {
+proc insert_pads {cell count {kind root}} {
   upvar #0 pad_master pad_master block block
   set input [$cell findITerm A]
   lassign [$cell getLocation] x y
@@ -183,6 +217,7 @@ proc insert_pads {cell count} {
     $pad setLocation $x $y
     $pad setPlacementStatus PLACED
     $input connect $pad_net
+    set ::pad_kinds([$pad getName]) $kind
   }
 }
 
@@ -201,10 +236,10 @@ report_means "before" $means
 # next.
 proc tile_arrivals {} {
   upvar #0 tiles tiles
+  sta::worst_slack_cmd max
   set arrivals [dict create]
   foreach tile $tiles {
-    set pin [get_pins [$tile getName]/clk]
-    dict set arrivals [$tile getName] [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    dict set arrivals [$tile getName] [late_arrivals [$tile getName]/clk]
   }
   return $arrivals
 }
@@ -228,7 +263,7 @@ for {set round 0} {$round < 3} {incr round} {
       }
     }
     if {$count > 0} {
-      insert_pads [driver_of [[$block findInst $name] findITerm clk]] $count
+      insert_pads [driver_of [[$block findInst $name] findITerm clk]] $count tile
       incr added $count
       lappend padded $name
     }
@@ -295,11 +330,13 @@ foreach pin $registers {
   dict lappend tap_pins $tap $pin
 }
 proc tap_offsets {means pins} {
+  sta::worst_slack_cmd max
   set slow 0.0
   set fast 0.0
   foreach pin $pins {
-    set slow [expr {$slow + [get_property [get_pins $pin] arrival_max_rise]}]
-    set fast [expr {$fast + [get_property [get_pins $pin] arrival_min_rise]}]
+    lassign [late_arrivals $pin] pin_slow pin_fast
+    set slow [expr {$slow + $pin_slow}]
+    set fast [expr {$fast + $pin_fast}]
   }
   return [list [expr {[dict get $means tile_slow] - $slow / [llength $pins]}] [expr {[dict get $means tile_fast] - $fast / [llength $pins]}]]
 }
@@ -350,6 +387,69 @@ for {set round 0} {$round < 3} {incr round} {
 }
 report_means "after" $means
 
+# Fine step
+# Every pad slows SS about twice as much as FF, and a whole pad is about
+# 16 ps at SS and 8 ps at FF, so T12 ended 13.2 ps from the registers at SS
+# with one pad fewer or more missing one corner. A pad in SLVT is some 5 ps
+# faster at SS and 2 ps at FF than in LVT, so the pads' flavours are swapped
+# one at a time while that brings the worse of the two offsets closer, the
+# tiles' spread staying within 18 ps. The trunk's own buffers below the
+# feet take part too: a branch buffer moves the tiles' mean by a quarter of
+# its step, a tile's own pad by a sixteenth.
+proc balance_cost {means} {
+  set cost [expr {max(abs([dict get $means offset_slow]), abs([dict get $means offset_fast]))}]
+  if {max([dict get $means spread_slow], [dict get $means spread_fast]) > 18.0} {
+    set cost [expr {$cost + 100.0}]
+  }
+  return $cost
+}
+proc other_flavour {inst} {
+  set name [[$inst getMaster] getName]
+  if {[string match *_ASAP7_75t_L $name]} {
+    return [[ord::get_db] findMaster [string range $name 0 end-1]SL]
+  }
+  return [[ord::get_db] findMaster [string range $name 0 end-2]L]
+}
+# A change below the trunk's feet reaches the tiles alone and is judged on
+# the tiles' arrivals, which is quick. A register tap's pads also move the
+# registers' mean, which takes seconds a trial, so they are tried in the
+# first rounds only.
+set tile_cells {}
+set root_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^tile_clock_(band_\d+_(lower|upper|row_\d+)|u_tile_\d+|pad_\d+)$} $name]
+      || ([string match eco_clock_pad_* $name] && $::pad_kinds($name) eq "tile")} {
+    lappend tile_cells $inst
+  } elseif {[string match eco_clock_pad_* $name]} {
+    lappend root_cells $inst
+  }
+}
+set cost [balance_cost $means]
+for {set round 0} {$round < 60} {incr round} {
+  set best ""
+  set best_cost [expr {$cost - 0.05}]
+  foreach cell [concat $tile_cells [expr {$round < 3 ? $root_cells : {}}]] {
+    set master [$cell getMaster]
+    $cell swapMaster [other_flavour $cell]
+    set trial_cost [balance_cost [clock_means [expr {[lsearch -exact $tile_cells $cell] >= 0 ? $means : {}}]]]
+    $cell swapMaster $master
+    if {$trial_cost < $best_cost} {
+      set best $cell
+      set best_cost $trial_cost
+    }
+  }
+  if {$best eq ""} {
+    break
+  }
+  $best swapMaster [other_flavour $best]
+  set means [clock_means [expr {[lsearch -exact $tile_cells $best] >= 0 ? $means : {}}]]
+  set cost [balance_cost $means]
+  utl::report [format "ECO clock: fine round %d, %s now %s, offset %+.1f ps SS, %+.1f ps FF" $round [$best getName] \
+    [[$best getMaster] getName] [dict get $means offset_slow] [dict get $means offset_fast]]
+}
+report_means "fine" $means
+
 # Slew, capacitance, setup and hold
 # Routed parasitics leave less to guess than global routing's, where 30% of
 # slew in hand still left 111 pins over at sign-off (T8), so the margins here
@@ -367,29 +467,19 @@ if {[info exists ::env(NLC_HOLD_CELL)] && $::env(NLC_HOLD_CELL) ne ""} {
 set means [clock_means]
 report_means "final" $means
 
-# Legalization moves only new and resized cells.
+# Cells beside a supply via that the route's markers name, then
+# legalization of new, resized and moved cells only
+set route_markers [file join $::env(REPORTS_DIR) $source_dir 5_route_drc.rpt]
+eco_clear_supply_markers $block $route_markers
 eco_legalize $block $before
 
 # Nets to reroute
-set touched [eco_touched_nets $block $before]
+# The detailed route can end with a marker or two, which the ECO's route
+# clears when the signal nets named there are routed again.
+set touched [dict merge [eco_touched_nets $block $before] [eco_marker_nets $block $route_markers]]
 foreach iterm [trim_neighbour_iterms $block $trim_neighbours] {
   set net [$iterm getNet]
   dict set touched [$net getName] $net
-}
-# The detailed route can end with a marker or two, which the ECO's route
-# clears when the signal nets named there are routed again.
-set route_markers [file join $::env(REPORTS_DIR) $source_dir 5_route_drc.rpt]
-if {[file exists $route_markers]} {
-  set markers [open $route_markers r]
-  foreach line [split [read $markers] "\n"] {
-    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched $name $net
-      }
-    }
-  }
-  close $markers
 }
 utl::report "ECO: $trimmed hold buffers trimmed, $::eco_pads clock pads"
 eco_reroute $touched $::env(REPORTS_DIR)/congestion_eco.rpt $::env(REPORTS_DIR)/eco_route_drc.rpt [file join $::env(LOG_DIR) 6_eco.log]

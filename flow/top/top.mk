@@ -41,31 +41,31 @@ top-route: top-views-present
 top-final: top-views-present
 	$(TOP_ORFS) finish
 
-# Clock balance, slew, setup and hold repair on the routed top, as its own variant
-# (eco). The flow's final report and GDS merge then run on the repaired
-# database.
+# Clock balance, slew, setup and hold repair on the routed top, in two
+# passes. The first (variant eco_first) balances the clock and repairs on the
+# route's extraction, then routes its changes. Its nets are routed again
+# and longer than the repair saw, so the second pass (eco) repairs slew and
+# hold once more on the first pass's own extraction, which the final report
+# writes in a session of its own, and routes its few changes. The flow's
+# final report and GDS merge then run on the second pass's database.
 TOP_ECO_SOURCE ?= base
 TOP_ECO_VARIANT ?= eco
+TOP_ECO_FIRST ?= $(TOP_ECO_VARIANT)_first
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/nlc_top/$(TOP_ECO_VARIANT)
-.PHONY: top-eco top-eco-pass
+TOP_ECO_FIRST_RESULTS = $(TOP_BUILD)/results/asap7/nlc_top/$(TOP_ECO_FIRST)
+.PHONY: top-eco
 top-eco: top-views-present
-	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_final.odb
-	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) ECO_SOURCE=../$(TOP_ECO_SOURCE) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	rm -f $(addprefix $(TOP_ECO_FIRST_RESULTS)/,6_1_fill.odb 6_final.odb 6_final.spef) $(addprefix $(TOP_ECO_RESULTS)/,6_1_fill.odb 6_final.odb)
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_FIRST) ECO_SOURCE=../$(TOP_ECO_SOURCE) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	test -f $(TOP_ECO_FIRST_RESULTS)/6_1_fill.odb
+	cp $(TOP_ECO_FIRST_RESULTS)/6_1_fill.sdc $(TOP_ECO_FIRST_RESULTS)/6_final.sdc
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_FIRST) do-6_report
+	test -f $(TOP_ECO_FIRST_RESULTS)/6_final.spef
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) ECO_SOURCE=../$(TOP_ECO_FIRST) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_pass.tcl RUN_LOG_NAME_STEM=6_eco_pass
 	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds
 	test -f $(TOP_ECO_RESULTS)/6_final.gds
-
-# Slew and hold repair on the ECO's own route, extracted, as the variant
-# eco_pass. It is not part of make signoff: in T12 its detailed route reached
-# 607,250 violations halfway through its first pass and was stopped.
-TOP_ECO_PASS_RESULTS = $(TOP_BUILD)/results/asap7/nlc_top/eco_pass
-top-eco-pass: top-views-present
-	rm -f $(TOP_ECO_PASS_RESULTS)/6_1_fill.odb $(TOP_ECO_PASS_RESULTS)/6_final.odb
-	$(TOP_ORFS) FLOW_VARIANT=eco_pass ECO_SOURCE=../$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_pass.tcl RUN_LOG_NAME_STEM=6_eco_pass
-	test -f $(TOP_ECO_PASS_RESULTS)/6_1_fill.odb
-	cp $(TOP_ECO_PASS_RESULTS)/6_1_fill.sdc $(TOP_ECO_PASS_RESULTS)/6_final.sdc
-	$(TOP_ORFS) FLOW_VARIANT=eco_pass do-6_report do-gds
 
 # Sign-off's supply sources at the bumps, from the top's power grid
 .PHONY: top-power-sources

@@ -84,8 +84,7 @@ read_slang, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make. Only
 | `make tile-eco` | timing repair on the routed tile (the `eco` variant), then its final report and GDS |
 | `make tile-views` | the routed tile's LEF abstract and SS, TT and FF Liberty, each corner in a session of its own, and the tile's clock report at SS and FF, whose mean latency the top's tree, ECO stage and clock report add to each tile's clock pin |
 | `make top-synth`, `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-final` | the top, with the tile as a macro |
-| `make top-eco` | clock balance of the tiles and the register tree, slew, capacitance, setup (threshold swap and sizing) and hold repair on the routed top (the `eco` variant), then its final report and GDS |
-| `make top-eco-pass` | a second pass on the `eco` variant's own route, extracted: slew and hold repair (variant `eco_pass`); not part of `make signoff`, since its detailed route failed in T12 (runs/top-closure-t12.rst) |
+| `make top-eco` | two ECO passes on the routed top. The first (variant `eco_first`) balances the clock of the tiles and the register tree (whole pads, then each pad's threshold flavour as the fine step), moves a cell clear of a supply via where the route left a marker, and repairs slew, capacitance, setup (threshold swap and sizing) and hold; the second (`eco`) repairs slew and hold again on the first pass's extracted route. Each routes only its changes; the final report and GDS follow |
 | `make top-power-sources` | writes sign-off's bump sources (`signoff/nlc_top_power.toml`) from the top's grid |
 | `make clock-report LEVEL=tile` (or `top`), `make clock-report-bad` | clock insertion and skew by branch at SS and FF; at the top it also judges the tiles' flops against the registers (10 ps), the spread between tiles (20 ps) and every port register against the mean arrival (20 ps); the bad target shows each judgement failing at 0.1 ps |
 | `make check-floorplan LEVEL=tile` (or `top`), `make check-clock-gaps-bad`, `make ir-split` | floorplan and scan targets of a level's database, at the top also that no clock net has wire in a gap between tiles (the bad target adds such a wire and must fail); the IR split between the levels from both sign-off reports |
