@@ -5,6 +5,9 @@
 # FLAT_TILE_DB and FLAT_TOP_DB name the databases (6_final by default). Sign-off's
 # final netlists and SPEF are read instead when they exist. FLAT_ESTIMATED_SPEF=1
 # reads placement estimates of the parasitics, written from the databases.
+# The port budgets count from the register that a session of the top alone
+# picks; FLAT_PORT_REFERENCE=flat lets the flat session pick it over all
+# registers instead, for comparison.
 
 FLAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLAT_OUT := $(FLAT_ROOT)/build/flat
@@ -74,6 +77,21 @@ $(FLAT_OUT)/nlc_top_%.spef: $(FLAT_TOP_DB) $(FLAT_TILE_LIB)
 	openroad -exit -no_init -threads 1 $(FLAT_OUT)/estimate_top.tcl > $(FLAT_OUT)/estimate_top.log 2>&1 || { tail -5 $(FLAT_OUT)/estimate_top.log; exit 1; }
 	test -s $@
 
+# Port budgets' reference register: mode, corner, then the case's path
+# without its ending. The top is read from its database, as sign-off reads
+# it, so that the tiles are macros and their clock pins no registers.
+FLAT_PORT_REFERENCE ?= top
+ifeq ($(filter top flat,$(FLAT_PORT_REFERENCE)),)
+$(error FLAT_PORT_REFERENCE is '$(FLAT_PORT_REFERENCE)', not top or flat)
+endif
+FLAT_TOP_LAYOUT ?= $(or $(wildcard $(FLAT_TOP_SIGNOFF)/layout/final.odb),$(FLAT_TOP_DB))
+FLAT_TILE_VIEWS ?= $(FLAT_ROOT)/build/nlc_tile/views
+flat_referenced = $(and $(filter top,$(FLAT_PORT_REFERENCE)),$(filter tree,$(FLAT_TOP_CLOCK)))
+flat_reference = NLC_MODE=$(1) NLC_CORNER=$(2) NLC_TOP_LAYOUT=$(FLAT_TOP_LAYOUT) NLC_TILE_LIB=$(FLAT_TILE_VIEWS)/nlc_tile_$(2).lib \
+  $(call flat_spef,$(if $(filter ss,$(2)),SS,FF)) NLC_PORT_REFERENCE=$(3).reference \
+  openroad -no_init -no_splash -exit -threads $(FLAT_THREADS) $(FLAT_ROOT)/scripts/port_reference.tcl > $(3)-reference.log 2>&1 \
+  && grep -qE '^1 passed, 0 failed$$' $(3)-reference.log && test -s $(3).reference
+
 # One session: mode, corner, log, then any extra settings
 flat_session = NLC_MODE=$(1) NLC_CORNER=$(2) NLC_TOP_CLOCK=$(FLAT_TOP_CLOCK) NLC_THREADS=$(FLAT_THREADS) \
   NLC_TILE_NETLIST=$(FLAT_TILE_NETLIST) NLC_TOP_NETLIST=$(FLAT_TOP_NETLIST) $(call flat_spef,$(if $(filter ss,$(2)),SS,FF)) $(4) \
@@ -86,10 +104,15 @@ FLAT_CASES := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat
 flat-netlists: $(FLAT_TILE_NETLIST) $(FLAT_TOP_NETLIST) $(FLAT_SPEF_FILES)
 
 # OpenSTA can end without an error code, so a run passes only on its own
-# closing line.
+# closing line. Before the top's tree there is no register to name, and the
+# budgets count from the clock's edge.
 $(FLAT_CASES): flat-%: flat-netlists
 	mkdir -p $(FLAT_LOGS)
-	-$(call flat_session,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT_LOGS)/$*.log)
+	rm -f $(FLAT_LOGS)/$*.log $(FLAT_LOGS)/$*.reference
+	$(if $(flat_referenced),$(call flat_reference,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT_LOGS)/$*) \
+	  || { tail -5 $(FLAT_LOGS)/$*-reference.log; exit 1; })
+	-$(call flat_session,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),$(FLAT_LOGS)/$*.log,\
+	  $(if $(flat_referenced),NLC_PORT_REFERENCE_PIN="$$(cat $(FLAT_LOGS)/$*.reference)"))
 	$(call flat_results,$(FLAT_LOGS)/$*.log)
 	grep -qE '^[0-9]+ passed, 0 failed$$' $(FLAT_LOGS)/$*.log
 
@@ -106,9 +129,9 @@ flat-timing: flat-netlists
 # name, a scan flop with its clock pin cut off in a copy of the tile's
 # netlist, a boundary hold margin of 1000 ps, and a copy of the top's
 # netlist whose first scan_out gate is an OR, which passes the tile's
-# scan_out in func. Before the top's tree the
-# ideal clock fails the boundary hold already, so these runs are timed
-# balanced.
+# scan_out in func, and a port budgets' reference pin that matches nothing.
+# Before the top's tree the ideal clock fails the boundary hold already, so
+# these runs are timed balanced.
 FLAT_BAD := $(FLAT_OUT)/bad
 flat-bad: FLAT_TOP_CLOCK := $(patsubst ideal,balanced,$(FLAT_TOP_CLOCK))
 flat-bad: flat-netlists
@@ -132,5 +155,8 @@ flat-bad: flat-netlists
 	grep -qE '^ *OR2x2_ASAP7_75t_[A-Z]+ scan_in_gate0 ' $(FLAT_BAD)/nlc_top_in_gate_open.v
 	! $(call flat_session,func,ff,$(FLAT_BAD)/in_gate_open.log,NLC_TOP_NETLIST=$(FLAT_BAD)/nlc_top_in_gate_open.v)
 	grep -q '^FAIL scan_in_gated/func/ff: timed paths from scan_in with scan_en held 0' $(FLAT_BAD)/in_gate_open.log
-	grep -h -E '^(FAIL|[0-9]+ passed)' $(FLAT_BAD)/missing.log $(FLAT_BAD)/link.log $(FLAT_BAD)/clock_cut.log $(FLAT_BAD)/margin.log $(FLAT_BAD)/gate_open.log $(FLAT_BAD)/in_gate_open.log
-	@echo "flat-bad: the flat run fails on a missing netlist, a failed link, an unclocked scan flop, a 1000 ps boundary margin and a scan_out or scan_in gate that passes scan data in func, as it must"
+	! $(call flat_session,func,ss,$(FLAT_BAD)/reference.log,NLC_PORT_REFERENCE_PIN=u_no_such_register/CLK)
+	grep -q "^FAIL port_reference: NLC_PORT_REFERENCE_PIN 'u_no_such_register/CLK' matches no pin" $(FLAT_BAD)/reference.log
+	grep -h -E '^(FAIL|[0-9]+ passed)' $(FLAT_BAD)/missing.log $(FLAT_BAD)/link.log $(FLAT_BAD)/clock_cut.log $(FLAT_BAD)/margin.log \
+	  $(FLAT_BAD)/gate_open.log $(FLAT_BAD)/in_gate_open.log $(FLAT_BAD)/reference.log
+	@echo "flat-bad: the flat run fails on a missing netlist, a failed link, an unclocked scan flop, a 1000 ps boundary margin, a scan_out or scan_in gate that passes scan data in func and a reference pin that matches nothing, as it must"

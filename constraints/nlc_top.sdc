@@ -59,9 +59,14 @@ if {$sdc_mode ne "flow"} {
 
 # Port budgets
 # Budgets are wire and register delays outside the block, so the shift mode
-# keeps them.
+# keeps them. Flat timing names the top's reference register in
+# port_reference_pin, since there the tiles' flops would move the mean.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+if {[info exists ::port_reference_pin]} {
+  set outside [list -clock clk -reference_pin [get_pins $::port_reference_pin]]
+} else {
+  set outside [at_mean_arrival clk]
+}
 
 # Receive bus
 set_input_delay {*}$outside -max 400 [get_ports {rx_valid rx_data[*]}]

@@ -230,8 +230,9 @@ its clock pin at SS (skew 53.7 ps) and 137.9 to 172.2 ps at FF (skew
 34.3 ps).
 
 The port budgets count from one register, the one whose clock, taken midway
-between its early and late arrival, is nearest the mean of the top's
-registers. A budget therefore assumes that the neighbour's port
+between its early and late arrival, is nearest the mean of the top's own
+registers (the tiles' flops reach no port and are not counted). Sign-off
+and flat timing both count from it. A budget therefore assumes that the neighbour's port
 register is clocked at the same time as that reference register, midway
 between its early and late arrival. The chip's tree must reach ``clk`` that
 much earlier than the neighbours' port registers, at both corners, and any

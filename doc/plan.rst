@@ -306,11 +306,13 @@ stage (``make top-eco``) measures the means and the tiles' arrivals on the
 extracted parasitics, late at SS and at FF as the clock report takes them,
 pads each tile to the latest, pads each tap (or, when the tiles come early,
 the trunk's four branch buffers) to the count that leaves the smaller
-largest offset of the two corners, and then swaps single pads between LVT
-and SLVT while that brings the worse corner closer. A whole BUFx4f pad is
-about 16 ps at SS and 8 ps at FF, which left T12 13.2 ps from the registers
-at SS whichever count it chose. A pad's flavour is a fraction of that, and a
-tile's own pad moves the tiles' mean by a sixteenth of it. The first pass
+largest offset of the two corners, and then swaps single cells between LVT
+and SLVT while that brings the worse corner closer: the pads, and the
+trunk's buffers below the feet. A whole BUFx4f pad is about 16 ps at SS and
+8 ps at FF, which left T12 13.2 ps from the registers at SS whichever count
+it chose. A pad's flavour is about 3 ps at SS and 1.5 ps at FF, and a tile's
+own pad moves the tiles' mean by a sixteenth of that, a row buffer by an
+eighth of its own step. The first pass
 then repairs hold, slew and capacitance and routes the changed nets again.
 Those nets come out longer than the repair saw, because a net that the
 repair creates has no parasitics until it is routed (the repair reads the
@@ -327,6 +329,20 @@ the shared foot is for.
 
 ``make clock-report LEVEL=tile`` (or ``top``) gives insertion and skew by
 clock branch at SS and FF.
+
+The port budgets count from one clock arrival at each corner: that of the
+top register nearest the mean arrival of the top's own registers, each
+taken midway between its early and late clock. Every port path starts or
+ends at one of these registers, and the tiles' flops reach no port, so this
+is the arrival that the integration notes ask the chip to balance its
+neighbours' port registers to. Sign-off's constraints find it with the
+sign-off tool's ``at_mean_arrival``, where the tiles are macros. Flat timing
+names the same register from a session of the top alone
+(``scripts/port_reference.tcl``). Over the flat netlist's 40,491 flops the
+mean moved by the tiles' offset, and at FF the reference became a tile's
+flop. On T12's sign-off netlists naming the top's register took flat hold
+at SS on the ring and scan inputs from -8.7 ps (func) and -9.1 ps (shift)
+to +1.4 and +1.0 ps, the figures sign-off reads.
 
 Size
 ----

@@ -120,8 +120,8 @@ proc describe {worst} {
 # Settings: NLC_MODE (func, shift or scan_free), NLC_CORNER (ss or ff),
 # NLC_TOP_CLOCK (tree, ideal or balanced) and NLC_THREADS, and further down
 # NLC_TOP_NETLIST and NLC_TILE_NETLIST, optionally NLC_TOP_SPEF with
-# NLC_TILE_SPEF (NLC_SPEF_ESTIMATED 1 for placement estimates), and
-# NLC_BOUNDARY_MARGIN (ps at FF)
+# NLC_TILE_SPEF (NLC_SPEF_ESTIMATED 1 for placement estimates),
+# NLC_PORT_REFERENCE_PIN and NLC_BOUNDARY_MARGIN (ps at FF)
 set started [clock seconds]
 set mode [setting NLC_MODE func]
 set corner [setting NLC_CORNER ss]
@@ -192,6 +192,21 @@ for {set index 0} {$index < 16} {incr index} {
 verdict link [expr {$tiles == 16}] [string trim "nlc_top linked flat, $leaves leaf cells, $tiles of 16 tiles from the tile netlist $bad_tiles"]
 if {$tiles != 16} {
   stop link "the top is not linked with sixteen tiles"
+}
+
+# Port budgets' reference register
+# The top's own session names it. Left to the SDC here, the mean clock
+# arrival it is picked by would take in the tiles' flops.
+set reference_name [setting NLC_PORT_REFERENCE_PIN ""]
+if {$reference_name ne ""} {
+  set reference [sta::find_pin $reference_name]
+  if {$reference eq "NULL" || $reference eq ""} {
+    stop port_reference "NLC_PORT_REFERENCE_PIN '$reference_name' matches no pin"
+  }
+  if {[string match u_tile_* $reference_name] || $reference ni [all_registers -clock_pins]} {
+    stop port_reference "NLC_PORT_REFERENCE_PIN '$reference_name' is no clock pin of the top's registers"
+  }
+  set ::port_reference_pin $reference_name
 }
 
 # Constraints
@@ -341,6 +356,23 @@ if {$top_clock ne "tree"} {
   lappend estimate "the top has no clock tree ($top_clock clock)"
 }
 
+# Port budgets' reference register, as timed here
+if {$reference_name ne ""} {
+  set named "named by the top's own session"
+} else {
+  set chosen [array names ::clock_arrival::chosen clk,*]
+  set reference [expr {[llength $chosen] ? $::clock_arrival::chosen([lindex $chosen 0]) : ""}]
+  set named "picked by the SDC over all registers, tiles' included"
+}
+if {$reference eq ""} {
+  puts "info port_reference/$mode/$corner: the port budgets count from the clock's edge, as there is no tree to pick a register from"
+} else {
+  sta::worst_slack_cmd max
+  set arrival [dict get [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise 1] clk]
+  puts "info port_reference/$mode/$corner: the port budgets count from [get_full_name $reference] ($named),\
+    clock arrival [format %.1f [sta::time_sta_ui [lindex [dict values $arrival] 0]]] ps"
+}
+
 # Registers and boundary pins
 set top_registers {}
 set tile_registers {}
@@ -430,6 +462,17 @@ foreach {name selection} $boundaries {
     set ok [expr {$ok && [lindex $setup 0] >= 0}]
   }
   verdict boundary/$name/$mode/$corner $ok $detail
+}
+
+# Top ports
+# The top's sign-off judges the port budgets. These figures show how the
+# flat session reads them.
+set ports [list top_inputs [list -from [all_inputs -no_clocks]] top_outputs [list -to [all_outputs]]]
+foreach {name selection} $ports {
+  set hold [worst_path min $selection]
+  set setup [worst_path max $selection]
+  puts "info $name/$mode/$corner: hold [describe $hold], [endpoints_below min $margin $selection] endpoints below $margin ps;\
+    setup [describe $setup]"
 }
 
 # In func the scan_in gates hold each chain's first scan input at 0, so no

@@ -390,8 +390,8 @@ report_means "after" $means
 # Fine step
 # Every pad slows SS about twice as much as FF, and a whole pad is about
 # 16 ps at SS and 8 ps at FF, so T12 ended 13.2 ps from the registers at SS
-# with one pad fewer or more missing one corner. A pad in SLVT is some 5 ps
-# faster at SS and 2 ps at FF than in LVT, so the pads' flavours are swapped
+# with one pad fewer or more missing one corner. A pad in SLVT is about 3 ps
+# faster at SS and 1.5 ps at FF than in LVT (T13), so the flavours are swapped
 # one at a time while that brings the worse of the two offsets closer, the
 # tiles' spread staying within 18 ps. The trunk's own buffers below the
 # feet take part too: a branch buffer moves the tiles' mean by a quarter of

@@ -61,7 +61,7 @@ their reasons, in the plan (RTL freeze).
 | slice placement | registers in bit order, within 2 um, on the routed tile | 34 of 34 groups in order and in place | R3 |
 | clock trees | built from a plan, latency matched across the levels | tile: 218.9 to 272.6 ps at SS (mean 238.6, skew 53.7 ps), 137.9 to 172.2 ps at FF (mean 152.6). Top on sign-off's parasitics (`make clock-report LEVEL=top`, which now judges): tiles' flops 13.2 ps before the top's registers at SS (target 10 ps, missed) and 4.2 ps after at FF (met; M3 -8.1 and +8.7 ps); spread between tiles 15.0 ps at SS and 18.3 ps at FF (target 20 ps, met; M3 22.4 ps at FF); port registers within 20 ps of the mean at SS (worst +14.5 ps) and 4 of 931 over at FF (worst -20.7 ps); sign-off's clock group passes | R3, T12 |
 | sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (R3; again in M3, 27 passed, `--record`, 28 with `--release`, and on this machine's rebuild, 28 passed). Top not signed off: T12's sign-off with every group ends SIGNOFF FAIL with 26 passed; failed slack (only on the two pending rows for setup and hold, under which nothing fails any more; removed) and record (setup now +17.6 ps against M3's recorded -22.0 ps); open routing (1 metal spacing marker on M3) and electrical (18 slew pins at SS, 1 at TT); drc passes with no judged marker, as do clocks, lock, lvs, macros, ir, levels, goals, equiv, bench, gatesim, mutants and coverage; `make ir-split` 2.071% (passes). No `--release` run at the top | R3; T12 (ea869a1) |
-| flat timing | boundary hold margin 25 ps at FF, both modes | fails: tile-to-spine hold at FF +28.3 ps (met; M3 +2.6 ps), spine-to-tile +23.7 ps (2 endpoints under 25 ps; M3 39), scan into the tiles +33.4 ps, alike in func and shift; flat setup at SS +15.9 ps; flat hold at SS -8.7 ps (func) and -9.1 ps (shift) on the top's ring and scan inputs, which sign-off passes, since flat timing counts the port budgets from the mean of all flops | T12 (`make flat-timing` on sign-off's netlists and parasitics) |
+| flat timing | boundary hold margin 25 ps at FF, both modes | fails: tile-to-spine hold at FF +28.3 ps (met; M3 +2.6 ps), spine-to-tile +23.7 ps (2 endpoints under 25 ps; M3 39), scan into the tiles +33.4 ps, alike in func and shift; flat setup at SS +15.9 ps; flat hold at SS +1.4 ps (func) and +1.0 ps (shift) with the port budgets counted from the top's reference register, as sign-off counts them (-8.7 and -9.1 ps from the mean of all flops before) | T12's sign-off netlists and parasitics, `make flat-timing` at the commit that names the reference register |
 | hand-off | views of both levels, handoff-check at 0 failed or each failure listed | `make handoff-check`: 90 passed, 12 failed, three errors of the top's Liberty view, each in func and shift: hold at the outputs optimistic by 18.2 ps at SS and 10.5 ps at FF, hold at the inputs optimistic by 6.1 ps at SS, `scan_en` setup in shift pessimistic by 17.9 ps at SS and 13.2 ps at FF (doc/integration.rst, Hand-off views) | M3 (make handoff on its databases) |
 
 Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
