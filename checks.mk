@@ -122,3 +122,38 @@ check-clock-gaps-bad:
 	grep -q '^FAIL clock_gaps: 1 clock nets with wire in a gap' $(CHECKS_OUT)/bad/clock_gaps.log
 	grep -E '^(FAIL|info)' $(CHECKS_OUT)/bad/clock_gaps.log
 	@echo "check-clock-gaps-bad: a clock wire added to a gap fails the check, as it must"
+
+# Markers of the tile's ECO detailed route, measured on its final database:
+# a marker that breaks the kit's spacing or shorts two nets fails, and so
+# does one whose shapes are not found; a clock net's double spacing alone
+# does not.
+ROUTE_MARKERS_DB ?= $(CHECKS_ROOT)/build/nlc_tile/results/asap7/nlc_tile/eco/6_final.odb
+ROUTE_MARKERS_REPORT ?= $(CHECKS_ROOT)/build/nlc_tile/reports/asap7/nlc_tile/eco/eco_route_drc.rpt
+route_markers_run = openroad -python -no_init -threads 2 $(CHECKS_ROOT)/scripts/route_markers.py
+.PHONY: route-markers route-markers-bad
+route-markers:
+	mkdir -p $(CHECKS_OUT)
+	NLC_DB=$(ROUTE_MARKERS_DB) NLC_DRC_REPORT=$(ROUTE_MARKERS_REPORT) NLC_MARKERS_OUT=$(CHECKS_OUT)/tile_route_markers.txt \
+	  $(route_markers_run) > $(CHECKS_OUT)/tile_route_markers.log 2>&1 \
+	    || { grep -E '^(summary|PASS|FAIL)|Error' $(CHECKS_OUT)/tile_route_markers.log; exit 1; }
+	grep -E '^(summary|PASS|FAIL)' $(CHECKS_OUT)/tile_route_markers.log
+
+# A scratch copy of the database with one marker's net given a wire over the
+# other net's shape, with that marker alone, must fail as a kit break; a
+# report line that does not parse must fail too.
+route-markers-bad:
+	mkdir -p $(CHECKS_OUT)/bad
+	NLC_DB=$(ROUTE_MARKERS_DB) NLC_DRC_REPORT=$(ROUTE_MARKERS_REPORT) \
+	  NLC_MARKERS_BAD_DB=$(CHECKS_OUT)/bad/tile_short.odb NLC_MARKERS_BAD_REPORT=$(CHECKS_OUT)/bad/tile_short.rpt \
+	  $(route_markers_run) > $(CHECKS_OUT)/bad/route_markers_input.log 2>&1 \
+	    || { grep -E '^(info|FAIL)|Error' $(CHECKS_OUT)/bad/route_markers_input.log; exit 1; }
+	! NLC_DB=$(CHECKS_OUT)/bad/tile_short.odb NLC_DRC_REPORT=$(CHECKS_OUT)/bad/tile_short.rpt \
+	  NLC_MARKERS_OUT=$(CHECKS_OUT)/bad/route_markers.txt $(route_markers_run) > $(CHECKS_OUT)/bad/route_markers.log 2>&1
+	grep -q '^FAIL route_markers: 1 kit, 0 unmeasured of 1 markers' $(CHECKS_OUT)/bad/route_markers.log
+	sed '3s/ on Layer / at Layer /' $(ROUTE_MARKERS_REPORT) > $(CHECKS_OUT)/bad/garbled.rpt
+	! NLC_DB=$(ROUTE_MARKERS_DB) NLC_DRC_REPORT=$(CHECKS_OUT)/bad/garbled.rpt \
+	  NLC_MARKERS_OUT=$(CHECKS_OUT)/bad/garbled.txt $(route_markers_run) > $(CHECKS_OUT)/bad/garbled.log 2>&1
+	grep -q '^FAIL route_markers: .* line 3: no bbox' $(CHECKS_OUT)/bad/garbled.log
+	grep -hE '^(info|FAIL)' $(CHECKS_OUT)/bad/route_markers_input.log $(CHECKS_OUT)/bad/route_markers.log \
+	  $(CHECKS_OUT)/bad/garbled.log
+	@echo "route-markers-bad: a wire laid over another net's shape and a garbled report line fail, as they must"

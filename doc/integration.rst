@@ -513,6 +513,21 @@ short of sign-off's figure. In ``func`` the top's views keep the
 mode. The chip therefore sees setup and hold checks at ``scan_in`` in func
 that the macro does not need.
 
+Tile router report
+------------------
+
+The tile's ECO route report lists about 200 markers (199 on T12's tile, 201
+on T13's), among them eight or nine shorts. None breaks a rule of the kit
+where it can be measured on the final database (``make route-markers``):
+about 80 are the clock nets' own double spacing, met at the kit's 0.018 um
+(60 of them BUFx24 and ICGx1 clock pins beside the M1 rail, in the cells'
+own layout), about 100 name shapes that stand 0.032 um or more apart, and
+14 to 17 name a net with no shape on that layer within 0.2 um. Both routes
+stopped once on a pin without an access point and were run again in the
+same session, and the report appears to carry the first route's markers.
+Sign-off's routing, drc and lvs pass on T12's tile. The classification and
+its figures are in the run record of the tile's ECO.
+
 Slice placement and its check
 -----------------------------
 

@@ -70,3 +70,46 @@ the other cells that it now overlaps are legalized around it::
 
   ECO: 18 slice registers sized up in place, 1 sized back
   ECO: 35 cells added, 0 removed, 167 nets to reroute
+
+Router markers of the ECO route (T12's tile, T13's tile)
+--------------------------------------------------------
+
+The tile's ECO route report ends on 199 markers on the tile rebuilt for T12
+and on 201 on T13's tile, whose ECO sets the dont-use list (35 hold buffers
+in BUFx2 where T12's tile had 34 HB4xp67). Sign-off's drc, routing and lvs
+pass on T12's tile. ``scripts/route_markers.py`` (``make route-markers``)
+reads each marker and measures, on the final database, the smallest gap
+between the shapes of its two sources within 0.2 um of it, against the
+kit's spacing (0.018 um on M1 to M3, from the technology LEF's SPACING) and
+the clock nets' non-default rule (0.036 um). A marker is "kit" when the gap
+is below the kit's spacing or the nets overlap, "ndr only" when it meets
+the kit's and misses the rule's, "clear" when it meets both, and
+"unmeasured" when a named source has no shape on that layer within 0.2 um.
+
+========================================  ============  ============
+class (type, layer, sources)              T12's tile    T13's tile
+========================================  ============  ============
+kit                                       0             0
+ndr only: M1, clock cell pin at the rail  60            60
+ndr only: M2, clock via or wire at a      22            21
+rail or signal, 0.027 um
+clear                                     103           103
+unmeasured                                14            17
+========================================  ============  ============
+
+Every "ndr only" marker on M1 is a BUFx24 or ICGx1 clock pin 0.018 um from
+the M1 rail, which is the cell's own layout, so only the project's rule
+flags it. The nine shorts of T12's report (eight on T13's) measure 0.032 to
+0.198 um apart where their shapes are found, and none overlaps. Most
+markers do not match the final database. In both runs the route stopped
+once on DRT-1231 (``valid_q[9]``'s SI had lost its access point), and the
+stage destroyed that cell's nets and routed again in the same session. The
+second route started from the first one's markers (612 after its first
+iteration, against 396 for the first route) and then kept exactly 199
+through 60 iterations of no work. We read the report as the first route's
+markers carried over, which the router's own check on a fresh session of
+the final database would confirm; that check was not run. The
+"unmeasured" markers name a net whose nearest shape on that layer is 0.21
+to 1.6 um away, so ``make route-markers`` fails on both tiles, as it must on
+a marker it cannot place. ``make route-markers-bad`` fails on a wire laid
+over a rail and on a report line that does not parse.
