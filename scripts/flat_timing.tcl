@@ -2,21 +2,8 @@
 # run as sta -no_init -no_splash -exit scripts/flat_timing.tcl with the
 # settings below in the environment
 
-source [file join [file dirname [info script]] verdict.tcl]
+source [file join [file dirname [info script]] sta_session.tcl]
 set root [file normalize [file join [file dirname [info script]] ..]]
-
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc stop {name detail} {
-  verdict $name 0 $detail
-  puts "$::passed passed, $::failed failed"
-  exit 1
-}
 
 # Worst path ends and the count of endpoints below a slack, for a selection
 # of paths. Path ends are read at once, because OpenSTA deletes them at the
@@ -95,20 +82,6 @@ proc rising_clock {pin} {
   return $found
 }
 
-proc drives_load {pin} {
-  set found 0
-  set pins [$pin connected_pin_iterator]
-  while {[$pins has_next]} {
-    set other [$pins next]
-    if {[$other is_load]} {
-      set found 1
-      break
-    }
-  }
-  $pins finish
-  return $found
-}
-
 proc describe {worst} {
   if {![llength $worst]} {
     return "no path"
@@ -140,22 +113,9 @@ sta::set_thread_count $threads
 puts "flat_timing: mode $mode, corner $corner, top clock $top_clock, $threads threads"
 
 # Liberty of one corner, all three thresholds
-set lib_dir [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7 lib NLDM]
-set tag [string toupper $corner]
 sta::suppress_msg 1212
-set libs {}
-foreach vt {L SL R} {
-  foreach name [list AO_${vt}VT_${tag}_nldm_211120.lib.gz INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \
-                  OA_${vt}VT_${tag}_nldm_211120.lib.gz SEQ_${vt}VT_${tag}_nldm_220123.lib \
-                  SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz] {
-    set path [file join $lib_dir asap7sc7p5t_$name]
-    if {[catch {read_liberty $path} message]} {
-      stop liberty "$path: $message"
-    }
-    lappend libs $path
-  }
-}
-puts "flat_timing: [llength $libs] Liberty files at $tag from $lib_dir"
+set libs [read_corner_libraries $corner]
+puts "flat_timing: [llength $libs] Liberty files at [string toupper $corner]"
 
 # Netlists
 foreach level {TILE TOP} {
@@ -263,25 +223,10 @@ if {$top_spef eq "" && $tile_spef eq ""} {
       stop parasitics "$tile_spef on u_tile_$index: $message"
     }
   }
-  # A driver without a load, such as the tree's dummy loads, has no net to
-  # annotate.
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $annotation \
-          -> unannotated names partial]} {
-    stop parasitics "unreadable annotation report: [string range $annotation 0 300]"
+  if {[catch {unannotated_drivers} result]} {
+    stop parasitics $result
   }
-  set loaded {}
-  foreach name [split [string trim $names] \n] {
-    set pin [sta::find_pin [string trim $name]]
-    if {$pin eq "NULL" || $pin eq ""} {
-      stop parasitics "unannotated driver '$name' is not in the netlist"
-    }
-    if {[drives_load $pin]} {
-      lappend loaded [string trim $name]
-    }
-  }
+  lassign $result unannotated partial loaded
   if {[setting NLC_SPEF_ESTIMATED 0]} {
     lappend estimate "the parasitics are placement estimates"
   }

@@ -3,21 +3,8 @@
 # Liberty views. Run as openroad -no_init -no_splash -exit
 # scripts/port_reference.tcl with the settings below in the environment.
 
-source [file join [file dirname [info script]] verdict.tcl]
+source [file join [file dirname [info script]] sta_session.tcl]
 set root [file normalize [file join [file dirname [info script]] ..]]
-
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc stop {name detail} {
-  verdict $name 0 $detail
-  puts "$::passed passed, $::failed failed"
-  exit 1
-}
 
 # Settings: NLC_MODE (func, shift or scan_free), NLC_CORNER (ss or ff),
 # NLC_TOP_LAYOUT (the top's database), NLC_TILE_LIB (the tile's Liberty view
@@ -46,24 +33,13 @@ foreach {name path} [list NLC_TOP_LAYOUT $layout NLC_TILE_LIB $tile_lib] {
 puts "port_reference: mode $mode, corner $corner"
 
 # Liberty of one corner, all three thresholds, and the tile's view
-set lib_dir [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7 lib NLDM]
-set tag [string toupper $corner]
 suppress_message STA 1212
-set libs {}
-foreach vt {L SL R} {
-  foreach name [list AO_${vt}VT_${tag}_nldm_211120.lib.gz INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \
-                  OA_${vt}VT_${tag}_nldm_211120.lib.gz SEQ_${vt}VT_${tag}_nldm_220123.lib \
-                  SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz] {
-    lappend libs [file join $lib_dir asap7sc7p5t_$name]
-  }
+set libs [read_corner_libraries $corner]
+if {[catch {read_liberty $tile_lib} message]} {
+  stop liberty "$tile_lib: $message"
 }
 lappend libs $tile_lib
-foreach path $libs {
-  if {[catch {read_liberty $path} message]} {
-    stop liberty "$path: $message"
-  }
-}
-puts "port_reference: [llength $libs] Liberty files at $tag"
+puts "port_reference: [llength $libs] Liberty files at [string toupper $corner]"
 
 # Layout
 if {[catch {read_db $layout} message]} {
@@ -112,30 +88,10 @@ if {$spef eq ""} {
     stop parasitics "$spef: $message"
   }
 
-  # A driver without a load, such as the tree's dummy loads, has no net to
-  # annotate.
-  sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
-  set annotation [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $annotation \
-          -> unannotated names partial]} {
-    stop parasitics "unreadable annotation report: [string range $annotation 0 300]"
+  if {[catch {unannotated_drivers} result]} {
+    stop parasitics "$spef: $result"
   }
-  set loaded {}
-  foreach name [split [string trim $names] \n] {
-    set driver [sta::find_pin [string trim $name]]
-    if {$driver eq "NULL" || $driver eq ""} {
-      stop parasitics "unannotated driver '$name' is not in the layout"
-    }
-    set pins [$driver connected_pin_iterator]
-    while {[$pins has_next]} {
-      if {[[$pins next] is_load]} {
-        lappend loaded [string trim $name]
-        break
-      }
-    }
-    $pins finish
-  }
+  lassign $result unannotated partial loaded
   if {[llength $loaded] || $partial > 0} {
     stop parasitics "$spef: [llength $loaded] loaded drivers unannotated, $partial partially [lrange $loaded 0 2]"
   }

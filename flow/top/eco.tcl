@@ -160,6 +160,17 @@ proc late_arrivals {pin_name} {
   return [list [dict get $arrivals slow] [dict get $arrivals fast]]
 }
 
+proc mean_late_arrivals {pins} {
+  set slow 0.0
+  set fast 0.0
+  foreach pin $pins {
+    lassign [late_arrivals $pin] pin_slow pin_fast
+    set slow [expr {$slow + $pin_slow}]
+    set fast [expr {$fast + $pin_fast}]
+  }
+  return [list [expr {$slow / [llength $pins]}] [expr {$fast / [llength $pins]}]]
+}
+
 # With earlier means given, the registers' are taken from them, for a change
 # that reaches only the tiles.
 proc clock_means {{earlier {}}} {
@@ -168,14 +179,8 @@ proc clock_means {{earlier {}}} {
   if {[dict size $earlier]} {
     set means [dict create reg_slow [dict get $earlier reg_slow] reg_fast [dict get $earlier reg_fast]]
   } else {
-    set slow 0.0
-    set fast 0.0
-    foreach pin $registers {
-      lassign [late_arrivals $pin] pin_slow pin_fast
-      set slow [expr {$slow + $pin_slow}]
-      set fast [expr {$fast + $pin_fast}]
-    }
-    set means [dict create reg_slow [expr {$slow / [llength $registers]}] reg_fast [expr {$fast / [llength $registers]}]]
+    lassign [mean_late_arrivals $registers] slow fast
+    set means [dict create reg_slow $slow reg_fast $fast]
   }
   set slow_arrivals {}
   set fast_arrivals {}
@@ -331,14 +336,8 @@ foreach pin $registers {
 }
 proc tap_offsets {means pins} {
   sta::worst_slack_cmd max
-  set slow 0.0
-  set fast 0.0
-  foreach pin $pins {
-    lassign [late_arrivals $pin] pin_slow pin_fast
-    set slow [expr {$slow + $pin_slow}]
-    set fast [expr {$fast + $pin_fast}]
-  }
-  return [list [expr {[dict get $means tile_slow] - $slow / [llength $pins]}] [expr {[dict get $means tile_fast] - $fast / [llength $pins]}]]
+  lassign [mean_late_arrivals $pins] slow fast
+  return [list [expr {[dict get $means tile_slow] - $slow}] [expr {[dict get $means tile_fast] - $fast}]]
 }
 for {set round 0} {$round < 3} {incr round} {
   set offset_slow [dict get $means offset_slow]
