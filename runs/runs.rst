@@ -592,3 +592,36 @@ records named, and in ``runs/signoff.csv``.
      - 1 metal spacing (router)
      - 159,630.7 die, 27,899 cells
      - top-closure-t12
+   * - E13
+     - 9d97dbf + SPEF read
+     - top, second ECO pass on T12's first pass
+     - ECO route, stopped in its third iteration
+     -
+     -
+     - +10.2 (pass's own, SS)
+     -
+     - 795, then 111 (router)
+     - 165 nets rerouted
+     - top-closure-t13
+   * - T13
+     - 85d6e67
+     - top, two ECO passes on T12's route
+     - ECO stage, signed off
+     - +6.7 (sign-off)
+     - 0 (sign-off)
+     - +8.5 (sign-off, SS); +7.6 (FF)
+     - 0
+     - 0 (sign-off); 91 in the ECO's own report
+     - 159,630.7 die, 27,940 cells
+     - top-closure-t13
+   * - T13 tile
+     - 85d6e67
+     - tile ECO with the dont-use list, on the tile rebuilt for T12
+     - ECO stage (4 threads), signed off
+     - +15.9 (sign-off)
+     - 0
+     - +8.1 (sign-off, FF)
+     - 0
+     - 201 in the ECO's own report, 0 of them a kit break
+     - SIGNOFF PASS, 28 passed
+     - tile-eco

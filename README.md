@@ -10,23 +10,24 @@ copies of the hardened tile `nlc_tile`, one per lane and polarization, inside
 the top `nlc_top` with the slicer, the spine, a control ring node and the
 register bank.
 
-![routed top, run T12: sixteen tiles in four columns, two spine bands with their routing, and the strip between the bands along the south edge](runs/top_routed_t12.png)
+![routed top, run T12 (T13 changes only the ECO stage): sixteen tiles in four columns, two spine bands with their routing, and the strip between the bands along the south edge](runs/top_routed_t12.png)
 
 The design is not signed off. The tile passes sign-off (SIGNOFF PASS, R3 at
-416655c, and again in M2, M3 and on this machine's rebuild for T12, 28
-passed). The top has two spine bands, so that every tile's pin edge abuts a
-band (the plan, Floorplan). T12 (ea869a1) fixed each of M3's top misses at
-its cause and was routed, repaired by its ECO stage and signed off with
-every group (`runs/top-closure-t12.rst`). Setup and hold now pass at every
-corner in both modes (setup +17.6 ps and hold +1.0 ps at SS), the clock
-wires stay out of the gaps between tiles, and flat timing keeps the 25 ps
-margin at FF on paths out of the tiles. Still open at the top are 18 pins
-over the slew limit at SS, one router marker (a metal spacing on M3 in
-band 1), the tiles' flops 13.2 ps before the top's registers at SS against
-10 ps, four port registers up to 20.7 ps from the mean at FF, and in flat
-timing hold at SS on the ring and scan inputs (-9.1 ps) and 2 paths into the
-tiles under the 25 ps margin at FF. T12 is not a clean `make signoff`; that
-run comes next.
+416655c, and again in M2, M3, on this machine's rebuild for T12, and in
+T13 with the dont-use list set in its ECO, 28 passed). The top has two
+spine bands, so that every tile's pin edge abuts a band (the plan,
+Floorplan). T12 (ea869a1) fixed each of M3's top misses at its cause. T13
+(85d6e67) ran the ECO stage again on T12's route with both passes
+(`runs/top-closure-t13.rst`): sign-off of the top then fails only on two
+pending rows under which nothing fails any more (removed) and on its
+record, which only a `--record` run renews (setup +6.7 ps at SS against the
+recorded -22.0 ps). Slew, the router marker and drc, lvs, slack, clocks and
+ir all pass, with hold +8.5 ps at SS. The tiles now meet the top's
+registers within 10 ps at SS and FF. Still open are 287 port registers
+more than 20 ps from the mean at SS (worst +29.0 ps, the strip's ring
+registers) and, in flat timing, 2 paths into the tiles under the 25 ps
+margin at FF (T12's figures; T13's flat run was not finished). T12 and T13
+are not a clean `make signoff`; that run comes next.
 
 Release 1.0 is commit d12d267, the commit that M3 built, with the top not
 signed off. Its record is `runs/release-1.0.rst`. The tag `v1.0` was made
@@ -45,7 +46,7 @@ their reasons, in the plan (RTL freeze).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 889 ps at SS, hold at SS and FF, both modes, 27/8 ps uncertainty, 5% OCV | tile: setup +15.9 ps SS (TNS 0), +240.6 ps TT, +280.4 ps FF; hold +26.9 ps SS, +16.0 ps TT, +8.1 ps FF (func and shift). Top: setup +17.6 ps SS (`ring_req_out_ready` into the ring's request output), +113.4 ps TT, +166.0 ps FF, shift +7.03 ns at SS; hold +1.4 ps SS in func and +1.0 ps in shift (ring and scan inputs into the strip), +2.9 ps TT, +6.2 ps FF (M3: setup -22.0 ps and hold -7.6 ps at SS) | tile R3 at 416655c, again in M2, M3 and T12; top T12 (ea869a1, sign-off) |
+| clock | 889 ps at SS, hold at SS and FF, both modes, 27/8 ps uncertainty, 5% OCV | tile: setup +15.9 ps SS (TNS 0), +240.6 ps TT, +280.4 ps FF; hold +26.9 ps SS, +16.0 ps TT, +8.1 ps FF (func and shift). Top: setup +6.7 ps SS (`ring_req_in_valid` into the ring node), +164.3 ps FF, shift +7.01 ns at SS; hold +8.5 ps SS in func and shift, +8.1 ps FF in func, +7.6 ps in shift (T12: setup +17.6 ps, hold +1.0 ps at SS; M3: setup -22.0 ps and hold -7.6 ps at SS) | tile R3 at 416655c, again in M2, M3, T12 and T13; top T13 (85d6e67, sign-off) |
 | throughput | 8 symbols per polarization per cycle | 8 | sign-off bench, both levels, R3 and T11 |
 | latency | constant, at most 22 cycles | 18, constant | sign-off bench, both levels, R3 and T11 |
 | modes | func and shift, full scan, clock gating | tile: 2,218 scan flops in two chains of 1,109, shift simulated through both (R3, M3); top: 5,003 scan flops of its own and 40,491 in all on 32 chains of 1,262 to 1,269 (T12), each entered through a gate with `scan_en` beside its `scan_in` pin, through one tile chain and a gate with `scan_en` onto its port, shift simulated through all 32 (T12); no control output unknown after reset at either level (0 of 15,949 samples at the top, T12) | R3, T12 |
@@ -59,10 +60,10 @@ their reasons, in the plan (RTL freeze).
 | IR drop | 3% per rail (2% top, 1% tile) | tile 0.46% VDD, 0.48% VSS (sign-off, R3 and M3); top 1.59% VDD, 1.29% VSS (sign-off, T12; M3 1.64% and 1.27%); fed at M9 bumps 50 um apart per rail | R3, T12 |
 | power | from the sustained workload | tile 22.03 mW at TT (R3, M3); top 387.3 mW with the sixteen tiles (sign-off, T12; M3 387.6 mW) | R3, T12 |
 | slice placement | registers in bit order, within 2 um, on the routed tile | 34 of 34 groups in order and in place | R3 |
-| clock trees | built from a plan, latency matched across the levels | tile: 218.9 to 272.6 ps at SS (mean 238.6, skew 53.7 ps), 137.9 to 172.2 ps at FF (mean 152.6). Top on sign-off's parasitics (`make clock-report LEVEL=top`, which now judges): tiles' flops 13.2 ps before the top's registers at SS (target 10 ps, missed) and 4.2 ps after at FF (met; M3 -8.1 and +8.7 ps); spread between tiles 15.0 ps at SS and 18.3 ps at FF (target 20 ps, met; M3 22.4 ps at FF); port registers within 20 ps of the mean at SS (worst +14.5 ps) and 4 of 931 over at FF (worst -20.7 ps); sign-off's clock group passes | R3, T12 |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (R3; again in M3, 27 passed, `--record`, 28 with `--release`, and on this machine's rebuild, 28 passed). Top not signed off: T12's sign-off with every group ends SIGNOFF FAIL with 26 passed; failed slack (only on the two pending rows for setup and hold, under which nothing fails any more; removed) and record (setup now +17.6 ps against M3's recorded -22.0 ps); open routing (1 metal spacing marker on M3) and electrical (18 slew pins at SS, 1 at TT); drc passes with no judged marker, as do clocks, lock, lvs, macros, ir, levels, goals, equiv, bench, gatesim, mutants and coverage; `make ir-split` 2.071% (passes). No `--release` run at the top | R3; T12 (ea869a1) |
+| clock trees | built from a plan, latency matched across the levels | tile: 218.9 to 272.6 ps at SS (mean 238.6, skew 53.7 ps), 137.9 to 172.2 ps at FF (mean 152.6). Top on sign-off's parasitics (`make clock-report LEVEL=top`): tiles' flops 7.8 ps before the top's registers at SS and 9.2 ps after at FF (target 10 ps, met; T12 -13.2 and +4.2 ps); spread between tiles 16.4 and 16.3 ps (target 20 ps, met); port registers within 20 ps of the mean at FF (worst +15.2 ps) and 287 of 931 over at SS (worst +29.0 ps, missed; T12 4 over at FF); sign-off's clock group passes | R3, T13 |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (R3; again in M3, 27 passed, `--record`, 28 with `--release`, on this machine's rebuild, 28 passed, and T13's tile, 28 passed). Top not signed off: T13's sign-off with every group ends SIGNOFF FAIL with 27 passed; failed electrical and routing only on their pending rows, under which nothing fails (removed), and record (setup +6.7 ps against M3's recorded -22.0 ps); 0 slew pins, 0 router markers, drc, lvs, slack, clocks, ir, power, equiv, bench, gatesim, mutants and coverage pass (T12: 18 slew pins, 1 marker). No `--release` run at the top | R3; T13 (85d6e67) |
 | flat timing | boundary hold margin 25 ps at FF, both modes | fails: tile-to-spine hold at FF +28.3 ps (met; M3 +2.6 ps), spine-to-tile +23.7 ps (2 endpoints under 25 ps; M3 39), scan into the tiles +33.4 ps, alike in func and shift; flat setup at SS +15.9 ps; flat hold at SS +1.4 ps (func) and +1.0 ps (shift) with the port budgets counted from the top's reference register, as sign-off counts them (-8.7 and -9.1 ps from the mean of all flops before) | T12's sign-off netlists and parasitics, `make flat-timing` at the commit that names the reference register |
-| hand-off | views of both levels, handoff-check at 0 failed or each failure listed | `make handoff-check`: 90 passed, 12 failed, three errors of the top's Liberty view, each in func and shift: hold at the outputs optimistic by 18.2 ps at SS and 10.5 ps at FF, hold at the inputs optimistic by 6.1 ps at SS, `scan_en` setup in shift pessimistic by 17.9 ps at SS and 13.2 ps at FF (doc/integration.rst, Hand-off views) | M3 (make handoff on its databases) |
+| hand-off | views of both levels, handoff-check at 0 failed or each failure listed | `make handoff-check` on T12's databases: 288 passed, 0 failed at both levels, no optimistic error; listed pessimistic: `scan_en` setup in shift 13.6 ps (SS) and 12.7 ps (FF), and the top's func `scan_in` checks, which the views carry and sign-off does not time (doc/integration.rst, Hand-off views); M3's views had 12 failed | T12's databases at 38ff5b8 |
 
 Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
 
