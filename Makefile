@@ -74,6 +74,12 @@ tile-eco:
 	$(TILE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
 	test -f $(TILE_ECO_RESULTS)/6_final.gds
 
+# One or more of the flow's own do- targets, which run a stage without
+# reading any file's date (make signoff's stages): TILE_DO="do-floorplan"
+.PHONY: tile-do
+tile-do:
+	$(TILE_FLOW) $(TILE_DO)
+
 tile-elapsed:
 	$(TILE_FLOW) elapsed
 

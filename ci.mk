@@ -11,16 +11,26 @@ SS_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_
                  $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
 SIGNOFF_SUMMARY = grep -E '^(PASS|FAIL|SIGNOFF)|fail ' $(CI_OUT)/$(1).log
 
-.PHONY: ci-own ci ci-verify ci-flow ci-model ci-bench ci-mutants ci-tile-place ci-tile-checks ci-checks-bad ci-early
+.PHONY: ci-own ci ci-verify ci-flow ci-model ci-bench ci-mutants ci-tile-place ci-tile-checks ci-checks-bad ci-early ci-stages
 
 ci:
 	mkdir -p $(CI_OUT)
 	$(MAKE) --no-print-directory -j2 ci-verify ci-flow
-	@echo "CI: model, bench, mutants, coverage, tile placement gate, floorplan and scan targets, scan shift, reset, Vt, early sign-off of both levels"
-	@echo "ci: 12 passed, 0 failed"
+	@echo "CI: model, bench, mutants, coverage, tile placement gate, floorplan and scan targets, scan shift, reset, Vt, early sign-off of both levels, make signoff's stage keeping"
+	@echo "ci: 13 passed, 0 failed"
 
 # Verification
-ci-verify: ci-model ci-bench ci-mutants
+ci-verify: ci-model ci-bench ci-mutants ci-stages
+
+# make signoff's stages kept and built by content (scripts/stage.py); the
+# test must fail on a stage that never reads its inputs
+ci-stages:
+	mkdir -p $(CI_OUT)
+	python3 scripts/stage_test.py --work $(CI_OUT)/stages > $(CI_OUT)/stages.log 2>&1 || { cat $(CI_OUT)/stages.log; exit 1; }
+	tail -1 $(CI_OUT)/stages.log
+	! python3 scripts/stage_test.py --work $(CI_OUT)/stages_bad --bad > $(CI_OUT)/stages_bad.log 2>&1
+	grep -q '^FAIL stage_test/new_content_builds_all' $(CI_OUT)/stages_bad.log
+	@echo "stage test: fails on a stage that never reads its inputs, as it must"
 
 ci-model:
 	mkdir -p $(CI_OUT)

@@ -28,16 +28,23 @@ SIGNOFF_LOGS := $(ROOT)/build/signoff_logs
 TILE_ECO_DB := $(ROOT)/build/nlc_tile/results/asap7/nlc_tile/eco/6_final.odb
 TOP_FINAL_DB := $(ROOT)/build/nlc_top/results/asap7/nlc_top/eco/6_final.odb
 
-# One step: its log, and a line in the summary. A sign-off run passes only
-# on SIGNOFF PASS; OPEN and PARTIAL exit 0 but are listed as misses. A step
-# never stops make, so the steps after it run and report for themselves.
-# A step that builds judges nothing, so its line says BUILT; a check's line
-# names what it judged.
-signoff_step = { $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1 && echo "PASS $(1): $(3)" || echo "FAIL $(1) (build/signoff_logs/$(1).log)"; } | tee -a $(SIGNOFF_LOGS)/summary.txt
-signoff_build = { $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1 && echo "BUILT $(1)" || echo "FAIL $(1) (build/signoff_logs/$(1).log)"; } | tee -a $(SIGNOFF_LOGS)/summary.txt
-signoff_verdict = { signoff run $(2) -j $(3) $(SIGNOFF_ARGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
-  verdict="$$(tail -1 $(SIGNOFF_LOGS)/$(1).log)"; \
-  case "$$verdict" in "SIGNOFF PASS"*) echo "PASS $(1): $$verdict";; *) echo "FAIL $(1): $$verdict";; esac; } | tee -a $(SIGNOFF_LOGS)/summary.txt
+# Every step is a row of stages (scripts/stage.py): synthesis, floorplan,
+# placement, clock tree, global route, detailed route and final report at
+# each level, each ECO pass, the views, each sign-off run and each own check.
+# A stage is kept when its stamp under build/stages holds the same key: its
+# command, its thread count, the tool versions, the content of its input
+# files and the build tokens of the stages it follows. Otherwise it is built,
+# and the stages after it are built too. File dates are never read, so a
+# fresh clone with the build folder back keeps every finished stage; a stage
+# stopped midway left no stamp and is built again. Each stage writes its
+# line, with its wall time and whether it was built or kept, to the summary.
+# A sign-off run passes only on SIGNOFF PASS; OPEN and PARTIAL are misses. A
+# failing stage stops its own row (the rest fail at once as not built) but
+# never make, so the other rows still run and report for themselves.
+STAGE_DIR ?= $(ROOT)/build/stages
+export STAGE_DIR
+STAGE = python3 $(ROOT)/scripts/stage.py run
+stage_log = --log $(SIGNOFF_LOGS)/$(1).log
 comma := ,
 
 # SIGNOFF_ARGS adds options to both levels' sign-off runs: --record renews
@@ -46,63 +53,144 @@ SIGNOFF_ARGS ?=
 # each step's own make runs its targets one at a time
 STEP_MAKE = $(MAKE) -j1 --no-print-directory
 
+# Inputs of each stage, by content. Where it is unclear whether a stage reads
+# a file, the file counts. The Makefile and top.mk hold the stages' recipes.
+TILE_SYNTH_IN := rtl/nlc_pkg.sv rtl/common rtl/tile constraints/nlc_tile.sdc flow/tile/config.mk Makefile
+TILE_FLOW_IN := $(TILE_SYNTH_IN) flow/tile $(addprefix flow/common/,scan_swap.tcl scan_stitch.tcl \
+  region_members.tcl release_regions.tcl post_cts.tcl hold_paths.tcl)
+TILE_ECO_IN := flow/tile/config.mk Makefile constraints/nlc_tile.sdc \
+  $(addprefix flow/common/,eco_repair.tcl eco_steps.tcl eco_route.tcl hold_paths.tcl)
+TILE_VIEWS_IN := flow/top/top.mk flow/top/tile_views.tcl constraints flow/common/clock_levels.tcl \
+  $(addprefix scripts/,handoff_views.tcl handoff_sdc.tcl clock_session.tcl clock_report.tcl)
+TOP_SYNTH_IN := rtl/nlc_pkg.sv rtl/common rtl/top constraints/nlc_top.sdc flow/top/config.mk flow/top/top.mk
+TOP_FLOW_IN := $(TOP_SYNTH_IN) $(addprefix flow/top/,band.tcl floorplan.tcl geometry.tcl global_route.tcl \
+  macros.tcl pdn.tcl pins.tcl post_pdn.tcl pre_cts.tcl refine.tcl regions.tcl resize.tcl scan_stitch.tcl \
+  tile_clocks.tcl tile_limits.tcl final_report.tcl) \
+  $(addprefix flow/common/,scan_swap.tcl clock_levels.tcl post_cts.tcl hold_paths.tcl)
+TOP_ECO_IN := flow/top/config.mk flow/top/top.mk flow/top/final_report.tcl constraints/nlc_top.sdc \
+  $(addprefix flow/common/,eco_steps.tcl eco_route.tcl clock_levels.tcl hold_paths.tcl)
+SIGNOFF_IN := designs rtl constraints tb tests model runs/signoff.csv signoff/pending
+CHECKS_IN := checks.mk signoff.mk scripts flow/common/clock_levels.tcl constraints
+
+TILE_BASE := build/nlc_tile/results/asap7/nlc_tile/base
+TOP_BASE := build/nlc_top/results/asap7/nlc_top/base
+TOP_ECO_DIR := build/nlc_top/results/asap7/nlc_top
+TILE_VIEW_FILES := $(addprefix build/nlc_tile/views/,nlc_tile.lef nlc_tile_ss.lib nlc_tile_tt.lib nlc_tile_ff.lib \
+  nlc_tile_clock_slow.rpt nlc_tile_clock_fast.rpt)
+
+# tile_stage and top_stage(stage, do-targets, outputs under base, stages before)
+tile_stage = -$(STAGE) tile_$(1) $(call stage_log,tile_$(1)) --after $(4) --key threads=$(TILE_FLOW_THREADS) \
+  --inputs $(if $(filter synth,$(1)),$(TILE_SYNTH_IN),$(TILE_FLOW_IN)) --outputs $(addprefix $(TILE_BASE)/,$(3)) \
+  -- $(STEP_MAKE) NUM_CORES=$(TILE_FLOW_THREADS) tile-do TILE_DO="$(2)"
+top_stage = -$(STAGE) top_$(1) $(call stage_log,top_$(1)) --after $(4) --key threads=$(TOP_FLOW_THREADS) \
+  --inputs $(if $(filter synth,$(1)),$(TOP_SYNTH_IN),$(TOP_FLOW_IN)) --outputs $(addprefix $(TOP_BASE)/,$(3)) \
+  -- $(STEP_MAKE) TOP_THREADS=$(TOP_FLOW_THREADS) top-do TOP_DO="$(2)"
+
+# The flow's stages of a level, synthesis first after the stages named
+define flow_stages
+$(call $(1)_stage,synth,do-yosys-canonicalize do-yosys do-1_synth,1_synth.odb 1_2_yosys.v,$(2))
+$(call $(1)_stage,floorplan,do-floorplan,2_floorplan.odb,$(1)_synth)
+$(call $(1)_stage,place,do-place,3_place.odb,$(1)_floorplan)
+$(call $(1)_stage,cts,do-cts,4_cts.odb,$(1)_place)
+$(call $(1)_stage,grt,do-grt,5_1_grt.odb,$(1)_cts)
+$(call $(1)_stage,route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,5_route.odb,$(1)_grt)
+$(call $(1)_stage,final,do-finish do-gds,6_final.odb 6_final.gds,$(1)_route)
+endef
+
 SIGNOFF_STEPS := so-tile-flow so-tile-eco so-tile-views so-tile-signoff so-tile-checks so-tile-floorplan \
   so-tile-clock so-top-flow so-top-eco so-top-power so-top-signoff so-top-checks so-ir-split so-top-clock so-flat-timing
 
-.PHONY: signoff signoff-steps clock-report $(SIGNOFF_STEPS)
+.PHONY: signoff signoff-steps signoff-dry clock-report $(SIGNOFF_STEPS)
 
+SIGNOFF_INVOCATION := $(shell date -u +%Y%m%dT%H%M%SZ)
 signoff:
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) -j4 --no-print-directory signoff-steps
-	@echo "make signoff:"
+	STAGE_SUMMARY=$(SIGNOFF_LOGS)/summary.txt STAGE_INVOCATION=$(SIGNOFF_INVOCATION) \
+	  $(MAKE) -j4 --no-print-directory signoff-steps
+	@echo "make signoff ($(SIGNOFF_INVOCATION)):"
 	@cat $(SIGNOFF_LOGS)/summary.txt
 	@! grep -q '^FAIL' $(SIGNOFF_LOGS)/summary.txt
+
+# Which stages a make signoff would keep, and which it would build: a stage
+# is STALE when it or a stage before it changed. Nothing runs.
+signoff-dry:
+	rm -rf $(STAGE_DIR)/dry
+	STAGE_DRY_RUN=1 STAGE_INVOCATION=dry-$(SIGNOFF_INVOCATION) $(MAKE) -j1 --no-print-directory signoff-steps
+	rm -rf $(STAGE_DIR)/dry
 
 signoff-steps: $(SIGNOFF_STEPS)
 
 # Tile: built to GDS, repaired by its ECO stage, its views written
 so-tile-flow:
-	$(call signoff_build,tile_flow,$(STEP_MAKE) NUM_CORES=$(TILE_FLOW_THREADS) tile-floorplan tile-final)
+	$(call flow_stages,tile,)
 so-tile-eco: so-tile-flow
-	$(call signoff_build,tile_eco,$(STEP_MAKE) NUM_CORES=$(TILE_ECO_THREADS) tile-eco)
+	-$(STAGE) tile_eco $(call stage_log,tile_eco) --after tile_final --key threads=$(TILE_ECO_THREADS) --inputs $(TILE_ECO_IN) \
+	  --outputs $(TILE_ECO_DB) $(TILE_ECO_DB:.odb=.gds) -- $(STEP_MAKE) NUM_CORES=$(TILE_ECO_THREADS) tile-eco
 so-tile-views: so-tile-eco
-	$(call signoff_build,tile_views,$(STEP_MAKE) TOP_THREADS=4 tile-views)
+	-$(STAGE) tile_views $(call stage_log,tile_views) --after tile_eco --key threads=4 --inputs $(TILE_VIEWS_IN) \
+	  --clean build/nlc_tile/views --outputs $(TILE_VIEW_FILES) -- $(STEP_MAKE) TOP_THREADS=4 tile-views
 
 # Tile: judged while the top is built
 so-tile-signoff: so-tile-views
-	$(call signoff_verdict,tile_signoff,signoff/nlc_tile.toml,$(TILE_SIGNOFF_JOBS))
+	-$(STAGE) tile_signoff $(call stage_log,tile_signoff) --kind signoff --after tile_eco tile_views \
+	  --inputs $(SIGNOFF_IN) signoff/nlc_tile.toml signoff/nlc_tile.limits.toml --outputs build/signoff/nlc_tile \
+	  -- signoff run signoff/nlc_tile.toml -j $(TILE_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 so-tile-checks: so-tile-views
-	$(call signoff_step,tile_checks,$(STEP_MAKE) checks check-slices LEVEL=tile CHECK_TILE_DB=$(TILE_ECO_DB),scan shift through both chains$(comma) reset$(comma) SLVT share$(comma) slice placement)
+	-$(STAGE) tile_checks $(call stage_log,tile_checks) --kind check --after tile_eco tile_views --inputs $(CHECKS_IN) \
+	  --describe "scan shift through both chains, reset, SLVT share, slice placement" \
+	  -- $(STEP_MAKE) checks check-slices LEVEL=tile CHECK_TILE_DB=$(TILE_ECO_DB)
 so-tile-floorplan: so-tile-flow
-	$(call signoff_step,tile_floorplan,$(STEP_MAKE) check-floorplan LEVEL=tile CHECK_STAGE=3_place,floorplan and scan targets on the placed tile)
+	-$(STAGE) tile_floorplan_check $(call stage_log,tile_floorplan) --kind check --after tile_place --inputs $(CHECKS_IN) \
+	  --describe "floorplan and scan targets on the placed tile" \
+	  -- $(STEP_MAKE) check-floorplan LEVEL=tile CHECK_STAGE=3_place
 # The tile's clock report holds figures only, so its line reports and never
 # passes. It still fails when the report can't be written.
 so-tile-clock: so-tile-signoff
-	{ $(STEP_MAKE) clock-report LEVEL=tile > $(SIGNOFF_LOGS)/tile_clock.log 2>&1 \
-	  && echo "REPORT tile_clock: insertion and skew by branch at SS and FF, judged nothing" \
-	  || echo "FAIL tile_clock (build/signoff_logs/tile_clock.log)"; } | tee -a $(SIGNOFF_LOGS)/summary.txt
+	-$(STAGE) tile_clock $(call stage_log,tile_clock) --kind report --after tile_signoff --inputs $(CHECKS_IN) \
+	  --describe "insertion and skew by branch at SS and FF, judged nothing" \
+	  -- $(STEP_MAKE) clock-report LEVEL=tile
 
 # Top: built on the tile's views, then judged; its power counts each tile
 # with the tile's own sign-off run
 so-top-flow: so-tile-views
-	$(call signoff_build,top_flow,$(STEP_MAKE) TOP_THREADS=$(TOP_FLOW_THREADS) top-floorplan top-final)
+	$(call flow_stages,top,tile_eco tile_views)
 so-top-eco: so-top-flow
-	$(call signoff_build,top_eco,$(STEP_MAKE) TOP_THREADS=$(TOP_FLOW_THREADS) top-eco)
+	-$(STAGE) top_eco_first $(call stage_log,top_eco_first) --after top_final --key threads=$(TOP_FLOW_THREADS) \
+	  --inputs $(TOP_ECO_IN) flow/top/eco.tcl --outputs $(TOP_ECO_DIR)/eco_first/6_1_fill.odb \
+	  -- $(STEP_MAKE) TOP_THREADS=$(TOP_FLOW_THREADS) top-eco-first
+	-$(STAGE) top_eco_first_report $(call stage_log,top_eco_first_report) --after top_eco_first --key threads=$(TOP_FLOW_THREADS) \
+	  --inputs $(TOP_ECO_IN) --outputs $(TOP_ECO_DIR)/eco_first/6_final.spef \
+	  -- $(STEP_MAKE) TOP_THREADS=$(TOP_FLOW_THREADS) top-eco-first-report
+	-$(STAGE) top_eco_second $(call stage_log,top_eco_second) --after top_eco_first_report --key threads=$(TOP_FLOW_THREADS) \
+	  --inputs $(TOP_ECO_IN) flow/top/eco_pass.tcl --outputs $(TOP_ECO_DIR)/eco/6_1_fill.odb \
+	  -- $(STEP_MAKE) TOP_THREADS=$(TOP_FLOW_THREADS) top-eco-second
+	-$(STAGE) top_eco_final $(call stage_log,top_eco_final) --after top_eco_second --key threads=$(TOP_FLOW_THREADS) \
+	  --inputs $(TOP_ECO_IN) --outputs $(TOP_FINAL_DB) $(TOP_FINAL_DB:.odb=.gds) \
+	  -- $(STEP_MAKE) TOP_THREADS=$(TOP_FLOW_THREADS) top-eco-final
 so-top-power: so-top-flow
-	$(call signoff_build,top_power_sources,$(STEP_MAKE) top-power-sources)
+	-$(STAGE) top_power_sources $(call stage_log,top_power_sources) --after top_floorplan \
+	  --inputs flow/top/top.mk flow/top/power_sources.tcl --outputs signoff/nlc_top_power.toml \
+	  -- $(STEP_MAKE) top-power-sources
 so-top-signoff: so-top-eco so-top-power so-tile-signoff
-	$(call signoff_verdict,top_signoff,signoff/nlc_top.toml,$(TOP_SIGNOFF_JOBS))
+	-$(STAGE) top_signoff $(call stage_log,top_signoff) --kind signoff --after top_eco_final top_power_sources tile_signoff \
+	  --inputs $(SIGNOFF_IN) signoff --outputs build/signoff/nlc_top \
+	  -- signoff run signoff/nlc_top.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 so-top-checks: so-top-eco
-	$(call signoff_step,top_checks,$(STEP_MAKE) checks check-floorplan check-clock-gaps-bad LEVEL=top CHECK_TOP_DB=$(TOP_FINAL_DB) CHECK_TILE_DB=$(TILE_ECO_DB),scan shift through the 32 chains$(comma) reset$(comma) SLVT share$(comma) floorplan$(comma) pins and clock wires in the gaps)
+	-$(STAGE) top_checks $(call stage_log,top_checks) --kind check --after top_eco_final tile_eco tile_views --inputs $(CHECKS_IN) \
+	  --describe "scan shift through the 32 chains, reset, SLVT share, floorplan, pins and clock wires in the gaps" \
+	  -- $(STEP_MAKE) checks check-floorplan check-clock-gaps-bad LEVEL=top CHECK_TOP_DB=$(TOP_FINAL_DB) CHECK_TILE_DB=$(TILE_ECO_DB)
 so-ir-split: so-top-signoff so-tile-signoff
-	$(call signoff_step,ir_split,$(STEP_MAKE) ir-split ir-split-bad,IR drop of tile and top within the split)
+	-$(STAGE) ir_split $(call stage_log,ir_split) --kind check --after top_signoff tile_signoff --inputs $(CHECKS_IN) \
+	  --describe "IR drop of tile and top within the split" -- $(STEP_MAKE) ir-split ir-split-bad
 so-top-clock: so-top-signoff
-	{ $(STEP_MAKE) clock-report clock-report-bad LEVEL=top > $(SIGNOFF_LOGS)/top_clock.log 2>&1 \
-	  && echo "PASS top_clock: tiles vs registers, tile spread, port registers at SS and FF" \
-	  || echo "FAIL top_clock (build/signoff_logs/top_clock.log)"; } | tee -a $(SIGNOFF_LOGS)/summary.txt
+	-$(STAGE) top_clock $(call stage_log,top_clock) --kind check --after top_signoff tile_views --inputs $(CHECKS_IN) \
+	  --describe "tiles vs registers, tile spread, port registers at SS and FF" \
+	  -- $(STEP_MAKE) clock-report clock-report-bad LEVEL=top
 so-flat-timing: so-top-signoff
-	$(call signoff_step,flat_timing,$(STEP_MAKE) flat-timing FLAT_TILE_DB=$(TILE_ECO_DB) FLAT_TOP_DB=$(TOP_FINAL_DB),flat timing in func$(comma) shift and scan_free at SS and FF with the boundary hold margin at FF)
+	-$(STAGE) flat_timing $(call stage_log,flat_timing) --kind check --after top_signoff tile_signoff --inputs $(CHECKS_IN) flat.mk \
+	  --describe "flat timing in func, shift and scan_free at SS and FF with the boundary hold margin at FF" \
+	  -- $(STEP_MAKE) flat-timing FLAT_TILE_DB=$(TILE_ECO_DB) FLAT_TOP_DB=$(TOP_FINAL_DB)
 
 # Clock insertion and skew by branch, at SS and FF, one corner a session,
 # with sign-off's extracted parasitics where they exist

@@ -53,19 +53,42 @@ TOP_ECO_VARIANT ?= eco
 TOP_ECO_FIRST ?= $(TOP_ECO_VARIANT)_first
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/nlc_top/$(TOP_ECO_VARIANT)
 TOP_ECO_FIRST_RESULTS = $(TOP_BUILD)/results/asap7/nlc_top/$(TOP_ECO_FIRST)
-.PHONY: top-eco
+.PHONY: top-eco top-eco-first top-eco-first-report top-eco-second top-eco-final
 top-eco: top-views-present
-	rm -f $(addprefix $(TOP_ECO_FIRST_RESULTS)/,6_1_fill.odb 6_final.odb 6_final.spef) $(addprefix $(TOP_ECO_RESULTS)/,6_1_fill.odb 6_final.odb)
+	$(MAKE) --no-print-directory top-eco-first
+	$(MAKE) --no-print-directory top-eco-first-report
+	$(MAKE) --no-print-directory top-eco-second
+	$(MAKE) --no-print-directory top-eco-final
+
+# Each pass and each final report is a stage of its own for make signoff,
+# which keeps a stage whose inputs are unchanged.
+top-eco-first: top-views-present
+	rm -f $(addprefix $(TOP_ECO_FIRST_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.spef)
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_FIRST) ECO_SOURCE=../$(TOP_ECO_SOURCE) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	test -f $(TOP_ECO_FIRST_RESULTS)/6_1_fill.odb
+
+top-eco-first-report: top-views-present
+	rm -f $(addprefix $(TOP_ECO_FIRST_RESULTS)/,6_final.odb 6_final.sdc 6_final.spef)
 	cp $(TOP_ECO_FIRST_RESULTS)/6_1_fill.sdc $(TOP_ECO_FIRST_RESULTS)/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_FIRST) do-6_report
 	test -f $(TOP_ECO_FIRST_RESULTS)/6_final.spef
+
+top-eco-second: top-views-present
+	rm -f $(addprefix $(TOP_ECO_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.sdc 6_final.gds)
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) ECO_SOURCE=../$(TOP_ECO_FIRST) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_pass.tcl RUN_LOG_NAME_STEM=6_eco_pass
 	test -f $(TOP_ECO_RESULTS)/6_1_fill.odb
+
+top-eco-final: top-views-present
+	rm -f $(addprefix $(TOP_ECO_RESULTS)/,6_final.odb 6_final.sdc 6_final.gds)
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds
 	test -f $(TOP_ECO_RESULTS)/6_final.gds
+
+# One or more of the flow's own do- targets, which run a stage without
+# reading any file's date (make signoff's stages): TOP_DO="do-floorplan"
+.PHONY: top-do
+top-do: top-views-present
+	$(TOP_ORFS) $(TOP_DO)
 
 # Sign-off's supply sources at the bumps, from the top's power grid
 .PHONY: top-power-sources
