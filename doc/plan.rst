@@ -553,3 +553,27 @@ chains exist only after scan insertion. The fix therefore belongs to the scan
 stitch and not to the RTL. It is the AND with ``scan_en`` beside each
 ``scan_out`` port (Clocks, modes and scan), which holds the ports constant in
 ``func`` and leaves them timed only in ``shift``.
+
+Build and sign-off run
+----------------------
+
+``make signoff`` builds both levels from the RTL to GDS, ECO included, and
+judges them: sign-off of each level, the own checks, the clock report and
+flat timing. With two top ECO passes it takes about nine hours on the
+machine's 15 cores, more than one working session, so it is made of stages
+that a later invocation keeps. A stage is one step of the flow (synthesis,
+floorplan, placement, clock tree, global route, detailed route and final
+report at each level), one top ECO pass or its final report, the tile's ECO,
+the views, one sign-off run or one own check. Its key is a hash of its
+command, its thread count, the tool versions (OpenROAD, Yosys, KLayout,
+signoff, Verilator, Icarus, Python and the content of the flow's scripts and
+kit), the content of every file it reads and the build tokens of the stages
+it follows. A stage is kept when its stamp holds the same key and its
+outputs exist; otherwise it is built, gets a new token, and every stage
+after it is built too. A file's date is never read, so a fresh clone with
+the build folder back keeps every finished stage, and a stage stopped
+midway has no stamp and is built again. Where it is unclear whether a stage
+reads a file, the file counts as its input: the tile's flow stages read all
+of the tile's RTL and flow scripts, so a change there rebuilds the tile and
+with it the whole top, and a change to a script that both ECO stages read
+does the same. ``make signoff-dry`` shows which stages a run would keep.

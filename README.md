@@ -91,7 +91,8 @@ read_slang, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make. Only
 | `make check-floorplan LEVEL=tile` (or `top`), `make check-clock-gaps-bad`, `make ir-split` | floorplan and scan targets of a level's database, at the top also that no clock net has wire in a gap between tiles (the bad target adds such a wire and must fail); the IR split between the levels from both sign-off reports |
 | `make handoff` | GDS, LEF, SS/TT/FF Liberty (a late and an early view per corner), netlist, SPEF of each corner and SDC of each mode of both levels in `build/handoff` |
 | `make handoff-check`, `make handoff-check-bad` | each view as chip integration reads it (LEF pins against the netlist, Liberty with the netlist, the top's port timing in a wrapper against sign-off's, by port and group, with no optimistic error allowed); the checks must fail on broken views |
-| `make signoff` | rebuilds both levels from a clean checkout to GDS, ECO included, and runs `signoff run` on each, the own checks and flat timing, four steps at a time (about 7 h on 15 cores in M2, outside CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` from that run |
+| `make signoff` | rebuilds both levels to GDS, ECO included, and runs `signoff run` on each, the own checks and flat timing, four rows of stages at a time (about 9 h on 15 cores with two top ECO passes, so it spans two sessions, outside CI). Each stage (synthesis, floorplan, placement, clock tree, global route, detailed route and final report at each level, each top ECO pass and its report, the views, each sign-off run and own check) is kept when its inputs' content, thread count, tool versions and the stages before it are unchanged (`scripts/stage.py`, stamps in `build/stages`), so a stopped run resumes in a fresh clone with the build folder back; the summary gives each stage's wall time and whether it was built or kept. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` from that run |
+| `make signoff-dry` | names each stage of `make signoff` KEEP or STALE, and why, without running any |
 | `signoff run signoff/nlc_top.toml` | sign-off of the top; `signoff/nlc_tile.toml` for the tile |
 
 `build/` holds every result and is not kept in the repository.
