@@ -26,13 +26,17 @@ set_timing_derate -late 1.05 -net_delay
 
 # Flat timing asks 25 ps of hold at FF on the paths between the levels, and
 # the flow's repair keeps 10 ps on every path. Paths into the tiles get the
-# rest as hold uncertainty on the tiles' clock pins, 23 ps over the clock's 8,
-# since 15 ps left them 6.7 ps short in flat timing (M3). Paths out of the
+# rest as hold uncertainty on the tiles' clock pins, 19 ps over the clock's 8:
+# 15 ps and 4 ps for the reroute after repair. The tile's views now count
+# their checks with the tile's own derates. Before, their hold checks missed
+# about 10 ps of the tile's variation, and 15 ps over the clock's
+# left the paths 6.7 ps short in flat timing (M3), 23 ps left them 1.3 ps
+# short (T12) and at 25.0 ps (T13). Paths out of the
 # tiles end at the top's registers, which also take scan hops, so their
 # margin is an early derate of the tiles' arcs instead: 0.82 takes 25 ps
 # off the fastest clock-to-output at FF (195 ps) and 42 ps at SS.
 if {$sdc_mode eq "flow"} {
-  set_clock_uncertainty -hold 31 [get_pins u_tile_*/clk]
+  set_clock_uncertainty -hold 27 [get_pins u_tile_*/clk]
   set_timing_derate -early -cell_delay 0.82 [get_cells u_tile_*]
 }
 

@@ -117,7 +117,14 @@ TOP_TILE_BUILD := $(CURDIR)/build/nlc_tile
 TILE_ODB ?= $(firstword $(wildcard $(TOP_TILE_BUILD)/results/asap7/nlc_tile/eco/6_final.odb))
 TILE_VIEWS_OUT ?= $(TOP_TILE_BUILD)/views
 TILE_SDC ?= $(basename $(TILE_ODB)).sdc
-TILE_VIEW_RUN = TILE_ODB=$(abspath $(TILE_ODB)) TILE_SDC=$(abspath $(TILE_SDC)) \
+# A routed tile's views are written as the hand-off's are, with setup and
+# hold checks counted again with the tile's derates: write_timing_model sets
+# them aside, so its hold check at in_soft[12] read 85.2 ps at FF where the
+# derated count reads 95.8 ps (T13's tile), and the top's repair left the
+# paths into the tiles about 10 ps short of what flat timing finds. A
+# placed tile (CI's early views) has no parasitics to count them on.
+TILE_VIEW_HANDOFF = $(if $(wildcard $(abspath $(basename $(TILE_ODB))).spef),1,0)
+TILE_VIEW_RUN = TILE_ODB=$(abspath $(TILE_ODB)) TILE_SDC=$(abspath $(TILE_SDC)) VIEW_HANDOFF=$(TILE_VIEW_HANDOFF) \
   VIEWS_DIR=$(abspath $(TILE_VIEWS_OUT)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   openroad -no_init -exit -threads $(TOP_THREADS) $(CURDIR)/flow/top/tile_views.tcl
 
