@@ -187,16 +187,8 @@ if {$block_count < 2 || [llength $blocks] != $block_count} {
 # and held against the mean of the top's registers taken the same way, by
 # mean_clock_arrival, the procedure that sign-off's port budgets use.
 set limit [dict get $targets ports]
-set inputs [lmap port [all_inputs -no_clocks] {
-  if {[string match scan_* [get_full_name $port]]} continue
-  set port
-}]
-set outputs [lmap port [all_outputs] {
-  if {[string match scan_* [get_full_name $port]]} continue
-  set port
-}]
 set port_registers [dict create]
-foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+foreach pin [port_register_pins] {
   set name [get_full_name [$pin instance]]
   if {[dict exists $register_pins $name]} {
     dict set port_registers $name [dict get $register_pins $name]

@@ -40,3 +40,18 @@ proc clock_tap_of {iterm} {
   }
   return ""
 }
+
+# Pins of the registers next to the ports: the endpoints of the inputs and
+# the startpoints of the outputs. The scan ports carry data only in shift,
+# at the 10 ns period, and are left out.
+proc port_register_pins {} {
+  set inputs [lmap port [all_inputs -no_clocks] {
+    if {[string match scan_* [get_full_name $port]]} continue
+    set port
+  }]
+  set outputs [lmap port [all_outputs] {
+    if {[string match scan_* [get_full_name $port]]} continue
+    set port
+  }]
+  return [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]]
+}

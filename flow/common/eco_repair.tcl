@@ -109,8 +109,9 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Nets to reroute, routed again, then fill
-eco_reroute [eco_touched_nets $block $before] $::env(REPORTS_DIR)/congestion_eco.rpt \
+# Nets to reroute, and nets whose stored route is cut on their own pin,
+# routed again, then fill
+eco_reroute [dict merge [eco_touched_nets $block $before] [eco_pin_break_nets $block]] $::env(REPORTS_DIR)/congestion_eco.rpt \
   $::env(REPORTS_DIR)/eco_route_drc.rpt [file join $::env(LOG_DIR) 6_eco.log]
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

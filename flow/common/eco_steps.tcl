@@ -195,3 +195,133 @@ proc eco_clear_supply_markers {block report} {
   }
   return $moved
 }
+
+# Signal nets whose stored route is cut on one of the net's own pins
+#
+# The detailed router writes a wire that it clipped at a worker's edge as two
+# paths, one of them ending with zero extension exactly on the gcell line. Read
+# back by a later detailed route, that end is a truncated wire end. When a
+# worker of the later route has that gcell line as its edge, it takes the end
+# for the pin's connection point, looks for the pin's access points inside
+# its own route box, finds none when they all lie across the line, and stops
+# with DRT-1231 (T13's second top ECO pass: slice_soft_q[110]/D, cut at
+# x = 168.720 um, 21 nm short of its access point; the tile's ECO:
+# valid_q[9]/SI, cut at x = 53.010 um). A worker without markers near it
+# skips the check, so the same cut can pass one route and stop the next.
+# Such a net's wires are destroyed before the route, so that it is routed
+# again on its guides, as the retry after DRT-1231 does, without the retry's
+# second full detailed route. On T13's top databases the search names only
+# the net that stopped the route, and on the tile's routed base the pin that
+# stopped the tile's ECO and three more on the same kind of edge.
+proc eco_pin_break_nets {block} {
+  set grid [$block getGCellGrid]
+  set grid_x [dict create]
+  set grid_y [dict create]
+  foreach x [$grid getGridX] { dict set grid_x $x 1 }
+  foreach y [$grid getGridY] { dict set grid_y $y 1 }
+  set nets [dict create]
+  set decoder [odb::dbWireDecoder]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    # Zero-extension path ends on a gcell line, at either end of a path
+    set ends {}
+    set layer ""
+    set previous ""
+    set first_cut ""
+    $decoder begin $wire
+    while {1} {
+      set op [$decoder next]
+      if {$op == $::odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION || $op == $::odb::dbWireDecoder_SHORT} {
+        set layer [[$decoder getLayer] getName]
+        set previous ""
+        set first_cut ""
+      } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+        if {$op == $::odb::dbWireDecoder_POINT_EXT} {
+          lassign [$decoder getPoint_ext] x y ext
+        } else {
+          lassign [$decoder getPoint] x y
+          set ext ""
+        }
+        if {$previous eq ""} {
+          set first_cut [expr {$ext eq "0" ? [list $x $y] : ""}]
+        } else {
+          lassign $previous px py
+          foreach {cx cy} [concat $first_cut [expr {$ext eq "0" ? [list $x $y] : ""}]] {
+            if {($py == $y && [dict exists $grid_x $cx]) || ($px == $x && [dict exists $grid_y $cy])} {
+              lappend ends [list $layer $cx $cy]
+            }
+          }
+          set first_cut ""
+        }
+        set previous [list $x $y]
+      } elseif {$op == $::odb::dbWireDecoder_TECH_VIA || $op == $::odb::dbWireDecoder_VIA} {
+        set layer [[$decoder getLayer] getName]
+        set first_cut ""
+      }
+    }
+    if {![llength $ends]} {
+      continue
+    }
+    # Such an end on a pin shape of the net, on the same layer
+    foreach end $ends {
+      lassign $end end_layer x y
+      foreach iterm [$net getITerms] {
+        if {[eco_pin_shape_at $iterm $end_layer $x $y]} {
+          dict set nets [$net getName] $net
+          utl::report [format "ECO: %s is cut on %s/%s at (%.3f, %.3f) um on %s; its wires are routed again" \
+            [$net getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+            [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}] $end_layer]
+          break
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Whether a pin shape of an instance's terminal on a layer holds a point
+proc eco_pin_shape_at {iterm layer_name x y} {
+  set box [$iterm getBBox]
+  if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+    return 0
+  }
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  lassign [$inst getLocation] origin_x origin_y
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set orient [$inst getOrient]
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach shape [$mpin getGeometry] {
+      if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne $layer_name} {
+        continue
+      }
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+      }
+      if {$orient ni {R0 MX MY R180}} {
+        return 1
+      }
+      if {$x >= $origin_x + $x0 && $x <= $origin_x + $x1 && $y >= $origin_y + $y0 && $y <= $origin_y + $y1} {
+        return 1
+      }
+    }
+  }
+  return 0
+}

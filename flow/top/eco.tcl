@@ -480,6 +480,8 @@ foreach iterm [trim_neighbour_iterms $block $trim_neighbours] {
   set net [$iterm getNet]
   dict set touched [$net getName] $net
 }
+# Nets whose stored route is cut on one of their own pins
+set touched [dict merge $touched [eco_pin_break_nets $block]]
 utl::report "ECO: $trimmed hold buffers trimmed, $::eco_pads clock pads"
 eco_reroute $touched $::env(REPORTS_DIR)/congestion_eco.rpt $::env(REPORTS_DIR)/eco_route_drc.rpt [file join $::env(LOG_DIR) 6_eco.log]
 

@@ -59,7 +59,8 @@ report_state "repaired"
 set route_markers [file join $::env(REPORTS_DIR) $source_dir eco_route_drc.rpt]
 eco_clear_supply_markers $block $route_markers
 eco_legalize $block $before
-set touched [dict merge [eco_touched_nets $block $before] [eco_marker_nets $block $route_markers]]
+set touched [dict merge [eco_touched_nets $block $before] [eco_marker_nets $block $route_markers] \
+  [eco_pin_break_nets $block]]
 eco_reroute $touched $::env(REPORTS_DIR)/congestion_eco_pass.rpt \
   $::env(REPORTS_DIR)/eco_pass_route_drc.rpt [file join $::env(LOG_DIR) 6_eco_pass.log]
 
