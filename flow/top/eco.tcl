@@ -206,6 +206,7 @@ proc report_means {label means} {
 # Pads ahead of a clock buffer's input, beside it
 set pad_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set ::eco_pads 0
+set ::tap_pads [dict create]
 proc insert_pads {cell count {kind root}} {
   upvar #0 pad_master pad_master block block
   set input [$cell findITerm A]
@@ -223,6 +224,7 @@ proc insert_pads {cell count {kind root}} {
     $pad setPlacementStatus PLACED
     $input connect $pad_net
     set ::pad_kinds([$pad getName]) $kind
+    dict lappend ::tap_pads [$cell getName] [$pad getName]
   }
 }
 
@@ -449,6 +451,171 @@ for {set round 0} {$round < 60} {incr round} {
 }
 report_means "fine" $means
 
+# Port registers' window
+# The clock report holds each port register within 20 ps of the mean clock
+# arrival of the top's registers, each register's taken midway between its
+# early and late arrival, at SS and at FF (mean_clock_arrival, as sign-off's
+# port budgets count it). The steps above pad each register tap against the
+# tiles' flops alone. In T13 the strip's tap took two whole pads, and its
+# registers, the ring's port registers among them, came 20 to 29 ps after
+# the mean at SS and 4 to 11 ps before it at FF (sign-off's parasitics): the
+# strip's branch has less cell delay than the bands', so a whole pad more or
+# fewer misses one corner or the other. Here the window is a target of its
+# own: the pads of each tap whose port registers come within 2 ps of the
+# limit are tried at other sizes and flavours and left out, and the tap
+# itself in its other flavour, and the change that most lowers the worst of the
+# four targets, each as a share of its limit less a margin (tiles against
+# registers 9 ps, spread 18 ps, port registers 18 ps at SS and at FF), is
+# kept, one a round, while one lowers it.
+set register_names [dict create]
+foreach pin $registers {
+  dict set register_names [string range $pin 0 end-4] 1
+}
+set port_taps [dict create]
+foreach pin [port_register_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {$inst eq "NULL" || ![dict exists $register_names [$inst getName]]} {
+    continue
+  }
+  dict set port_taps [get_full_name [get_pins [$inst getName]/CLK]] [clock_tap_of [$inst findITerm CLK]]
+}
+utl::report "ECO clock: [dict size $port_taps] port registers"
+
+# Worst offset from the mean at each corner, and by tap
+proc port_window {} {
+  upvar #0 port_taps port_taps
+  lassign [::clock_arrival::measure clk] name pins means
+  set window [dict create slow 0.0 fast 0.0 taps {}]
+  dict for {pin corners} $pins {
+    set pin_name [get_full_name $pin]
+    if {![dict exists $port_taps $pin_name]} {
+      continue
+    }
+    set tap [dict get $port_taps $pin_name]
+    foreach corner {slow fast} {
+      set offset [expr {abs([dict get $corners $corner] - [dict get $means $corner]) * 1e12}]
+      dict set window $corner [expr {max([dict get $window $corner], $offset)}]
+      set key [list taps $tap]
+      set worst [expr {[dict exists $window {*}$key] ? [dict get $window {*}$key] : 0.0}]
+      dict set window {*}$key [expr {max($worst, $offset)}]
+    }
+  }
+  return $window
+}
+proc window_cost {means window} {
+  return [expr {max(abs([dict get $means offset_slow]) / 9.0, abs([dict get $means offset_fast]) / 9.0,
+                    [dict get $means spread_slow] / 18.0, [dict get $means spread_fast] / 18.0,
+                    [dict get $window slow] / 18.0, [dict get $window fast] / 18.0)}]
+}
+proc report_window {label window} {
+  utl::report [format "ECO clock %s: port registers within %.1f ps SS, %.1f ps FF of the mean;%s" $label \
+    [dict get $window slow] [dict get $window fast] \
+    [join [lmap {tap worst} [dict get $window taps] { format " %s %.1f ps" $tap $worst }] ","]]
+}
+# A pad left out: its loads move to its input net, and back
+proc bypass_pad {pad} {
+  set input [[$pad findITerm A] getNet]
+  set output [[$pad findITerm Y] getNet]
+  set loads [lmap iterm [$output getITerms] { expr {[$iterm getInst] eq $pad ? [continue] : $iterm} }]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  return [list $output $loads]
+}
+proc restore_pad {output loads} {
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+}
+set window_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f}
+set window [port_window]
+report_window "fine" $window
+set cost [window_cost $means $window]
+set bypassed 0
+for {set round 0} {$round < 12} {incr round} {
+  set candidates {}
+  foreach root $register_roots {
+    set name [$root getName]
+    if {![dict exists $window taps $name] || [dict get $window taps $name] < 18.0} {
+      continue
+    }
+    lappend candidates $root
+    foreach pad_name [expr {[dict exists $::tap_pads $name] ? [dict get $::tap_pads $name] : {}}] {
+      set pad [$block findInst $pad_name]
+      if {$pad ne "NULL"} {
+        lappend candidates $pad
+      }
+    }
+  }
+  if {![llength $candidates]} {
+    break
+  }
+  set best ""
+  set best_cost [expr {$cost - 0.005}]
+  foreach cell $candidates {
+    set master [$cell getMaster]
+    if {[string match eco_clock_pad_* [$cell getName]]} {
+      set trials bypass
+      foreach size $window_sizes {
+        foreach other {L SL} {
+          set trial [[ord::get_db] findMaster ${size}_ASAP7_75t_$other]
+          if {$trial ne "NULL" && [$trial getName] ne [$master getName]} {
+            lappend trials $trial
+          }
+        }
+      }
+    } else {
+      set trials [list [other_flavour $cell]]
+    }
+    foreach trial $trials {
+      if {$trial eq "bypass"} {
+        lassign [bypass_pad $cell] output loads
+      } else {
+        $cell swapMaster $trial
+      }
+      set trial_means [clock_means]
+      set trial_cost [window_cost $trial_means [port_window]]
+      if {$trial eq "bypass"} {
+        restore_pad $output $loads
+      } else {
+        $cell swapMaster $master
+      }
+      if {$trial_cost < $best_cost} {
+        set best [list $cell $trial]
+        set best_cost $trial_cost
+      }
+    }
+  }
+  if {$best eq ""} {
+    break
+  }
+  lassign $best cell trial
+  if {$trial eq "bypass"} {
+    lassign [bypass_pad $cell] output loads
+    set cell_name [$cell getName]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+    incr bypassed
+    set change "$cell_name left out"
+  } else {
+    $cell swapMaster $trial
+    set change "[$cell getName] now [$trial getName]"
+  }
+  set means [clock_means]
+  set window [port_window]
+  set cost [window_cost $means $window]
+  utl::report [format "ECO clock: window round %d, %s, cost %.3f" $round $change $cost]
+  report_window "round $round" $window
+}
+report_means "window" $means
+report_window "window" $window
+if {[info exists ::env(NLC_ECO_CLOCK_ONLY)] && $::env(NLC_ECO_CLOCK_ONLY)} {
+  utl::report "ECO: NLC_ECO_CLOCK_ONLY is set, so the stage ends after the clock balance and writes nothing"
+  exit
+}
+
 # Slew, capacitance, setup and hold
 # Routed parasitics leave less to guess than global routing's, where 30% of
 # slew in hand still left 111 pins over at sign-off (T8), so the margins here
@@ -482,7 +649,7 @@ foreach iterm [trim_neighbour_iterms $block $trim_neighbours] {
 }
 # Nets whose stored route is cut on one of their own pins
 set touched [dict merge $touched [eco_pin_break_nets $block]]
-utl::report "ECO: $trimmed hold buffers trimmed, $::eco_pads clock pads"
+utl::report "ECO: $trimmed hold buffers trimmed, $::eco_pads clock pads, $bypassed of them left out"
 eco_reroute $touched $::env(REPORTS_DIR)/congestion_eco.rpt $::env(REPORTS_DIR)/eco_route_drc.rpt [file join $::env(LOG_DIR) 6_eco.log]
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
