@@ -1,0 +1,131 @@
+The clean make signoff and the fixes that went into it (runs S1, F13, V13, P13, W13, C1)
+=========================================================================================
+
+T13 (the ECO stage of 85d6e67 on T12's route) left the top's sign-off
+failing only on its record. No clean ``make signoff`` had run since M3, and
+with two top ECO passes the run takes about nine hours, more than a working
+session. This record covers the stages that make the run resumable (S1), the
+runs that judged the fixes beside it (F13, V13, P13, W13) and the clean run
+itself (C1).
+
+Stages that a later invocation keeps (S1)
+-----------------------------------------
+
+``make signoff`` is now a set of rows of stages (``scripts/stage.py``): each
+flow step of each level (synthesis, floorplan, placement, clock tree, global
+route, detailed route, final report), the tile's ECO, each top ECO pass and
+its final report, the tile's views, each sign-off run and each own check. A
+stage's key is a hash of its command (the repository's root written as
+``.``), its thread count, the tool versions (OpenROAD 26Q2, Yosys 0.69,
+KLayout 0.30.8, signoff 1.6d, Verilator 5.046, Icarus 13.0, Python 3.11.7
+and a hash of the flow's Makefile, scripts, utilities and kit folder), the
+content of every file it reads, and the build token of each stage it
+follows. Its stamp, in ``build/stages``, is written only when its command
+has ended. The flow's steps run through the flow's own ``do-`` targets,
+which read no file's date. A kept stage's line in the summary repeats its
+verdict with the wall time, invocation and commit it was built in; a built
+stage's line gives its wall time.
+
+CI's stage test (``make ci-stages``, the 13th CI check) runs three small
+chained stages in a scratch folder: a second call keeps all three, a new
+date alone keeps them, a dry run names all three STALE after a content
+change and runs nothing, the change then builds all three, a stage killed
+by a signal fails with no stamp and is built on the next call while the
+stage before it is kept, and a missing input fails. Given a stage that never
+reads its inputs (``--bad``), the test fails at the content change, as it
+must::
+
+  FAIL stage_test/dry_run_names_stale: KEEP a (built by stage-test at 9e24d57) | KEEP b (...) | KEEP c (...)
+  FAIL stage_test/new_content_builds_all: BUILT a [kept: ...] | BUILT b [kept: ...] | BUILT c [kept: ...]
+  stage_test: 4 failed: dry_run_names_stale dry_run_builds_nothing new_content_builds_all result_follows_content
+
+T13's flat timing (F13)
+-----------------------
+
+``make flat-timing`` on T13's sign-off netlists and parasitics (clone of
+85d6e67, the reference register named by a session of the top alone) ended
+after the last session, and was read here. Every case passes::
+
+  func-ss       11 passed, 0 failed   setup +6.7 ps (ring_req_in_valid), hold +8.5 ps (rst_n)
+  func-ff       10 passed, 0 failed   hold +8.1 ps; spine-to-tile 25.0 ps, 0 under 25 ps
+  shift-ss      10 passed, 0 failed   hold +8.5 ps
+  shift-ff       9 passed, 0 failed   hold +7.6 ps (scan_in[19]); spine-to-tile 25.0 ps
+  scan_free-ss  12 passed, 0 failed   scan hold +9.0 ps
+  scan_free-ff  10 passed, 0 failed   scan hold +7.6 ps; spine-to-tile 25.0 ps
+
+At FF, spine-to-tile hold is 25.0 ps at ``u_spine_row_3/tile_soft[32]`` into
+``u_tile_7/soft_q[12]`` (T12: +23.7 ps with 2 endpoints under), tile-to-spine
+29.2 ps and scan into the tiles 28.9 ps. The margin is met with nothing to
+spare, so its cause was still looked for (V13).
+
+Hold into the tiles against the tile's views (V13)
+--------------------------------------------------
+
+The flow's hold repair keeps 10 ps at every endpoint, and the paths into the
+tiles get 23 ps more as hold uncertainty on the tiles' clock pins (31 against
+the clock's 8). The repair therefore held these paths 33 ps clear in the
+flow's terms, and flat timing found 23.7 ps (T12) and 25.0 ps (T13). The
+difference is in the tile's timing view. ``write_timing_model`` sets the
+SDC's derates aside, so its setup and hold checks miss the tile's own
+on-chip variation, most of it the 5% late derate on the tile's clock tree
+(about 150 ps at FF). The hand-off views count each check again with the
+derates (integration notes, Timing views), and the flow's views did not:
+
+============================================  ==========  ==============
+hold check at ``in_soft[12]``, FF, T13 tile   rise ps     fall ps
+============================================  ==========  ==============
+flow's view (write_timing_model)              85.2        93.3
+counted with the derates (hand-off's way)     95.8        103.8
+============================================  ==========  ==============
+
+On T13's routed top, at FF with sign-off's func constraints and sign-off's
+parasitics, hold at ``u_tile_7/in_soft[12]`` reads 33.6 ps with the flow's
+view and 23.1 ps with the derated one, against 25.0 ps in flat timing: the
+old view was 8.6 ps optimistic there, the new one 1.9 ps pessimistic.
+
+Fix (60602a9): the views of a routed tile are written as the hand-off's are,
+with the checks counted with the tile's derates; a placed tile (CI's early
+views) has no parasitics and keeps the plain model. The flow's hold
+uncertainty on the tiles' clock pins goes from 31 to 27 ps: 15 ps for flat
+timing's margin over the repair's 10 ps and 4 ps for the reroute. Sign-off
+of the top reads the same views, so its hold into the tiles now counts the
+tile's variation as flat timing does. Not checked before the clean run:
+the flow's result with the new views (the clean run's flat timing is the
+figure after).
+
+The ECO route's restart (P13)
+-----------------------------
+
+T13's second top pass stopped 10 minutes into its detailed route::
+
+  [ERROR DRT-1231] Pin u_band_0/slice_soft_q\[110\]$_DFF_P_/D does not have access point
+  ECO: u_band_0/slice_soft_q\[110\]$_DFF_P_/D had no access point; its instance's nets are routed again
+
+The ECO had not touched that flop, its driver or its D net, nor any cell
+within 3 um. The net's stored route, in the first pass's database and
+already in the base route, is two M2 paths meeting at x = 168.720 um, one
+of them ending there with zero extension. That point lies on a gcell line
+(line 296, at a 0.570 um step) and inside the D pin's M2 shape (168.710 to
+168.862 um), while every access point of the pin lies on the other side
+(M3 tracks at 168.741 um and up). The router writes a wire that it clipped
+at a worker's edge so. In the router's public source, a later incremental
+route whose worker box has its edge on that line takes the zero-extension
+end for the pin's connection, looks for the pin's access points inside its
+own box, finds none, and raises DRT-1231; a worker with no marker near it
+skips that step, which is why the same cut passed the first pass and
+stopped the second. The tile's ECO stopped so on ``valid_q[9]/SI``, its
+net cut at x = 53.010 um on a gcell line as well. Read from the databases
+and the router's public source; the error was not reproduced on a small
+window, and the markers at the start of the second iteration are not known.
+
+Fix (0eb2d18): before each ECO route (the tile's and both top passes), a
+net with a zero-extension wire end on a gcell line inside one of its own
+pins, on the pin's layer, joins the nets to reroute, so that its wires are
+destroyed and it is routed again on its guides, as the retry did after a
+full failed route. The search takes about 10 s. It names only
+``u_band_0/receive_data_q[110]`` on T13's base and first-pass databases,
+none on the second pass's result (whose retry rerouted it), and on the
+tile's routed base ``valid_q[9]/SI`` and three more pins on the same kind
+of edge (``u_phase.rotate_carry_q[5]/SI``, ``u_phase.rotate_sum_q[56]/SI``,
+``u_triplets.g_triplet[5].pair[27]/D``). The retry stays in the route as a
+fallback. Not checked before the clean run: a route with the fix.
