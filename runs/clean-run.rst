@@ -42,8 +42,8 @@ must::
 T13's flat timing (F13)
 -----------------------
 
-``make flat-timing`` on T13's sign-off netlists and parasitics (clone of
-85d6e67, the reference register named by a session of the top alone) ended
+``make flat-timing`` on T13's sign-off netlists and parasitics (at 7e16cd5,
+the reference register named by a session of the top alone) ended
 after the last session, and was read here. Every case passes::
 
   func-ss       11 passed, 0 failed   setup +6.7 ps (ring_req_in_valid), hold +8.5 ps (rst_n)

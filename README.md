@@ -25,9 +25,10 @@ recorded -22.0 ps). Slew, the router marker and drc, lvs, slack, clocks and
 ir all pass, with hold +8.5 ps at SS. The tiles now meet the top's
 registers within 10 ps at SS and FF. Still open are 287 port registers
 more than 20 ps from the mean at SS (worst +29.0 ps, the strip's ring
-registers) and, in flat timing, 2 paths into the tiles under the 25 ps
-margin at FF (T12's figures; T13's flat run was not finished). T12 and T13
-are not a clean `make signoff`; that run comes next.
+registers); flat timing on T13 meets the 25 ps boundary hold margin at FF
+with nothing to spare (25.0 ps). T12 and T13 are not a clean `make
+signoff`; that run (C1, `runs/clean-run.rst`) was started at fd22bf2 and
+resumed at 7b20335 with the fixes for both items.
 
 Release 1.0 is commit d12d267, the commit that M3 built, with the top not
 signed off. Its record is `runs/release-1.0.rst`. The tag `v1.0` was made
@@ -62,7 +63,7 @@ their reasons, in the plan (RTL freeze).
 | slice placement | registers in bit order, within 2 um, on the routed tile | 34 of 34 groups in order and in place | R3 |
 | clock trees | built from a plan, latency matched across the levels | tile: 218.9 to 272.6 ps at SS (mean 238.6, skew 53.7 ps), 137.9 to 172.2 ps at FF (mean 152.6). Top on sign-off's parasitics (`make clock-report LEVEL=top`): tiles' flops 7.8 ps before the top's registers at SS and 9.2 ps after at FF (target 10 ps, met; T12 -13.2 and +4.2 ps); spread between tiles 16.4 and 16.3 ps (target 20 ps, met); port registers within 20 ps of the mean at FF (worst +15.2 ps) and 287 of 931 over at SS (worst +29.0 ps, missed; T12 4 over at FF); sign-off's clock group passes | R3, T13 |
 | sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (R3; again in M3, 27 passed, `--record`, 28 with `--release`, on this machine's rebuild, 28 passed, and T13's tile, 28 passed). Top not signed off: T13's sign-off with every group ends SIGNOFF FAIL with 27 passed; failed electrical and routing only on their pending rows, under which nothing fails (removed), and record (setup +6.7 ps against M3's recorded -22.0 ps); 0 slew pins, 0 router markers, drc, lvs, slack, clocks, ir, power, equiv, bench, gatesim, mutants and coverage pass (T12: 18 slew pins, 1 marker). No `--release` run at the top | R3; T13 (85d6e67) |
-| flat timing | boundary hold margin 25 ps at FF, both modes | fails: tile-to-spine hold at FF +28.3 ps (met; M3 +2.6 ps), spine-to-tile +23.7 ps (2 endpoints under 25 ps; M3 39), scan into the tiles +33.4 ps, alike in func and shift; flat setup at SS +15.9 ps; flat hold at SS +1.4 ps (func) and +1.0 ps (shift) with the port budgets counted from the top's reference register, as sign-off counts them (-8.7 and -9.1 ps from the mean of all flops before) | T12's sign-off netlists and parasitics, `make flat-timing` at the commit that names the reference register |
+| flat timing | boundary hold margin 25 ps at FF, both modes | met in every case (func, shift, scan_free at SS and FF): spine-to-tile hold at FF 25.0 ps with 0 endpoints under 25 ps (T12 +23.7 ps with 2 under; M3 39), tile-to-spine 29.2 ps, scan into the tiles 28.9 ps; flat setup at SS +6.7 ps, flat hold at SS +8.5 ps in func and shift, with the port budgets counted from the top's reference register as sign-off counts them. The margin into the tiles has nothing to spare; its cause, the tile views' checks without the tile's derates, is fixed for the clean run (`runs/clean-run.rst`, V13) | T13's sign-off netlists and parasitics (85d6e67), `make flat-timing` at 7e16cd5 (F13) |
 | hand-off | views of both levels, handoff-check at 0 failed or each failure listed | `make handoff-check` on T12's databases: 288 passed, 0 failed at both levels, no optimistic error; listed pessimistic: `scan_en` setup in shift 13.6 ps (SS) and 12.7 ps (FF), and the top's func `scan_in` checks, which the views carry and sign-off does not time (doc/integration.rst, Hand-off views); M3's views had 12 failed | T12's databases at 38ff5b8 |
 
 Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
@@ -78,7 +79,7 @@ read_slang, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make. Only
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 20 minutes on two threads): model self-test, bench, mutants and coverage through `signoff`, the tile through global placement with the project's placement gate and floorplan check, the own scan shift, reset and Vt checks, and `signoff run --early` on both levels |
+| `make ci` | the test command (about 20 minutes on two threads): model self-test, bench, mutants and coverage through `signoff`, the tile through global placement with the project's placement gate and floorplan check, the own scan shift, reset and Vt checks, `signoff run --early` on both levels, and the test of `make signoff`'s stage keeping |
 | `make flat-timing` | flat timing of the top with its sixteen tiles in func, shift and scan_free (scan_en free) at SS and FF, with the boundary hold margin |
 | `make checks LEVEL=tile` (or `top`), `make check-slices` | the project's own checks of a level's database: scan shift through every chain, no control output unknown after reset, SLVT share, slice placement |
 | `make tile-place`, `make tile-cts`, `make tile-route`, `make tile-final` | the tile through ORFS with the project's hooks |
