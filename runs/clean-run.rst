@@ -129,3 +129,59 @@ tile's routed base ``valid_q[9]/SI`` and three more pins on the same kind
 of edge (``u_phase.rotate_carry_q[5]/SI``, ``u_phase.rotate_sum_q[56]/SI``,
 ``u_triplets.g_triplet[5].pair[27]/D``). The retry stays in the route as a
 fallback. Not checked before the clean run: a route with the fix.
+
+The port registers' window in the ECO (W13)
+-------------------------------------------
+
+T13's clock report met the tiles against the registers and the spread, and
+missed the port registers at SS: 287 of 931 more than 20 ps from the mean,
+worst +29.0 ps at ``u_ring_node.u_return_output.count_q[0]``. By tap, on
+T13's routed top with sign-off's parasitics, the strip's registers came
++19.9 to +28.5 ps from the mean at SS and -11.4 to -4.1 ps at FF; the bands'
+taps stayed within 15.5 ps at both corners. The ECO had padded the strip's
+tap against the tiles' flops alone (+10.7 ps SS, +40.8 ps FF before them),
+and two whole pads of 16.5 ps SS and 8.8 ps FF left it 23.6 ps late at SS
+and 21.6 ps early at FF: the strip's branch has less cell delay than the
+tiles' and bands', so a whole pad more or fewer misses one corner or the
+other.
+
+Fix (b99c2b1): after the fine step, the ECO reads the port registers'
+window as the clock report does (each register midway between its early
+and late arrival against the mean of the top's registers, by
+``mean_clock_arrival``'s procedure, at SS and FF). The pads of a tap whose
+port registers come within 2 ps of the limit are tried at other sizes
+(BUFx2 to BUFx6f) and flavours and left out, and the tap in its other
+flavour; the change that most lowers the worst of the four targets, each as
+a share of its limit less a margin (tiles against registers 9 ps, spread
+18 ps, port registers 18 ps at SS and at FF), is kept, one a round, while
+one lowers it.
+
+W13 ran the first pass's clock steps on T12's routed base (T13's own
+input), with ``NLC_ECO_CLOCK_ONLY`` set so that it stops before repair and
+route. The ECO's figures before the new step equal sign-off's on T13 (29.0
+against 29.0 ps at SS), so the step fails before it, as it should::
+
+  ECO clock fine: port registers within 29.0 ps SS, 16.1 ps FF of the mean; clock_tap_band_0 16.1 ps, clock_tap_band_1 5.7 ps, clock_tap_strip 29.0 ps
+  ECO clock: window round 0, eco_clock_pad_38 left out, cost 1.123
+  ECO clock round 0: port registers within 15.3 ps SS, 20.2 ps FF of the mean; ... clock_tap_strip 20.2 ps
+  ECO clock: window round 1, eco_clock_pad_39 now BUFx4_ASAP7_75t_SL, cost 1.046
+  ECO clock window: registers 576.8 ps SS, 372.9 ps FF; tiles' flops 570.4 ps SS, 382.3 ps FF; offset -6.4 ps SS, +9.4 ps FF; tile spread 17.8 ps SS, 14.8 ps FF
+  ECO clock window: port registers within 18.8 ps SS, 17.0 ps FF of the mean; clock_tap_band_0 16.9 ps, clock_tap_band_1 6.5 ps, clock_tap_strip 18.8 ps
+
+==============================  ===============  ===============
+ECO estimate, before the route  T13's ECO        W13
+==============================  ===============  ===============
+port registers, SS / FF         29.0 / 16.1 ps   18.8 / 17.0 ps
+tiles against registers         -8.4 / +8.5 ps   -6.4 / +9.4 ps
+spread between tiles            17.8 / 14.8 ps   17.8 / 14.8 ps
+==============================  ===============  ===============
+
+The strip's registers and the ring inputs pull opposite ways, so setup was
+read after the step, before repair (flow constraints, the ECO's
+parasitics): worst +15.0 ps at ``u_ring_node.request_input_remaining_q[7]``
+from ``ring_req_in_valid``, the endpoint where sign-off read T13's worst
+(+6.7 ps after hold repair). T13's own ECO found no setup miss at its 15 ps
+margin at the same point, so the window did not take the ring inputs below
+the repair's margin there. Not checked: the figures after repair and route,
+which only the clean run gives; the FF side of the window has 1 ps to
+spare, and tiles against registers at FF 0.6 ps.
