@@ -428,6 +428,15 @@ constraints                            ``nlc_top_func.sdc``,                the 
                                        ``nlc_top_shift.sdc``                routed layout, reference registers found at SS
 =====================================  ===================================  =====================================================
 
+The top's flow and its sign-off read the tile through views of the same
+kind, written from the routed tile with its final report's parasitics
+(``make tile-views``): their setup and hold checks are counted with the
+tile's derates as the hand-off's are. Views written by
+``write_timing_model`` alone set the derates aside, and their hold check at
+``in_soft[12]`` was 10.6 ps short at FF (85.2 against 95.8 ps on T13's
+tile), so that the top held the paths into the tiles about 10 ps short of
+what flat timing finds.
+
 ``build/handoff/nlc_tile`` holds the same files for the tile and, besides,
 the slice placement script, its check with the verdict helper that the check
 sources, and the places that the placement assigned.

@@ -312,7 +312,15 @@ trunk's buffers below the feet. A whole BUFx4f pad is about 16 ps at SS and
 8 ps at FF, which left T12 13.2 ps from the registers at SS whichever count
 it chose. A pad's flavour is about 3 ps at SS and 1.5 ps at FF, and a tile's
 own pad moves the tiles' mean by a sixteenth of that, a row buffer by an
-eighth of its own step. The first pass
+eighth of its own step. The taps are padded against the tiles' flops alone,
+and the strip's branch holds less cell delay than the others, so in T13
+its two pads left its registers, the ring's port registers among them, up
+to 29.0 ps after the mean at SS and 11 ps before it at FF. The ECO
+therefore reads the port registers' window too, as the clock report does,
+and tries the pads of a tap near the limit at other sizes and flavours and
+left out, keeping the change that most lowers the worst of the three
+targets at both corners (on T12's base 29.0 to 18.8 ps at SS and 16.1 to
+17.0 ps at FF, before the route; run W13). The first pass
 then repairs hold, slew and capacitance and routes the changed nets again.
 Those nets come out longer than the repair saw, because a net that the
 repair creates has no parasitics until it is routed (the repair reads the
