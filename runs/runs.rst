@@ -625,3 +625,58 @@ records named, and in ``runs/signoff.csv``.
      - 201 in the ECO's own report, 0 of them a kit break
      - SIGNOFF PASS, 28 passed
      - tile-eco
+   * - S1
+     - fd22bf2
+     - make signoff's stages
+     - CI's stage test, then C1's resume (21 of 30 stages kept at 7b20335's dry run)
+     -
+     -
+     -
+     -
+     -
+     - 13 of 13 CI checks at 3415eed
+     - clean-run
+   * - F13
+     - 7e16cd5
+     - flat timing on T13's sign-off netlists
+     - 6 cases, 62 passed, 0 failed
+     - +6.7 (flat, SS)
+     -
+     - +8.5 (SS); spine-to-tile 25.0 (FF)
+     -
+     -
+     -
+     - clean-run
+   * - V13
+     - 60602a9
+     - tile views with derated checks, on T13's tile and top
+     - hold into the tiles at FF, sign-off's func constraints
+     -
+     -
+     - 33.6 (old view), 23.1 (new), flat 25.0
+     -
+     -
+     -
+     - clean-run
+   * - P13
+     - 0eb2d18
+     - cut routes on a pin before the ECO route
+     - search on T13's top and tile databases
+     -
+     -
+     -
+     -
+     - 1 net at the top, 4 on the tile
+     -
+     - clean-run
+   * - W13
+     - b99c2b1
+     - port registers' window in the ECO, on T12's base
+     - ECO clock balance, stopped before repair
+     - +15.0 (flow, before repair)
+     -
+     -
+     -
+     -
+     - port registers 29.0 to 18.8 ps SS, 16.1 to 17.0 ps FF
+     - clean-run
