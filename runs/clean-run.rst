@@ -185,3 +185,109 @@ margin at the same point, so the window did not take the ring inputs below
 the repair's margin there. Not checked: the figures after repair and route,
 which only the clean run gives; the FF side of the window has 1 ps to
 spare, and tiles against registers at FF 0.6 ps.
+
+The clean run (C1), first session
+---------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a fresh clone under
+``/var/cache``, with an empty build folder (a link to a new folder) and the
+locked limits beside it:
+
+- invocation 20261224T150950Z at fd22bf2, started 15:09 UTC, 8 minutes into
+  the session; stopped by a script once ``tile_final`` was stamped (16:17),
+  because the fixes V13, P13 and W13 had been committed in the meantime
+  and P13 changes the tile's ECO;
+- invocation 20261224T161717Z at 7b20335 in a new clone on the same build
+  folder, started 16:17. It kept the seven tile flow stages of the first
+  invocation and built the rest.
+
+Memory peaked at about 35 GB in the top's detailed route (10 threads).
+Stages so far, in order, with their wall times (``build/stages``):
+
+======================  ==========  =======================================
+stage                   wall        built in
+======================  ==========  =======================================
+tile_synth              0:04:10     fd22bf2, kept at 7b20335
+tile_floorplan          0:01:50     fd22bf2, kept
+tile_place              0:09:21     fd22bf2, kept
+tile_cts                0:02:40     fd22bf2, kept
+tile_grt                0:04:54     fd22bf2, kept
+tile_route              0:40:16     fd22bf2, kept
+tile_final              0:03:53     fd22bf2, kept
+tile_floorplan_check    0:00:02     7b20335 (its scripts changed), PASS
+tile_eco                0:26:00     7b20335
+tile_views              0:07:33     7b20335
+tile_checks             0:01:59     7b20335, PASS
+tile_signoff            0:27:33     7b20335, SIGNOFF PASS, 27 passed
+tile_clock              0:01:26     7b20335, report
+top_synth               0:00:55     7b20335
+top_floorplan           0:01:30     7b20335
+top_place               0:04:52     7b20335
+top_cts                 0:03:34     7b20335
+top_grt                 0:09:21     7b20335
+top_route               2:00:31     7b20335
+top_final               0:08:55     7b20335
+top_power_sources       0:00:02     7b20335
+======================  ==========  =======================================
+
+The tile
+~~~~~~~~
+
+The rebuilt tile's ECO found the four cut routes of P13 again on its base
+(the tile's route repeats T13's tile's), routed them with the 35 hold
+buffers' nets, and its detailed route ended on 0 violations with no pin
+left without access point, in 26 minutes, without a second route::
+
+  ECO: _00279_ is cut on valid_q\[9\]$_SDFF_PN0_/SI at (53.010, 13.617) um on M2; its wires are routed again
+  ...
+  ECO: 80 nets to reroute
+  [INFO DRT-0199]   Number of violations = 0.
+  ECO: detailed route done after 0 pins without access
+
+Its views carry the derated checks (``in_soft[12]`` hold 95.8 ps rise and
+103.8 ps fall at FF, ``view checks: 904 model checks, recounted within
+0.0001 ps``). Sign-off with ``--record``: SIGNOFF PASS, 27 passed (setup
++15.9 ps at SS, hold +8.07 ps, 22.03 mW; not applicable: frozen, macros,
+antenna, rebuilt, levels, faults, record). The own checks pass: both chains
+shifted, no control output unknown after reset, SLVT 4.8%, 34 slice groups
+in place, floorplan and scan targets.
+
+The top, to its first ECO pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's route took 2 h 00 min and ended on 1 marker after 60 iterations
+(T12's ended on 1 as well); the final report reads setup +38.1 ps, TNS 0.
+The first ECO pass's clock steps, on the route's extraction::
+
+  ECO clock before: registers 547.8 ps SS, 357.2 ps FF; tiles' flops 549.1 ps SS, 370.1 ps FF; offset +1.2 ps SS, +12.9 ps FF; tile spread 32.2 ps SS, 27.8 ps FF
+  ECO clock fine: registers 589.4 ps SS, 380.5 ps FF; tiles' flops 581.7 ps SS, 388.2 ps FF; offset -7.6 ps SS, +7.7 ps FF; tile spread 13.7 ps SS, 11.9 ps FF
+  ECO clock fine: port registers within 22.5 ps SS, 22.4 ps FF of the mean; clock_tap_band_0 22.5 ps, clock_tap_band_1 11.2 ps, clock_tap_strip 19.1 ps
+  ECO clock: window round 0, eco_clock_pad_41 now BUFx6f_ASAP7_75t_SL, cost 1.193
+  ECO clock: window round 1, eco_clock_pad_35 now BUFx6f_ASAP7_75t_L, cost 1.176
+  ECO clock: window round 2, eco_clock_pad_40 now BUFx2_ASAP7_75t_SL, cost 1.170
+  ECO clock window: registers 586.9 ps SS, 379.8 ps FF; tiles' flops 581.7 ps SS, 388.2 ps FF; offset -5.2 ps SS, +8.5 ps FF; tile spread 13.7 ps SS, 11.9 ps FF
+  ECO clock window: port registers within 21.1 ps SS, 21.0 ps FF of the mean; clock_tap_band_0 21.0 ps, clock_tap_band_1 8.9 ps, clock_tap_strip 21.1 ps
+
+On this route the root rounds gave band 0's tap a second pad, and its
+registers, not the strip's alone, set the window. The window step lowered
+the worst from 22.5 to 21.1 ps and then found no single change that lowers
+the cost: the port registers' window is still over its 20 ps in the ECO's
+own estimate at both corners, a miss of about 1 ps that sign-off's
+parasitics will settle. Setup after the step stayed above the repair's
+15 ps margin (``No setup violations found``); after hold repair the pass
+reads setup +6.3 ps and hold +10.0 ps. The pass found the same cut route
+as T13's second pass, and one more, before its route::
+
+  ECO: u_band_0/receive_data_q\[110\] is cut on u_band_0/slice_soft_q\[110\]$_DFF_P_/D at (168.720, 9.837) um on M2; its wires are routed again
+  ECO: net2787 is cut on u_band_1/tx_fields\[4\]$_SDFF_PN0_/SE at (426.930, 2.745) um on M2; its wires are routed again
+  ECO: 0 hold buffers trimmed, 41 clock pads, 0 of them left out
+  ECO: 879 nets to reroute
+
+A dry run in a third clone (1d92255, records only since 7b20335) on the
+same build folder, with the same ``SIGNOFF_ARGS=--record``, names 21 of the
+30 stages KEEP and the first ECO pass and everything after it STALE (no
+stamp yet). The same with one line added to ``flow/top/eco.tcl`` keeps the
+same 21; with one line added to the ECO steps that the tile's ECO also
+reads, it keeps 8, the tile's flow stages and its floorplan check. Without
+``--record`` the tile's sign-off run is STALE too, since its command is
+part of its key.
