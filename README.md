@@ -28,7 +28,12 @@ more than 20 ps from the mean at SS (worst +29.0 ps, the strip's ring
 registers); flat timing on T13 meets the 25 ps boundary hold margin at FF
 with nothing to spare (25.0 ps). T12 and T13 are not a clean `make
 signoff`; that run (C1, `runs/clean-run.rst`) was started at fd22bf2 and
-resumed at 7b20335 with the fixes for both items.
+resumed at 7b20335 with the fixes for both items and for the ECO route's
+restart. In C1 the rebuilt tile signs off again (SIGNOFF PASS, 27 passed,
+setup +15.9 ps, hold +8.1 ps), and the top had reached its first ECO pass
+when this session ended; `make signoff` keeps its finished stages, so the
+run resumes there in the next session. Its first pass's own estimate leaves
+the port registers about 1 ps over their 20 ps window at both corners.
 
 Release 1.0 is commit d12d267, the commit that M3 built, with the top not
 signed off. Its record is `runs/release-1.0.rst`. The tag `v1.0` was made
