@@ -67,7 +67,7 @@ their reasons, in the plan (RTL freeze).
 | power | from the sustained workload | tile 22.03 mW at TT (R3, M3); top 387.3 mW with the sixteen tiles (sign-off, T12; M3 387.6 mW) | R3, T12 |
 | slice placement | registers in bit order, within 2 um, on the routed tile | 34 of 34 groups in order and in place | R3 |
 | clock trees | built from a plan, latency matched across the levels | tile: 218.9 to 272.6 ps at SS (mean 238.6, skew 53.7 ps), 137.9 to 172.2 ps at FF (mean 152.6). Top on sign-off's parasitics (`make clock-report LEVEL=top`): tiles' flops 7.8 ps before the top's registers at SS and 9.2 ps after at FF (target 10 ps, met; T12 -13.2 and +4.2 ps); spread between tiles 16.4 and 16.3 ps (target 20 ps, met); port registers within 20 ps of the mean at FF (worst +15.2 ps) and 287 of 931 over at SS (worst +29.0 ps, missed; T12 4 over at FF); sign-off's clock group passes | R3, T13 |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (R3; again in M3, 27 passed, `--record`, 28 with `--release`, on this machine's rebuild, 28 passed, and T13's tile, 28 passed). Top not signed off: T13's sign-off with every group ends SIGNOFF FAIL with 27 passed; failed electrical and routing only on their pending rows, under which nothing fails (removed), and record (setup +6.7 ps against M3's recorded -22.0 ps); 0 slew pins, 0 router markers, drc, lvs, slack, clocks, ir, power, equiv, bench, gatesim, mutants and coverage pass (T12: 18 slew pins, 1 marker). No `--release` run at the top | R3; T13 (85d6e67) |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (R3; again in M3, 27 passed, `--record`, 28 with `--release`, on this machine's rebuild, 28 passed, T13's tile, 28 passed, and the clean run C1's tile at 7b20335 with `--record`, 27 passed). Top not signed off: T13's sign-off with every group ends SIGNOFF FAIL with 27 passed; failed electrical and routing only on their pending rows, under which nothing fails (removed), and record (setup +6.7 ps against M3's recorded -22.0 ps); 0 slew pins, 0 router markers, drc, lvs, slack, clocks, ir, power, equiv, bench, gatesim, mutants and coverage pass (T12: 18 slew pins, 1 marker). No `--release` run at the top | R3, C1 (7b20335); T13 (85d6e67) |
 | flat timing | boundary hold margin 25 ps at FF, both modes | met in every case (func, shift, scan_free at SS and FF): spine-to-tile hold at FF 25.0 ps with 0 endpoints under 25 ps (T12 +23.7 ps with 2 under; M3 39), tile-to-spine 29.2 ps, scan into the tiles 28.9 ps; flat setup at SS +6.7 ps, flat hold at SS +8.5 ps in func and shift, with the port budgets counted from the top's reference register as sign-off counts them. The margin into the tiles has nothing to spare; its cause, the tile views' checks without the tile's derates, is fixed for the clean run (`runs/clean-run.rst`, V13) | T13's sign-off netlists and parasitics (85d6e67), `make flat-timing` at 7e16cd5 (F13) |
 | hand-off | views of both levels, handoff-check at 0 failed or each failure listed | `make handoff-check` on T12's databases: 288 passed, 0 failed at both levels, no optimistic error; listed pessimistic: `scan_en` setup in shift 13.6 ps (SS) and 12.7 ps (FF), and the top's func `scan_in` checks, which the views carry and sign-off does not time (doc/integration.rst, Hand-off views); M3's views had 12 failed | T12's databases at 38ff5b8 |
 
