@@ -272,8 +272,8 @@ On this route the root rounds gave band 0's tap a second pad, and its
 registers, not the strip's alone, set the window. The window step lowered
 the worst from 22.5 to 21.1 ps and then found no single change that lowers
 the cost: the port registers' window is still over its 20 ps in the ECO's
-own estimate at both corners, a miss of about 1 ps that sign-off's
-parasitics will settle. Setup after the step stayed above the repair's
+own estimate at both corners, a miss of about 1 ps; the clock report on
+sign-off's parasitics gives the figure that counts, after the second pass. Setup after the step stayed above the repair's
 15 ps margin (``No setup violations found``); after hold repair the pass
 reads setup +6.3 ps and hold +10.0 ps. The pass found the same cut route
 as T13's second pass, and one more, before its route::
