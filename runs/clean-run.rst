@@ -291,3 +291,12 @@ same 21; with one line added to the ECO steps that the tile's ECO also
 reads, it keeps 8, the tile's flow stages and its floorplan check. Without
 ``--record`` the tile's sign-off run is STALE too, since its command is
 part of its key.
+
+The first pass's detailed route ended on 0 violations after 55 minutes, with
+no pin left without access point and no second route (peak 19.2 GB)::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  ECO: detailed route done after 0 pins without access
+
+The run went on to the first pass's final report when this record was
+written (20:34 UTC).
