@@ -1,8 +1,8 @@
 // Request decoder. It takes the words of the packets addressed to this node into a one-word input register
 // and executes them one per cycle in arrival order: writes go to the shadow registers, a commit is handed to
 // the register bank, and reads and errors leave as a response packet. The decoder is held until the last
-// word of a response has left the node and while the bank cannot yet take a commit, and during a block
-// reset it still consumes words but acts on none of them.
+// word of a response has left the node, while the bank cannot yet take a commit, and during a block reset,
+// so that every word it takes acts on the bank out of reset and every read it executes is answered.
 module nlc_decoder (
   input  logic        clk,
   input  logic        block_reset,
@@ -99,21 +99,19 @@ module nlc_decoder (
   assign word_writable = access_writable & ~access_beyond;
   assign access_count = header_q ? word_q[23:16] : 8'd1;
 
-  // actions, none of them during a block reset
-  logic       act;
+  // actions
   logic       write_drop;
   logic       write_failed;
   logic       start_read;
   logic       start_error;
   logic [1:0] error_code;
 
-  assign act = execute & ~block_reset;
-  assign write_enable = act & ~header_q & is_write & word_writable;
+  assign write_enable = execute & ~header_q & is_write & word_writable;
   assign write_data = word_q;
-  assign write_drop = act & ~header_q & is_write & ~word_writable;
-  assign start_read = act & header_q & is_read;
+  assign write_drop = execute & ~header_q & is_write & ~word_writable;
+  assign start_read = execute & header_q & is_read;
   assign write_failed = ~header_q & is_write & (packet_dropped_q | ~word_writable);
-  assign start_error = act & last_q & (is_unknown | write_failed);
+  assign start_error = execute & last_q & (is_unknown | write_failed);
   assign error_code = is_unknown ? CODE_OPCODE : CODE_ADDRESS;
 
   always_ff @(posedge clk) begin
@@ -134,7 +132,7 @@ module nlc_decoder (
   always_ff @(posedge clk) begin
     if (ring_reset | block_reset) begin
       commit_request <= 1'b0;
-    end else if (act & header_q & is_commit) begin
+    end else if (execute & header_q & is_commit) begin
       commit_request <= 1'b1;
     end else if (commit_ready) begin
       commit_request <= 1'b0;
@@ -153,9 +151,10 @@ module nlc_decoder (
   logic        response_data_word;
   logic [31:0] response_header;
 
-  assign held = response_pending_q | response_leaving | (commit_request & ~commit_ready);
+  assign held = block_reset | response_pending_q | response_leaving | (commit_request & ~commit_ready);
 
-  // A response that has not started when the block reset arrives is withdrawn.
+  // A response that has not started when the block reset arrives waits for the reset's end, so that its
+  // data words carry the registers' values after the reset.
   assign response_valid = response_pending_q & (response_started_q | ~block_reset);
   assign response_data_word = response_ready & response_started_q;
   assign response_last = response_started_q ? (response_remaining_q == 8'd1) : (response_remaining_q == 8'd0);
@@ -175,8 +174,6 @@ module nlc_decoder (
     end else if (response_ready) begin
       response_pending_q <= ~response_last;
       response_started_q <= ~response_last;
-    end else if (block_reset & ~response_started_q) begin
-      response_pending_q <= 1'b0;
     end
   end
 
@@ -201,7 +198,7 @@ module nlc_decoder (
   end
 
   // Each unknown header, dropped write word and unmapped read word counts once.
-  assign error_increment = (act & header_q & is_unknown)
+  assign error_increment = (execute & header_q & is_unknown)
                          | write_drop
                          | (response_data_word & ~read_word_mapped & ~block_reset);
 

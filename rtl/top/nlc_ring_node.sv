@@ -1,9 +1,9 @@
 // Control ring node. Request packets with a non-zero hop count are forwarded with the count decremented,
 // and packets with a hop count of zero are handed word by word to the decoder. The return channel forwards
 // passing packets unchanged and merges the decoder's responses at packet boundaries, in round robin. Only
-// the ring reset clears the framing state, and a block reset just closes each input at its next packet
-// boundary and stops the responses that have not started. Each ring output leaves through a two-entry
-// buffer, so that its ready reaches no decision of the node.
+// the ring reset clears the framing state. A block reset closes the request input at once, whatever the
+// packet in progress, and the return input at its next packet boundary. Each ring output leaves through a
+// two-entry buffer, so that its ready reaches no decision of the node.
 module nlc_ring_node (
   input  logic        clk,
   input  logic        block_reset,
@@ -67,43 +67,9 @@ module nlc_ring_node (
     .out_data (request_head)
   );
 
-  // request framing at the input
-  logic       request_push;
-  logic [7:0] request_input_remaining_q;
-  logic [7:0] request_input_remaining_next;
-
-  assign request_push = ring_req_in_valid & ring_req_in_ready;
-
-  always_comb begin
-    request_input_remaining_next = request_input_remaining_q;
-    if (request_push) begin
-      if (request_input_remaining_q == 8'd0) begin
-        request_input_remaining_next = request_length(ring_req_in_data[31:28], ring_req_in_data[23:16]);
-      end else begin
-        request_input_remaining_next = request_input_remaining_q - 8'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (ring_reset) begin
-      request_input_remaining_q <= 8'd0;
-    end else begin
-      request_input_remaining_q <= request_input_remaining_next;
-    end
-  end
-
-  // The input closes only at a packet boundary. A header taken at this very edge reopens the packet,
-  // so the decision uses the framing after this edge's transfer. It is decoded beside the count, not from
-  // it, so that the port reaches the ready register through a few gates.
-  logic request_boundary_next;
-
-  assign request_boundary_next = request_push
-                               ? ((request_input_remaining_q == 8'd0)
-                                  ? (request_length(ring_req_in_data[31:28], ring_req_in_data[23:16]) == 8'd0)
-                                  : (request_input_remaining_q == 8'd1))
-                               : (request_input_remaining_q == 8'd0);
-  assign request_refuse = block_reset & request_boundary_next;
+  // The request input closes for the whole block reset. The framing at the buffer head is kept, so a packet
+  // cut at the input goes on after the reset with the words that wait upstream.
+  assign request_refuse = block_reset;
 
   // request framing at the buffer head
   logic [7:0] request_head_remaining_q;
