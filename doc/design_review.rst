@@ -34,9 +34,10 @@ where the plan's text had fallen behind the design, the text was corrected.
        A registered ready was also still high in the first cycle of reset, so a
        word was accepted and lost.
      - high
-     - The ring node enters reset on each channel only at a packet boundary,
-       and ready falls from registers that look ahead at the framing state.
-       S2 and S3 changed how this is done.
+     - The framing state has its own reset (S2), so a block reset no longer
+       cuts the framing. The request input now closes at once and the decoder
+       holds until the reset ends, so no word accepted for this node is lost
+       (ead70d3); the return input closes at its next packet boundary.
      - bench runs ``test=block_reset``, ``test=reset_pulse``, ``test=reset_cases``
        and ``test=reset_alone``
    * - R3
@@ -114,9 +115,10 @@ where the plan's text had fallen behind the design, the text was corrected.
        buffer, B's header was already in it, and entering reset at that
        boundary cleared the buffer, so B's header was lost.
      - high
-     - Packet boundaries are counted at the input port. With a reset pending,
-       ready falls right after the last word of the packet in progress is
-       accepted, and the words in the buffer are still forwarded or consumed.
+     - A block reset clears no buffer. The return input closes right after the
+       last word of the passing packet is accepted; the request input closes
+       at once (ead70d3). The words in the buffers are still forwarded or
+       consumed.
      - bench run ``test=reset_cases``
    * - D1
      - The plan said that the ring inputs are not ready while the block is in
@@ -126,8 +128,10 @@ where the plan's text had fallen behind the design, the text was corrected.
        word for a header.
      - high
      - The plan's text was out of date. The framing state has its own reset,
-       ``ring_rst_n``, and a block reset lowers ready only once the packet in
-       progress has passed (the interface, Block reset). In the two-band top
+       ``ring_rst_n``. A block reset lowers the return input's ready once its
+       packet in progress has passed and the request input's at once, and the
+       rest of a cut request packet follows after the reset (the interface,
+       Block reset). In the two-band top
        the ring node stays in the south strip, and neither band changes the
        ring's framing.
      - bench runs ``test=reset_alone`` (each reset alone in mid-traffic) and

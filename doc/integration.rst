@@ -339,11 +339,14 @@ edge       ``rst_n``                                             ``ring_rst_n``
 =========  ====================================================  ==============================================
 t          first edge sampled low                                first edge sampled low
 t + 3      every register with a reset value takes it,           buffers, packet counters and the decoder's
-           ``tx_valid`` and ``tx_data`` are 0, the ring inputs   packet cleared, both ready and both valid
-           close at their next packet boundary                   outputs low
+           ``tx_valid`` and ``tx_data`` are 0, the decoder       packet cleared, both ready and both valid
+           holds, the request input closes, the return input     outputs low
+           closes at its next packet boundary
+t + 4      ``ring_req_in_ready`` low
 u + 2      last edge in reset                                    last edge in reset
-u + 3      first beat accepted (it leaves at u + 21), ready      ready outputs rise
-           outputs rise at the earliest
+u + 3      first beat accepted (it leaves at u + 21), the        ready outputs rise
+           decoder executes again, ready outputs rise at the
+           earliest
 u + 4      first ring word accepted at the earliest              first ring word accepted
 =========  ====================================================  ==============================================
 
@@ -352,9 +355,11 @@ all nodes of the ring at once and with the ring quiet. A level held low for
 two clock periods is sampled low at one edge at least, which is all that
 either reset needs, and the outputs are defined from edge ``t + 3``. The two
 may be released in either order. After power-on ``rst_n`` may be asserted
-alone at any time. It then waits for each ring channel to reach a packet
-boundary, however long a neighbour holds ready low, and beats sampled from
-edge ``t - 15`` to ``u + 2`` are lost. ``ring_rst_n`` is asserted only
+alone at any time, in mid-traffic. The request input then closes at once,
+the words that the node has accepted for itself execute after the reset, and
+each read that it has accepted is answered. The return input closes once its
+passing packet ends, however long a neighbour holds that packet back. Beats
+sampled from edge ``t - 15`` to ``u + 2`` are lost. ``ring_rst_n`` is asserted only
 together with the rest of the ring, because it cuts packets.
 
 Scan

@@ -76,13 +76,15 @@ high, a word accepted at an edge is driven on the matching output from the
 next edge at the earliest, and each channel carries one word per cycle. When
 the downstream node holds ready low, the output buffer takes up to two words.
 Words bound for that output then wait in the matching input buffer, which
-fills in turn and lowers its ready. A channel therefore holds at most four
-words inside the node.
+fills in turn and lowers its ready. The return channel therefore holds at
+most four words inside the node, and the request channel five with the
+decoder's register.
 
 Request packets
 ~~~~~~~~~~~~~~~
 
-A request packet is a header word followed by ``count`` data words.
+A request packet is a header word followed by ``count`` data words, except a
+read, which is its header alone, whatever its hop.
 
 =========  ===========  ==========================================================
 bits       field        meaning
@@ -130,7 +132,9 @@ bits       field        meaning
 A read response carries one data word for each address, in address order.
 Each data word carries the register's value at the edge at which the word
 enters the return output buffer, which is before it leaves on
-``ring_ret_out``. An unmapped address reads as zero, is counted, and sets
+``ring_ret_out``. A read's response header enters one edge after the read
+executes at the earliest, and each later word of the response enters at the
+next edge at which the buffer has room. An unmapped address reads as zero, is counted, and sets
 ``code`` to 2 in the header. The header leaves first, and the code is
 therefore decided from the whole address range at the start of the read.
 
@@ -150,10 +154,18 @@ Consumed packets are processed one at a time, in arrival order, one word per
 cycle. A packet with a response (a read, or any packet that ends in an error
 response) holds the decoder until the last word of its response has left on
 ``ring_ret_out``, and a commit that waits for a staged swap (see Commit) holds
-it too. A write, read or commit in a later packet therefore sees the effect of
-an earlier one. While the decoder is held, a word for this node at the head of
-the request input buffer waits there, and so do the words behind it, forwarded
-ones included. ``ring_req_in_ready`` then falls once the buffer is full. A
+it too, as does a block reset (see Block reset). A write, read or commit in a
+later packet therefore sees the effect of an earlier one. The decoder executes
+a word for this node at the earliest two edges after the word reaches the head
+of the request input buffer and one edge after the word before it, and never
+while it is held. A header accepted at edge ``t`` by an idle node therefore
+executes at ``t + 2``. The decoder takes the next word for this node into a
+one-word register of its own, even while it is held. While the decoder is held
+and that register is full, the next word for this node waits at the head of
+the request input buffer, and so do the words behind it, forwarded ones
+included. A forwarded word can therefore leave before the packet that holds
+the decoder and the word in its register. ``ring_req_in_ready`` falls once
+the buffer is full. A
 forwarded word at the head does not wait for the decoder. It leaves whenever
 the request output buffer has room, whether the decoder is held or not. A
 forwarded word that waits for room in the request output buffer holds the
@@ -212,16 +224,17 @@ that waits ahead of the header in the buffer delays its execution by one edge.
 If the decoder is held at the edge at which the header would execute, the
 header executes at the first edge after the hold ends, one edge later for
 each word for this node that is still ahead of it in the buffer then.
-Forwarded words ahead of it leave during the hold when the request output
-buffer has room, and then do not delay it. A response holds the decoder up to
+A forwarded word ahead of it that leaves the input buffer at edge ``F`` delays
+it to ``F + 2`` (see Processing order). A response holds the decoder up to
 and including the edge at which its last word leaves on ``ring_ret_out``. A
 header waiting behind a response whose last word leaves at edge ``L``
 therefore executes at ``L + 1``, and its effective beat is sampled at
 ``L + 3``.
 
 The staged swap lasts 8 cycles after the commit executes, and ``STATUS[0]``
-reads 1 during it. A ``STATUS`` data word that enters the return output
-buffer at one of the 8 edges after the commit's edge reads 1. A commit that
+reads 1 during it. For a commit that executes at edge ``X``, a ``STATUS``
+data word that enters the return output buffer at edges ``X + 2`` to
+``X + 9`` reads 1. A commit that
 reaches the decoder less than 8 cycles after the previous one executed waits,
 holding the decoder, and executes 8 edges after it. Its effective beat is
 then 8 beats after the previous one's. Writes to the shadow and reads go on
@@ -243,29 +256,31 @@ Block reset (``rst_n``)
   again. Beats sampled at edges ``t - 15`` to ``u + 2`` are lost, and the beat
   sampled at edge ``u + 3`` is the first one accepted. It leaves at
   ``u + 21``.
-* The ring node finishes the request packet in progress at its input first.
-  ``ring_req_in_ready`` is low at every edge after the one that accepted that
-  packet's last word, or from edge ``t + 4`` when no packet is in progress
-  after edge ``t + 3``. The node does not accept a word that it then loses.
-  Words already in its buffers are still forwarded by the hop rule.
-* The register bank keeps nothing of a word that the decoder executes at or
-  before edge ``u + 2``. Words executed at edges ``t + 3`` to ``u + 2`` act
-  on nothing, and the bank is reset anyway. A word executed after edge
-  ``u + 2`` acts normally, with the opcode and address of its packet's header
-  even when the header was consumed during the reset. A packet that straddles
-  the end of a short reset can therefore take effect in part. The tail of a
-  write is written, and the last word of an unknown opcode sends an error
-  response that was never counted. Which words fall after edge ``u + 2``
-  depends on the upstream node's pace and on how long a response holds the
-  decoder. With no response in progress, no commit waiting and no forwarded
-  word ahead, a word accepted at edge ``A`` is executed by edge ``A + 3``, so
-  a packet whose last word is accepted by edge ``u - 1`` leaves nothing in
-  the register bank.
-* The return channel likewise finishes the passing packet at its input and
-  any response of this node already started, then lowers
-  ``ring_ret_in_ready``. A response whose header has not entered the return
-  output buffer by edge ``t + 2`` is not sent. The data words of a response
-  cut short by the reset are not specified, but its length is.
+* The request input closes for the whole reset, whatever the packet in
+  progress at it: ``ring_req_in_ready`` is low at edges ``t + 4`` to
+  ``u + 3``. The rest of a packet cut there, however many of its words come
+  after edge ``u + 2``, waits upstream and is accepted from edge ``u + 4``.
+  The node does not accept a word that it then loses. Forwarded words in its
+  buffers still leave by the hop rule (see Processing order).
+* The decoder is held at edges ``t + 3`` to ``u + 2`` and executes no word
+  then. A word that it executes by edge ``t + 2`` acts as usual, and the
+  reset then returns what it wrote or counted to the reset values. A word for
+  this node that was accepted and not executed by edge ``t + 2`` executes
+  from edge ``u + 3``, with the opcode and address of its packet's header
+  even when the header executed before the reset. A packet cut by the reset
+  therefore keeps the effect of its words executed after it: a write's later
+  words are written, and the last word of an unknown opcode sends an error
+  response whose count the reset cleared. Every read that the node accepts
+  is answered.
+* ``ring_ret_in_ready`` is low at every edge after the one that accepted the
+  last word of the passing packet in progress at its input, or from edge
+  ``t + 4`` when none is in progress after edge ``t + 3``, through edge
+  ``u + 3``; when that last word comes after edge ``u + 2``, it stays high. A
+  response of this node that has started is sent whole meanwhile, and its
+  data words are not specified, but its length is. A response whose header
+  has not entered the return output buffer by edge ``t + 2`` waits, and its
+  header enters from edge ``u + 3``, so that its data words carry the
+  registers' values after the reset.
 * Both ready outputs rise at edge ``u + 3`` at the earliest, so a word offered
   in the cycle after that edge is accepted at edge ``u + 4``.
 
@@ -278,13 +293,16 @@ which is the input and output buffers, the packet counters and the decoder's
 packet in progress. A commit that the decoder has taken but that still waits
 for a staged swap is cleared with them. Both ready outputs and both valid
 outputs are low from edge ``t + 3``, and the ready outputs rise at edge ``u +
-3``. The register bank, the datapath and a staged swap in progress are not
-affected, and ``rx`` and ``tx`` carry on.
+3``, or later while a block reset holds them low (see Block reset). A word
+that the decoder executes at edge ``t + 3`` still writes or counts, and the
+commit or response that it would start is lost. The register bank, the
+datapath and a staged swap in progress are not affected, and ``rx`` and
+``tx`` carry on.
 
 A block reset alone does not reset the framing state, and the ring therefore
-has a separate reset. A block reset on a ring whose neighbour holds ready low
-waits for as long as ready stays low, with this node's datapath already in
-reset.
+has a separate reset. During a block reset the return input stays open until
+the passing packet at it ends, for as long as a neighbour holds that packet
+back, with this node's datapath already in reset.
 
 Conflicts
 ---------
@@ -333,19 +351,23 @@ fixed by the design and given here.
    * - response of this node and passing return packet
      - Whole packets, alternating (see Return packets).
    * - consumed and forwarded packets in the request input buffer
-     - Arrival order, whatever their destination (see Processing order).
+     - Arrival order, except that a forwarded word can pass the packet that
+       holds the decoder and the word in the decoder's register (see
+       Processing order).
    * - a packet arriving during a block reset
-     - Its header waits until ``ring_req_in_ready`` rises again. The packet in
-       progress when the reset takes effect is accepted to its last word and
-       handled as Block reset describes.
+     - Its words wait upstream from edge ``t + 4`` until ``ring_req_in_ready``
+       rises again, whether or not a packet is in progress at the input. The
+       words accepted by edge ``t + 3`` are executed as Block reset
+       describes.
    * - commit and block reset
-     - A commit whose header the decoder takes by edge ``t + 1`` executes as
-       usual, and one taken later, or still waiting for a swap, is dropped.
-       Either way the reset then returns the committed copy and the shadow to
-       their reset values (see Block reset).
+     - A commit that executes by edge ``t + 2`` executes as usual, and is
+       dropped if it still waits for a swap at edge ``t + 3``. One not
+       executed by then executes from edge ``u + 3``. Either way the reset
+       returns the committed copy and the shadow to their reset values at edge
+       ``t + 3`` (see Block reset).
    * - response of this node and block reset
-     - A started response is sent whole, and one not yet started is withdrawn
-       (see Block reset).
+     - A started response is sent whole, and one not yet started waits and is
+       sent after the reset (see Block reset).
    * - commit waiting for a swap and ring reset
      - The waiting commit is lost, and a swap that has started completes (see
        Ring reset).

@@ -190,10 +190,12 @@ because its qualifier includes the band's reset register, so ``tx_data`` is
 zero in the cycle in which ``tx_valid`` falls (design review, D4).
 
 The ring node's framing state is reset only by ``ring_rst_n``. A block reset
-waits for each ring channel to reach a packet boundary (the interface, Block
-reset), so that no node downstream or upstream loses its place in the packet
-stream. The ring node stands outside both bands, which leave the ring's
-framing as it was (design review, D1).
+closes the request input at once and the return input at its next packet
+boundary, and holds the decoder until it ends (the interface, Block reset), so
+that no node downstream or upstream loses its place in the packet stream, and
+no word for this node acts on the register bank in reset. The ring node
+stands outside both bands, which leave the ring's framing as it was (design
+review, D1).
 
 Clocks, modes and scan
 ----------------------
@@ -213,10 +215,11 @@ with 27 ps of setup and 8 ps of hold uncertainty and 5% derating.
 Each flop is a scan flop without asynchronous reset. Clock gates are the
 kit's integrated clock gate behind the ``nlc_clock_gate`` wrapper, with the
 test enable tied to ``scan_en``, which opens all gates during shift. Each tile
-has two scan chains of 1,145 flops. Top chain k (0 to 31) runs through 124 or
-125 of the top's 3,986 flops and then chain k mod 2 of tile k div 2, whose
-``scan_out`` pin reaches the top's ``scan_out[k]`` through an AND with
-``scan_en`` beside the port, so that the ports stay low outside shift.
+has two scan chains. Top chain k (0 to 31) runs through a share of the top's
+scan flops and then chain k mod 2 of tile k div 2 (the integration notes,
+Scan, give the counts), whose ``scan_out`` pin reaches the top's
+``scan_out[k]`` through an AND with ``scan_en`` beside the port, so that the
+ports stay low outside shift.
 Each ``scan_in[k]`` likewise reaches its chain's first flop through an AND
 with ``scan_en`` beside its pin. A chain's first flop can stand 300 um from
 the pin, and without the gate func mode timed that scan input against the
@@ -552,6 +555,12 @@ fadc983    the top in two spine bands: each      T10 with one central band: its 
            lane, and the bands exchange their    nets carried 67 slew violations, and the
            decisions across the strip;           outer tiles' channel clock feeds left
            latency stays 18                      44 ps of spread between tiles
+ead70d3    a block reset holds the decoder and   a read accepted as the block reset began
+           closes the request input at once; a   was never answered, and a write's words
+           response not yet started waits for    accepted during the reset acted on
+           the reset's end                       nothing (the requirements: no port
+                                                 accepts a transfer while the logic
+                                                 behind it is in reset)
 =========  ====================================  ==========================================
 
 The full pass showed that the top's ``scan_out`` ports carried the last flop
