@@ -57,7 +57,7 @@
       "+test=workload",
       "+test=gaps",
       "+test=block_reset",
-      "+test=reset_pulse",
+      "+test=reset_pulse,reset_read_taken,reset_slow_write,reset_read_waiting",
       "+test=ring_reset",
       "+test=commit",
       "+test=ring",

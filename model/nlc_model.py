@@ -407,38 +407,85 @@ class RingNode:
         self.forwarded = []
         self.responses = []
         self.commits = 0
+        self.held = []
+        self.packet = None
+        self.open_read = None
 
-    def request(self, words):
+    def request(self, words, executed=None):
+        """Takes one packet. With executed given, only that many of its words execute now, and the rest wait
+        for the next block reset and execute after it."""
         first = words[0]
         opcode, hop, count, address = split_header(first)
         assert len(words) == request_length(first)
         if hop:
             self.forwarded.append([header(opcode, hop - 1, count, address)] + list(words[1:]))
             return
+        if executed is None:
+            executed = len(words)
+        assert not self.held, "a packet already waits for a block reset"
+        for word in words[:executed]:
+            self.execute(word)
+        self.held = list(words[executed:])
+
+    def execute(self, word):
+        """One word for this node, in the context of its packet's header."""
         bank = self.bank
-        if opcode == OPCODE_WRITE:
-            dropped = False
-            for index, data in enumerate(words[1:]):
-                if not bank.write(address + index, data):
-                    bank.count_error()
-                    dropped = True
-            if dropped:
-                self.responses.append([header(KIND_ERROR, CODE_ADDRESS, 0, address)])
-        elif opcode == OPCODE_READ:
-            # a range past 0xFFFF does not wrap, and is unmapped beyond it
-            addresses = [address + index for index in range(count)]
-            values = [bank.read(a) for a in addresses]
-            code = CODE_ADDRESS if any(not mapped for _, mapped in values) else CODE_OK
-            for _, mapped in values:
-                if not mapped:
-                    bank.count_error()
-            self.responses.append([header(KIND_READ, code, count, address)] + [v for v, _ in values])
-        elif opcode == OPCODE_COMMIT:
-            bank.commit()
-            self.commits += 1
+        self.open_read = None
+        if self.packet is None:
+            opcode, _, count, address = split_header(word)
+            self.packet = {"opcode": opcode, "address": address, "index": 0, "left": count, "dropped": False}
+            if opcode == OPCODE_READ:
+                self.packet["left"] = 0
+                self.read(address, count)
+            elif opcode == OPCODE_COMMIT:
+                bank.commit()
+                self.commits += 1
+            elif opcode != OPCODE_WRITE:
+                bank.count_error()
         else:
-            bank.count_error()
-            self.responses.append([header(KIND_ERROR, CODE_OPCODE, 0, address)])
+            packet = self.packet
+            if packet["opcode"] == OPCODE_WRITE:
+                if not bank.write(packet["address"] + packet["index"], word):
+                    bank.count_error()
+                    packet["dropped"] = True
+            packet["index"] += 1
+            packet["left"] -= 1
+        packet = self.packet
+        if packet["left"] == 0:
+            self.packet = None
+            if packet["opcode"] == OPCODE_WRITE and packet["dropped"]:
+                self.responses.append([header(KIND_ERROR, CODE_ADDRESS, 0, packet["address"])])
+            elif packet["opcode"] not in (OPCODE_WRITE, OPCODE_READ, OPCODE_COMMIT):
+                self.responses.append([header(KIND_ERROR, CODE_OPCODE, 0, packet["address"])])
+
+    def read(self, address, count):
+        # a range past 0xFFFF does not wrap, and is unmapped beyond it
+        addresses = [address + index for index in range(count)]
+        values = [self.bank.read(a) for a in addresses]
+        code = CODE_ADDRESS if any(not mapped for _, mapped in values) else CODE_OK
+        for _, mapped in values:
+            if not mapped:
+                self.bank.count_error()
+        self.responses.append([header(KIND_READ, code, count, address)] + [v for v, _ in values])
+        self.open_read = (len(self.responses) - 1, address, count)
+
+    def block_reset(self, started=None):
+        """The bank returns to its reset values, and the words held back execute after it. started tells
+        whether the read response still open at the reset, if any, had entered the return output buffer: one
+        that had not is sent after the reset with the values then, and the data words of one that had are
+        unspecified (None)."""
+        self.bank.reset()
+        if self.open_read is not None and started is not None:
+            index, address, count = self.open_read
+            if started:
+                self.responses[index][1:] = [None] * count
+            else:
+                self.responses.pop(index)
+                self.read(address, count)
+        held = self.held
+        self.held = []
+        for word in held:
+            self.execute(word)
 
 
 def write_packet(address, values, hop=0):

@@ -263,6 +263,36 @@ def test_no_wrap():
     check("read past 0xFFFF", node.responses[-1] == [m.header(9, 2, 4, 0xFFFE), 0, 0, 0, 0] and bank.errors == 36)
 
 
+# a block reset holds back the words not yet executed, and answers every read
+def test_block_reset_node():
+    node = m.RingNode()
+    bank = node.bank
+    node.request(m.write_packet(0x0012, [0x1111, 0x2222, 0x3333, 0x4444]), executed=1)
+    node.block_reset()
+    check("cut write kept", bank.shadow[2:6] == [0x1111, 0x2222, 0x3333, 0x4444] and bank.errors == 0)
+    node.request(m.write_packet(0x0011, [0x55, 0x66, 0x77]), executed=3)
+    node.block_reset()
+    check("cut write reset", bank.shadow[1:4] == [0, 0, 0x77])
+    node.request(m.write_packet(0x0010, [9, 9]))
+    node.request(m.read_packet(0x0010, 2))
+    node.block_reset(started=False)
+    check("waiting read after reset", node.responses[-1] == [m.header(9, 0, 2, 0x0010), m.LEVEL_RESET, 0])
+    node.request(m.read_packet(0x0010, 2))
+    node.block_reset(started=True)
+    check("started read unspecified", node.responses[-1] == [m.header(9, 0, 2, 0x0010), None, None])
+    node.request([m.header(6, 0, 2, 0x0E00), 1, 2], executed=2)
+    node.block_reset()
+    check("unknown opcode across reset", node.responses[-1] == [m.header(15, 1, 0, 0x0E00)] and bank.errors == 0)
+    node.request(m.read_packet(0x0000, 1), executed=0)
+    node.block_reset()
+    check("read taken in reset", node.responses[-1] == [m.header(9, 0, 1, 0), m.block_code()])
+    count = len(node.responses)
+    node.request(m.read_packet(0x0002, 1))
+    node.request(m.write_packet(0x0010, [3]))
+    node.block_reset(started=False)
+    check("reset after later words", len(node.responses) == count + 1 and node.responses[-1][1] == 0)
+
+
 def main():
     for name, function in sorted(globals().items()):
         if name.startswith("test_") and callable(function):

@@ -159,18 +159,31 @@ module nlc_top_tb;
   // request input framing
   int request_left = 0;
   bit request_forward = 1'b0;
-  int request_last_edge = -FOREVER;
-  int request_accept_edge = -FOREVER;
   logic [3:0] packet_opcode = '0;
   logic [15:0] packet_address = '0;
   int packet_index = 0;
   int packet_count = 0;
   bit packet_dropped = 1'b0;
-  bit packet_effect = 1'b0;
+
+  // words for this node not yet executed, and the decoder's timing
+  logic [31:0] consumed_words [$];
+  int consumed_flags [$];
+  int consumed_edges [$];
+  bit consumed_headers [$];
+  bit consumed_lasts [$];
+  int executed_edge = -FOREVER;
+  int commit_edge = -FOREVER;
+  int response_left_edge = -FOREVER;
+  int response_execute_edge = -FOREVER;
+  int response_address = 0;
+  int response_flags = 0;
+
+  // a response open at a block reset whose header the bench cannot yet place before or after edge t + 2
+  bit response_undecided = 1'b0;
+  int words_after_reset = 0;
 
   // return input framing
   int return_left = 0;
-  int return_last_edge = -FOREVER;
   int return_accept_edge = -FOREVER;
 
   // expected ring outputs
@@ -178,7 +191,6 @@ module nlc_top_tb;
   logic [31:0] passing_queue [$];
   logic [32:0] own_queue [$];
   int own_length [$];
-  bit own_optional [$];
   int output_source = SOURCE_NONE;
   int output_left = 0;
   int output_started = 0;
@@ -291,7 +303,7 @@ module nlc_top_tb;
   function automatic void push_response(logic [31:0] header_word);
     own_queue.push_back({1'b0, header_word});
     own_length.push_back(1);
-    own_optional.push_back(1'b0);
+    response_execute_edge = executed_edge;
   endfunction
 
   // consumed request packets, in arrival order
@@ -305,10 +317,11 @@ module nlc_top_tb;
     packet_address = word[15:0];
     packet_index = 0;
     packet_dropped = 1'b0;
-    if (!packet_effect) return;
     case (packet_opcode)
       4'd1: ;
       4'd2: begin
+        response_address = int'(packet_address);
+        response_flags = flags;
         unmapped = 1'b0;
         for (int i = 0; i < packet_count; i++) begin
           if (!register_mapped(int'(packet_address) + i)) unmapped = 1'b1;
@@ -327,14 +340,14 @@ module nlc_top_tb;
       end
       default: begin
         count_error();
-        push_response({4'd15, 4'd1, 8'd0, packet_address});
+        if (packet_count == 0) push_response({4'd15, 4'd1, 8'd0, packet_address});
       end
     endcase
   endfunction
 
   function automatic void consume_data(logic [31:0] word, bit last);
     int offset;
-    if (packet_effect && packet_opcode == 4'd1) begin
+    if (packet_opcode == 4'd1) begin
       offset = int'(packet_address) + packet_index - 'h10;
       if (offset >= 0 && offset < 8) begin
         shadow[offset] = word & field_mask(offset);
@@ -343,6 +356,8 @@ module nlc_top_tb;
         packet_dropped = 1'b1;
       end
       if (last && packet_dropped) push_response({4'd15, 4'd2, 8'd0, packet_address});
+    end else if (packet_opcode != 4'd3 && last) begin
+      push_response({4'd15, 4'd1, 8'd0, packet_address});
     end
     packet_index++;
   endfunction
@@ -351,17 +366,48 @@ module nlc_top_tb;
     return edge_number >= block_t + 3 && edge_number <= block_u + 3;
   endfunction
 
+  // Each word executes at the earliest edge the interface allows: two edges after it is taken, one after the
+  // word before it, after the edge at which a response's last word leaves, a commit 8 edges after the one
+  // before it, and never at t + 3 to u + 2 of a block reset. The decoder itself can only be later, so no
+  // response comes before the bench expects it; a scenario keeps forwarded words stalled ahead of a consumed
+  // word away from a block reset, since they delay it beyond this bound.
+  function automatic void execute_words(int c);
+    bit commit_header;
+    if (consumed_words.size() == 0) return;
+    if (c < consumed_edges[0] + 2 || c <= executed_edge) return;
+    if (c >= block_t + 3 && c <= block_u + 2) return;
+    if (own_length.size() > 0 || c == response_left_edge) return;
+    commit_header = consumed_headers[0] && consumed_words[0][31:28] == 4'd3;
+    if (commit_header && c < commit_edge + 8) return;
+    executed_edge = c;
+    if (commit_header) commit_edge = c;
+    if (trace) $display("%0d execute %08h", c, consumed_words[0]);
+    if (consumed_headers[0]) consume_header(consumed_words[0], consumed_flags[0]);
+    else consume_data(consumed_words[0], consumed_lasts[0]);
+    void'(consumed_words.pop_front());
+    void'(consumed_flags.pop_front());
+    void'(consumed_edges.pop_front());
+    void'(consumed_headers.pop_front());
+    void'(consumed_lasts.pop_front());
+  endfunction
+
+  function automatic void push_consumed(logic [31:0] word, int flags, int edge_number, bit header, bit last);
+    consumed_words.push_back(word);
+    consumed_flags.push_back(flags);
+    consumed_edges.push_back(edge_number);
+    consumed_headers.push_back(header);
+    consumed_lasts.push_back(last);
+  endfunction
+
   function automatic void accept_request(logic [31:0] word, int flags, int edge_number);
     int length;
-    request_accept_edge = edge_number;
     if (request_left == 0) begin
       length = (word[31:28] == 4'd2) ? 0 : int'(word[23:16]);
       request_forward = word[27:24] != 4'd0;
       if (request_forward) begin
         forward_queue.push_back({word[31:28], word[27:24] - 4'd1, word[23:0]});
       end else begin
-        packet_effect = !in_block_reset(edge_number);
-        consume_header(word, flags);
+        push_consumed(word, flags, edge_number, 1'b1, length == 0);
       end
       request_left = length;
     end else begin
@@ -369,50 +415,55 @@ module nlc_top_tb;
       if (request_forward) begin
         forward_queue.push_back(word);
       end else begin
-        if (in_block_reset(edge_number)) packet_effect = 1'b0;
-        consume_data(word, request_left == 0);
+        push_consumed(word, flags, edge_number, 1'b0, request_left == 0);
       end
     end
-    if (request_left == 0) request_last_edge = edge_number;
   endfunction
 
   function automatic void accept_return(logic [31:0] word, int edge_number);
     return_accept_edge = edge_number;
     if (return_left == 0) return_left = int'(word[23:16]);
     else return_left--;
-    if (return_left == 0) return_last_edge = edge_number;
     passing_queue.push_back(word);
   endfunction
 
   // the node's effects of the resets
 
+  // A response that had started by t + 2 is sent whole, its data words unspecified. One that had not waits, and
+  // its data words carry the registers after the reset.
   function automatic void block_reset_effect();
-    int offset;
     reset_registers();
-
-    // a response cut by the reset keeps its header and length, and its data words are unspecified
-    offset = 0;
-    for (int k = 0; k < own_length.size(); k++) begin
-      own_optional[k] = 1'b1;
-      for (int i = (k == 0 && output_source == SOURCE_OWN) ? 0 : 1; i < own_length[k]; i++) begin
-        own_queue[offset + i][32] = 1'b1;
-      end
-      offset += own_length[k];
-    end
-    if (request_left != 0 && !request_forward) packet_effect = 1'b0;
+    response_undecided = 1'b0;
     contest_known = 1'b0;
+    if (own_length.size() == 0) return;
+    if (own_length.size() > 1) begin
+      fail("two responses open at once");
+      return;
+    end
+    if (output_source == SOURCE_OWN) begin
+      unspecify_response();
+      return;
+    end
+    reread_response();
+    response_undecided = response_execute_edge < block_t + 2;
+    words_after_reset = 0;
   endfunction
 
-  // a response that has not begun by the end of the block reset was not started at t + 3, so it never comes
-  function automatic void drop_unstarted();
-    int index;
-    int offset;
-    index = (output_source == SOURCE_OWN) ? 1 : 0;
-    offset = (index == 1) ? own_length[0] : 0;
-    while (own_length.size() > index && own_optional[index]) begin
-      for (int i = 0; i < own_length[index]; i++) own_queue.delete(offset);
-      own_length.delete(index);
-      own_optional.delete(index);
+  // data words still to leave
+  function automatic void unspecify_response();
+    for (int i = (output_taken > 0) ? 0 : 1; i < own_length[0]; i++) own_queue[i][32] = 1'b1;
+  endfunction
+
+  // a staged swap does not outlive the reset, so STATUS reads 0
+  function automatic void reread_response();
+    int flags;
+    int address;
+    if (own_queue[0][31:28] != 4'd9) return;
+    flags = (response_flags & ~FLAG_STATUS_ONE) | FLAG_STATUS_ZERO;
+    for (int i = 1; i < own_length[0]; i++) begin
+      address = response_address + i - 1;
+      own_queue[i] = register_read(address, flags);
+      if (!register_mapped(address)) count_error();
     end
   endfunction
 
@@ -421,7 +472,12 @@ module nlc_top_tb;
     passing_queue.delete();
     own_queue.delete();
     own_length.delete();
-    own_optional.delete();
+    consumed_words.delete();
+    consumed_flags.delete();
+    consumed_edges.delete();
+    consumed_headers.delete();
+    consumed_lasts.delete();
+    response_undecided = 1'b0;
     output_source = SOURCE_NONE;
     output_left = 0;
     output_started = 0;
@@ -434,7 +490,6 @@ module nlc_top_tb;
     if (return_left != 0) return_drop = 1'b1;
     request_left = 0;
     return_left = 0;
-    packet_effect = 1'b0;
     request_out_held = 1'b0;
     return_out_held = 1'b0;
     ring_epoch++;
@@ -466,20 +521,11 @@ module nlc_top_tb;
     logic [31:0] word;
     bit passing_match;
     int own_index;
-    int offset;
     int source;
     word = ring_ret_out_data;
     passing_match = passing_queue.size() > 0 && passing_queue[0] === word;
     own_index = -1;
-    offset = 0;
-    for (int k = 0; k < own_length.size(); k++) begin
-      if (own_queue[offset][31:0] === word) begin
-        own_index = k;
-        break;
-      end
-      if (!own_optional[k]) break;
-      offset += own_length[k];
-    end
+    if (own_length.size() > 0 && own_queue[0][31:0] === word) own_index = 0;
     if (passing_match && own_index >= 0) begin
       fail($sformatf("return header %08h matches both sources; the scenario is ambiguous", word));
       return;
@@ -488,13 +534,15 @@ module nlc_top_tb;
       source = SOURCE_PASSING;
       output_left = int'(word[23:16]) + 1;
     end else if (own_index >= 0) begin
-      for (int k = 0; k < own_index; k++) begin
-        for (int i = 0; i < own_length[0]; i++) void'(own_queue.pop_front());
-        void'(own_length.pop_front());
-        void'(own_optional.pop_front());
-      end
       source = SOURCE_OWN;
       output_left = own_length[0];
+
+      // Two words that left after edge t + 2 ahead of this header filled the output buffer then, so the header
+      // entered after t + 2. Without them the bench cannot tell, and the data words go unchecked.
+      if (response_undecided && words_after_reset < 2) begin
+        for (int i = 1; i < own_length[0]; i++) own_queue[i][32] = 1'b1;
+      end
+      response_undecided = 1'b0;
     end else begin
       string wanted;
       wanted = passing_queue.size() > 0 ? $sformatf("passing %08h", passing_queue[0]) : "no passing packet";
@@ -541,8 +589,9 @@ module nlc_top_tb;
     end
   endfunction
 
-  function automatic void take_return();
+  function automatic void take_return(int c);
     output_taken++;
+    if (response_undecided && c >= block_t + 3) words_after_reset++;
     if (output_source == SOURCE_PASSING) begin
       void'(passing_queue.pop_front());
     end else begin
@@ -555,7 +604,7 @@ module nlc_top_tb;
       else checked_passing++;
       if (output_source == SOURCE_OWN) begin
         void'(own_length.pop_front());
-        void'(own_optional.pop_front());
+        response_left_edge = c;
       end
       output_source = SOURCE_NONE;
       output_finished++;
@@ -563,10 +612,7 @@ module nlc_top_tb;
   endfunction
 
   function automatic bit own_pending();
-    for (int k = 0; k < own_optional.size(); k++) begin
-      if (!own_optional[k]) return 1'b1;
-    end
-    return 1'b0;
+    return own_length.size() > 0 || consumed_words.size() > 0;
   endfunction
 
   // ready rules around the resets
@@ -587,18 +633,21 @@ module nlc_top_tb;
                        ring_ret_in_ready));
       end
     end
+    // The request input closes whatever the packet in progress, the return input once no passing packet is
+    // in progress at it.
     if (e >= block_t + 4 && e <= block_u + 3) begin
-      if (ring_req_in_ready && request_left == 0 && request_last_edge != c) begin
-        fail("ring_req_in_ready high during the block reset at a packet boundary");
+      if (ring_req_in_ready) begin
+        fail("ring_req_in_ready high during the block reset");
       end
-      if (ring_ret_in_ready && return_left == 0 && return_last_edge != c && output_source != SOURCE_OWN) begin
-        fail("ring_ret_in_ready high during the block reset at a packet boundary");
+      if (ring_ret_in_ready && return_left == 0) begin
+        fail("ring_ret_in_ready high during the block reset with no passing packet in progress at the input");
       end
     end
+
+    // with at most the decoder's word waiting, the request input buffer has room again at u + 3
     if (e == block_u + 4 && !(e >= ring_t + 3 && e <= ring_u + 3)) begin
-      if (!ring_req_in_ready && request_left == 0 && forward_queue.size() == 0 && output_source != SOURCE_OWN &&
-          request_accept_edge <= block_u - 2) begin
-        fail("ring_req_in_ready low at edge u + 4 after a block reset, with the request channel quiet");
+      if (!ring_req_in_ready && forward_queue.size() == 0 && consumed_words.size() <= 1) begin
+        fail("ring_req_in_ready low at edge u + 4 after a block reset, with the request input buffer empty");
       end
       if (!ring_ret_in_ready && return_left == 0 && passing_queue.size() == 0 && output_source == SOURCE_NONE &&
           return_accept_edge <= block_u - 2) begin
@@ -803,8 +852,9 @@ module nlc_top_tb;
       if (take_request_in) accept_request(offered_request, offered_flags, c);
       if (take_return_in) accept_return(offered_return, c);
       if (take_request_out) take_forwarded();
-      if (take_return_out) take_return();
+      if (take_return_out) take_return(c);
     end
+    execute_words(c);
     if (trace && (c == block_t + 3 || c == ring_t + 3)) $display("%0d %s reset takes effect", c, c == block_t + 3 ? "block" : "ring");
 
     // resets taking effect at edge c
@@ -812,7 +862,6 @@ module nlc_top_tb;
     if (c == block_t + 3 && transmit_was_valid) transmit_cuts++;
     if (c == ring_t + 3) ring_resets++;
     if (c == block_t + 3) block_reset_effect();
-    if (c == block_u + 3) drop_unstarted();
     if (c == ring_t + 3) ring_reset_effect();
 
     // outputs after edge c

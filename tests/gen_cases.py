@@ -77,10 +77,11 @@ class Scenario:
 
     # resets
 
-    def block_reset(self, t, length):
+    def block_reset(self, t, length, started=None):
+        """started: whether the read response open at the reset, if any, had entered the return output buffer."""
         for e in range(t, t + length):
             self.rst_n[e] = 0
-        self.node.bank.reset()
+        self.node.block_reset(started)
         self.level = m.LEVEL_RESET
         return t + length
 
@@ -92,7 +93,9 @@ class Scenario:
 
     # ring traffic
 
-    def send(self, words, earliest, must=False, status=None, gate=None, effect=True):
+    def send(self, words, earliest, must=False, status=None, gate=None, executed=None, spacing=0):
+        """executed: words of a packet for this node that execute before the next block reset; spacing: edges
+        between the words that the upstream node offers."""
         for index, word in enumerate(words):
             flags = 0
             if index == 0:
@@ -105,12 +108,11 @@ class Scenario:
                     flags |= FLAG_STATUS_ONE
                 if gate is not None:
                     flags |= FLAG_GATE
-            start = gate if gate is not None else earliest
+            start = gate if gate is not None else earliest + index * spacing
             self.requests.append((start, word, flags))
-        if effect:
-            self.node.request(words)
+        self.node.request(words, executed)
         begin = max(earliest, self.ring_free)
-        self.ring_free = begin + len(words)
+        self.ring_free = begin + len(words) + (len(words) - 1) * spacing
         opcode, hop, count, _ = m.split_header(words[0])
         if hop == 0 and opcode == m.OPCODE_READ:
             self.ring_free += count + 20
@@ -340,30 +342,35 @@ def block_reset():
     e = 420
 
     # forwarded request packet, reset taking effect before and at each word
+    # The input closes at t + 4 = e + k, so a packet not whole by then is finished from u + 4, ahead of the read.
     for k in range(6):
         packet = [m.header(1, 2, 4, 0x0300 + k)] + [rng.getrandbits(32) for _ in range(4)]
-        sc.send(packet, e, effect=False)
+        sc.send(packet, e)
         u = sc.block_reset(e + k - 4, 8)
-        after(u, must=k > 0)
+        after(u, must=k == 5)
         if k % 2:
             sc.configure(random_config(rng), u + 20)
         e = max(u + 70, sc.ring_free + 10)
 
     # write addressed to this node
+    # Word i, taken at e + i, executes at e + i + 2; those executed by t + 2 are lost to the reset, and the
+    # others are written after it.
     for k in range(6):
         packet = m.write_packet(0x0011, [rng.getrandbits(32) for _ in range(4)])
-        sc.send(packet, e, effect=False)
+        sc.send(packet, e, executed=max(0, k - 3))
         u = sc.block_reset(e + k - 4, 10)
-        after(u, must=k > 0)
+        after(u, must=k == 5)
         sc.send(m.read_packet(m.ADDRESS_COMMITTED, 8), u + 30)
         e = max(u + 80, sc.ring_free + 10)
     sc.configure(random_config(rng), e)
     e = sc.ring_free + 30
 
     # outgoing read response, reset taking effect at each of its words
+    # The read executes at e + 2 and its header enters at e + 3. Before d = 3 the read waits for the reset's
+    # end, at d = 3 its response does, and from d = 4 the response is sent whole.
     for d in range(0, 12):
-        sc.send(m.read_packet(m.ADDRESS_LEVEL, 6), e, effect=False)
-        u = sc.block_reset(e + d - 3, 6)
+        sc.send(m.read_packet(m.ADDRESS_LEVEL, 6), e, executed=0 if d < 3 else None)
+        u = sc.block_reset(e + d - 3, 6, started=None if d < 3 else d >= 4)
         after(u)
         e = max(u + 60, sc.ring_free + 10)
         if d % 4 == 3:
@@ -666,7 +673,7 @@ def coverage_of_extremes(sc):
     return counts
 
 
-# resets that must not cut packets
+# resets in mid-packet, after which every packet still leaves whole
 
 def reset_cases():
     sc = Scenario("reset_cases", 4000, 108)
@@ -695,8 +702,8 @@ def reset_cases():
             second = m.read_packet(m.ADDRESS_COMMITTED, 2)
         else:
             second = [m.header(1, 1, 2, 0x0880 + k), rng.getrandbits(32), rng.getrandbits(32)]
-        sc.send(first, e, effect=False)
-        sc.send(second, e, effect=False)
+        sc.send(first, e)
+        sc.send(second, e, executed=0 if k % 2 else None)
         sc.send([m.header(5, 2, 1, 0x0900 + k), 0x12345678], e)
         u = sc.block_reset(e + min(k, 6) - 3, 6)
         sc.valid_at(u + 3)
@@ -930,15 +937,16 @@ def reset_alone():
     contest(100)
     order += [ORDER_OWN, ORDER_PASSING, ORDER_PASSING, ORDER_OWN]
     t = 300
-    sc.send([m.header(1, 2, 12, 0x0B10)] + data_words(rng, 12), t - 4, effect=False)
+    sc.send([m.header(1, 2, 12, 0x0B10)] + data_words(rng, 12), t - 4)
     sc.passing(passing_packet(rng, 12, 0x9A0), t - 3)
     order += [ORDER_PASSING]
     u = sc.block_reset(t, 8)
     sc.valid_at(u + 2)
     sc.valid_at(u + 3)
 
-    # the contest before the reset went to the passing packet, and the reset keeps that order
-    contest(u + 4, before=[m.header(3, 1, 1, 0x0B11), 0x0B110000])
+    # The contest before the reset went to the passing packet, and the reset keeps that order. The forwarded
+    # packet was cut after eight words at t + 3, and its last five go first, at u + 4 to u + 8.
+    contest(u + 9, before=[m.header(3, 1, 1, 0x0B11), 0x0B110000])
     sc.send(m.read_packet(m.ADDRESS_LEVEL, 8), u + 6)
     sc.send(m.read_packet(m.ADDRESS_COMMITTED, 8), u + 6)
     order += [ORDER_PASSING, ORDER_OWN, ORDER_PASSING, ORDER_OWN, ORDER_OWN]
@@ -952,7 +960,7 @@ def reset_alone():
     contest(s + 100)
     order += [ORDER_PASSING, ORDER_PASSING, ORDER_OWN]
     t = s + 300
-    sc.send(m.read_packet(m.ADDRESS_COMMITTED, 8), t - 14, effect=False)
+    sc.send(m.read_packet(m.ADDRESS_COMMITTED, 8), t - 14)
     sc.passing(passing_packet(rng, 20, 0x9B0), t - 5)
     hold_low(sc.ret_out_ready, t - 8, 34)
     sc.send([m.header(1, 1, 10, 0x0B12)] + data_words(rng, 10), t - 3)
@@ -986,15 +994,16 @@ def reset_arrival():
         sc.valid_at(t - 16)
         sc.valid_at(t - 15)
 
-    # A write for this node is in progress at t + 3 and is accepted to its last word at t + 6. The packets
-    # queued behind it, and a passing packet, arrive from t + 7 and wait until ready rises at u + 3.
+    # A write for this node is cut at the input after six words at t + 3, and three of them execute before the
+    # reset. Its last three words, the packets queued behind it and a passing packet wait upstream until ready
+    # rises at u + 3, and the words after the third are all written.
     t = 200
     beats_up_to(t)
-    sc.send(m.write_packet(m.ADDRESS_LEVEL, lookalikes(8)), t - 2, effect=False)
+    sc.send(m.write_packet(m.ADDRESS_LEVEL, lookalikes(8)), t - 2, executed=3)
     u = sc.block_reset(t, 20)
     sc.valid_at(u + 2)
     sc.valid_at(u + 3)
-    sc.send(m.write_packet(0x0040, lookalikes(4), hop=2), t - 2, effect=False)
+    sc.send(m.write_packet(0x0040, lookalikes(4), hop=2), t - 2)
     config = random_config(rng)
     sc.send(m.write_packet(m.ADDRESS_LEVEL, config.registers()), t - 2)
     sc.send(m.read_packet(m.ADDRESS_LEVEL, 8), t - 2)
@@ -1067,11 +1076,93 @@ def reset_return_frame():
     return sc.trim(e + 40)
 
 
+# a read of ID taken around the first edges of a block reset is answered after it
+
+def reset_read_taken():
+    sc = Scenario("reset_read_taken", 900, 119)
+    sc.traffic(11, 900, 0.7)
+    sc.configure(random_config(sc.rng), 16, commit_at=40)
+
+    # Taken at t + 1 to t + 3, the read executes at u + 3. Taken at t it executes at t + 2 and its response
+    # waits for the reset's end; taken at t - 1 the response has started and is sent whole.
+    e = 120
+    for offset in (1, 2, 3, 0, -1):
+        t = e
+        sc.send(m.read_packet(m.ADDRESS_ID, 1), t + offset, must=True, executed=0 if offset > 0 else None)
+        u = sc.block_reset(t, 8, started=None if offset > 0 else offset < 0)
+        sc.valid_at(u + 3)
+        e = u + 100
+    assert all(response == [m.header(m.KIND_READ, 0, 1, m.ADDRESS_ID), m.block_code()]
+               for response in sc.node.responses[:3])
+    return sc.trim(e + 40)
+
+
+# a write from a slow upstream node, one word every four cycles, cut by the block reset
+
+def reset_slow_write():
+    sc = Scenario("reset_slow_write", 1200, 120)
+    sc.traffic(11, 1200, 0.7)
+    sc.configure(random_config(sc.rng), 16, commit_at=40)
+    values = [0x1111, 0x2222, 0x3333, 0x4444]
+
+    # The header is taken at t + offset. Words taken by t + 3 and not executed by t + 2 execute at u + 3, and
+    # the rest wait upstream until u + 4, so the whole write lands after the reset. A reset of two edges ends
+    # before the second data word is offered.
+    e = 150
+    for offset, length in ((-1, 24), (2, 24), (-1, 2)):
+        t = e
+        executed = 1 if offset <= 0 else 0
+        sc.send(m.write_packet(0x0012, values), t + offset, must=True, executed=executed, spacing=4)
+        u = sc.block_reset(t, length)
+        sc.valid_at(u + 3)
+        assert sc.node.bank.shadow[2:6] == values
+        sc.send(m.read_packet(0x0012, 4), max(u, t + 16) + 30)
+        sc.send(m.read_packet(m.ADDRESS_ERRORS, 1), max(u, t + 16) + 31)
+        e = sc.ring_free + 100
+
+    # an unknown opcode cut the same way counts before the reset, which clears the count, and answers after it
+    t = e
+    sc.send([m.header(6, 0, 2, 0x0E92), 0x0E920000, 0x0E920001], t - 1, must=True, executed=1, spacing=4)
+    u = sc.block_reset(t, 24)
+    sc.valid_at(u + 3)
+    sc.send(m.read_packet(m.ADDRESS_ERRORS, 1), u + 30)
+    assert sc.node.bank.errors == 0 and sc.node.responses[-2] == [m.header(m.KIND_ERROR, m.CODE_OPCODE, 0, 0x0E92)]
+    return sc.trim(sc.ring_free + 100)
+
+
+# a read whose response cannot enter the full return output buffer before the block reset
+
+def reset_read_waiting():
+    sc = Scenario("reset_read_waiting", 1000, 121)
+    rng = sc.rng
+    sc.traffic(11, 1000, 0.7)
+    sc.configure(random_config(rng), 16, commit_at=40)
+
+    # Two one-word passing packets fill the stalled output buffer by t - 10. The read executes at t - 4 and its
+    # header waits for room, which comes 10 edges after the reset ends.
+    order = []
+    e = 120
+    for length in range(2, 7):
+        t = e
+        u = t + length
+        hold_low(sc.ret_out_ready, t - 14, u + 10 - (t - 14))
+        sc.passing(passing_packet(rng, 0, 0xD00 + 2 * length), t - 12)
+        sc.passing(passing_packet(rng, 0, 0xD01 + 2 * length), t - 12)
+        sc.send(m.read_packet(m.ADDRESS_ID, 1), t - 6, must=True)
+        sc.block_reset(t, length, started=False)
+        sc.valid_at(u + 3)
+        order += [ORDER_PASSING, ORDER_PASSING, ORDER_OWN]
+        e = u + 100
+    sc.expect_order(order)
+    return sc.trim(e + 40)
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     for builder in (workload, gaps, block_reset, reset_pulse, ring_reset, commit, ring, extremes, reset_cases,
                     ring_stall, merge_stall, error_saturation, address_range, commit_wait, commit_ahead,
-                    reset_alone, reset_arrival, reset_return_frame):
+                    reset_alone, reset_arrival, reset_return_frame, reset_read_taken, reset_slow_write,
+                    reset_read_waiting):
         sc = builder()
         tx = sc.write()
         beats = sum(1 for valid, _ in tx if valid)
