@@ -360,11 +360,11 @@ fixed by the design and given here.
        words accepted by edge ``t + 3`` are executed as Block reset
        describes.
    * - commit and block reset
-     - A commit that executes by edge ``t + 2`` executes as usual, and is
-       dropped if it still waits for a swap at edge ``t + 3``. One not
-       executed by then executes from edge ``u + 3``. Either way the reset
-       returns the committed copy and the shadow to their reset values at edge
-       ``t + 3`` (see Block reset).
+     - A commit whose header executes by edge ``t + 2`` takes effect as
+       usual, or is dropped if it still waits for a swap at edge ``t + 3``. A
+       commit header not executed by edge ``t + 2`` executes from edge
+       ``u + 3``. Either way the reset returns the committed copy and the
+       shadow to their reset values at edge ``t + 3`` (see Block reset).
    * - response of this node and block reset
      - A started response is sent whole, and one not yet started waits and is
        sent after the reset (see Block reset).
