@@ -13,6 +13,10 @@ registers are in the interface document, and the function and floorplan in
 the plan.
 
 Each figure here comes from the release run M3, unless it names another run.
+B1 (runs record block-reset), the clean run that signed off both levels with
+the block reset change, gives the scan counts and the reset rules, and its
+sign-off figures are in the README; the other tables are renewed from the
+next release run.
 T12, the closure build after it (runs record top-closure-t12), changed the
 pins, the die and the timing, and its figures stand where they are named:
 the outline, the pins, and these sign-off results at SS (setup +17.6 ps,
@@ -372,9 +376,9 @@ reaches ``scan_out[k]`` through an AND with ``scan_en`` beside the port, so
 ``scan_out`` is low in operation. The stitch takes each chain's share from the
 half of the die where its tile stands. Chains 0 to 15 therefore serve the
 tiles of band 0 and chains 16 to 31 those of band 1, and no chain crosses the
-strip between the bands. In M3 the top has 5,003 scan flops, so each chain
-holds 1,262 to 1,269 flops (14 chains of 1,262, 2 of 1,263, 7 of 1,268 and
-9 of 1,269), and all 40,491 scan flops (the top's 5,003 and 16 x 2,218 in
+strip between the bands. In B1 the top has 4,995 scan flops, so each chain
+holds 1,262 to 1,269 flops (15 chains of 1,262, 1 of 1,263, 14 of 1,268 and
+2 of 1,269), and all 40,483 scan flops (the top's 4,995 and 16 x 2,218 in
 the tiles) are on a chain. The kit's scan flop has only an inverted output,
 and each flop inverts. A chain of an even number of flops therefore delivers
 the true value of what it was given, and one of an odd number the inverse.
@@ -385,16 +389,16 @@ Shift runs at 100 MHz (10 ns) on ``clk``. On the tester ``scan_en`` is held
 at 1 for the whole shift, which opens all clock gates and the ``scan_out``
 gates. A bit set up on ``scan_in[k]`` before edge n is on ``scan_out[k]``
 after edge n + L - 1, for a chain of L flops, so 1,269 edges load or unload
-every chain in M3. The shift constraints leave ``scan_en`` free rather than
+every chain in B1. The shift constraints leave ``scan_en`` free rather than
 holding it at 1, because the timer passes no edge through a clock gate whose
 test enable is held at 1 and would leave the scan hop into every gated flop
 untimed. Sign-off therefore times each scan hop at the shift period with hold
 at SS and FF. The inputs and outputs keep their 445 ps budgets and
 ``scan_en`` its 200 ps. The values of ``rst_n`` and ``ring_rst_n`` do not
 matter while shifting. After scan, both resets are applied before operation.
-In M3's sign-off shift setup keeps 7.14 ns at SS, and shift hold equals
-func's. The shift simulation passes through all 32 chains of M3 (40,491
-flops, every bit right), and the tile's own shift check on M3's tile shifted
+In B1's sign-off shift setup keeps 6.87 ns at SS, and shift hold equals
+func's. The shift simulation passes through all 32 chains of B1 (40,483
+flops, every bit right), and the tile's own shift check on B1's tile shifted
 65 of 65 bits right on each of its two chains.
 
 Latency

@@ -576,9 +576,9 @@ Build and sign-off run
 
 ``make signoff`` builds both levels from the RTL to GDS, ECO included, and
 judges them: sign-off of each level, the own checks, the clock report and
-flat timing. With two top ECO passes it takes about nine hours on the
-machine's 15 cores, more than one working session, so it is made of stages
-that a later invocation keeps. A stage is one step of the flow (synthesis,
+flat timing. With two top ECO passes it took 2 h 46 min on 15 cores in B1,
+and about four times as long on the machine before, more than one working
+session. It is therefore made of stages that a later invocation keeps. A stage is one step of the flow (synthesis,
 floorplan, placement, clock tree, global route, detailed route and final
 report at each level), one top ECO pass or its final report, the tile's ECO,
 the views, one sign-off run or one own check. Its key is a hash of its

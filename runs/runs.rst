@@ -680,3 +680,14 @@ records named, and in ``runs/signoff.csv``.
      -
      - port registers 29.0 to 18.8 ps SS, 16.1 to 17.0 ps FF
      - clean-run
+   * - B1
+     - ead70d3 (RTL), 519a9f9 (flow), 2b93e1d (sign-off)
+     - tile and top, block reset change
+     - clean make signoff from an empty build folder: GDS, ECO, sign-off, own checks, flat timing
+     - +26.7 (sign-off, top SS); tile +15.9
+     - 0
+     - +7.4 (sign-off, top SS), +9.4 (FF); spine-to-tile 29.6 (flat, FF)
+     - 0
+     - 0 markers, drc clean
+     - SIGNOFF PASS at both levels (27 and 29 passed); 27,982 cells and 16 tiles
+     - block-reset

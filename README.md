@@ -10,30 +10,27 @@ copies of the hardened tile `nlc_tile`, one per lane and polarization, inside
 the top `nlc_top` with the slicer, the spine, a control ring node and the
 register bank.
 
-![routed top, run T12 (T13 changes only the ECO stage): sixteen tiles in four columns, two spine bands with their routing, and the strip between the bands along the south edge](runs/top_routed_t12.png)
+![routed top, run B1: sixteen tiles in four columns, two spine bands with their routing, and the strip between the bands along the south edge](runs/top_routed_b1.png)
 
-The design is not signed off. The tile passes sign-off (SIGNOFF PASS, R3 at
-416655c, and again in M2, M3, on this machine's rebuild for T12, and in
-T13 with the dont-use list set in its ECO, 28 passed). The top has two
-spine bands, so that every tile's pin edge abuts a band (the plan,
-Floorplan). T12 (ea869a1) fixed each of M3's top misses at its cause. T13
-(85d6e67) ran the ECO stage again on T12's route with both passes
-(`runs/top-closure-t13.rst`): sign-off of the top then fails only on two
-pending rows under which nothing fails any more (removed) and on its
-record, which only a `--record` run renews (setup +6.7 ps at SS against the
-recorded -22.0 ps). Slew, the router marker and drc, lvs, slack, clocks and
-ir all pass, with hold +8.5 ps at SS. The tiles now meet the top's
-registers within 10 ps at SS and FF. Still open are 287 port registers
-more than 20 ps from the mean at SS (worst +29.0 ps, the strip's ring
-registers); flat timing on T13 meets the 25 ps boundary hold margin at FF
-with nothing to spare (25.0 ps). T12 and T13 are not a clean `make
-signoff`; that run (C1, `runs/clean-run.rst`) was started at fd22bf2 and
-resumed at 7b20335 with the fixes for both items and for the ECO route's
-restart. In C1 the rebuilt tile signs off again (SIGNOFF PASS, 27 passed,
-setup +15.9 ps, hold +8.1 ps), and the top had reached its first ECO pass
-when this session ended; `make signoff` keeps its finished stages, so the
-run resumes there in the next session. Its first pass's own estimate leaves
-the port registers about 1 ps over their 20 ps window at both corners.
+Both levels are signed off in run B1 (`runs/block-reset.rst`), a clean
+`make signoff SIGNOFF_ARGS=--record` from an empty build folder on this
+machine, 2 h 46 min from the first stage's start to the last one's end. Its flow stages were
+built at ce8dec3 (tile) and 519a9f9 (top), and both sign-off runs at
+2b93e1d, all with the same RTL and flow. The tile passes with 27 checks, the
+top with 29 (setup +26.7 ps and hold +7.4 ps at SS, 0 slew pins, 0 router
+markers, drc and lvs clean). B1 carries the block reset change of ead70d3,
+under which the ring node accepts no word for itself while the register bank
+is in reset and answers every read that it has accepted (the interface,
+Block reset). The own checks and flat timing pass, with spine-to-tile hold
+at 29.6 ps against the 25 ps margin at FF. One own target is missed: 18 of
+the 923 port registers come more than 20 ps from the mean clock arrival at
+FF (worst +21.5 ps), and the row stays in `signoff/pending`.
+
+C1, the clean run started in the session before, was lost with its build
+folder when the machine was replaced, after its top's first ECO pass
+(`runs/clean-run.rst`). T12 (ea869a1) and T13 (85d6e67), the closure
+builds before it, are in `runs/top-closure-t12.rst` and
+`runs/top-closure-t13.rst`.
 
 Release 1.0 is commit d12d267, the commit that M3 built, with the top not
 signed off. Its record is `runs/release-1.0.rst`. The tag `v1.0` was made
@@ -52,24 +49,24 @@ their reasons, in the plan (RTL freeze).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 889 ps at SS, hold at SS and FF, both modes, 27/8 ps uncertainty, 5% OCV | tile: setup +15.9 ps SS (TNS 0), +240.6 ps TT, +280.4 ps FF; hold +26.9 ps SS, +16.0 ps TT, +8.1 ps FF (func and shift). Top: setup +6.7 ps SS (`ring_req_in_valid` into the ring node), +164.3 ps FF, shift +7.01 ns at SS; hold +8.5 ps SS in func and shift, +8.1 ps FF in func, +7.6 ps in shift (T12: setup +17.6 ps, hold +1.0 ps at SS; M3: setup -22.0 ps and hold -7.6 ps at SS) | tile R3 at 416655c, again in M2, M3, T12 and T13; top T13 (85d6e67, sign-off) |
+| clock | 889 ps at SS, hold at SS and FF, both modes, 27/8 ps uncertainty, 5% OCV | tile: setup +15.9 ps SS (TNS 0), +240.6 ps TT, +280.4 ps FF; hold +26.9 ps SS, +16.0 ps TT, +8.1 ps FF (func and shift). Top: setup +26.7 ps SS (`ring_req_out_ready` into the request output buffer), +117.6 ps TT, +167.9 ps FF, shift +6.87 ns at SS; hold +7.4 ps SS (a `ring_ret_in_data` input), +7.5 ps TT, +9.4 ps FF in func, +9.3 ps FF in shift (T13: setup +6.7 ps, hold +8.5 ps at SS; M3: setup -22.0 ps and hold -7.6 ps at SS). Worst paths in `runs/b1_worst_paths.txt` | tile R3 at 416655c, again in M2, M3, T13 and B1; top B1 (2b93e1d, sign-off) |
 | throughput | 8 symbols per polarization per cycle | 8 | sign-off bench, both levels, R3 and T11 |
 | latency | constant, at most 22 cycles | 18, constant | sign-off bench, both levels, R3 and T11 |
-| modes | func and shift, full scan, clock gating | tile: 2,218 scan flops in two chains of 1,109, shift simulated through both (R3, M3); top: 5,003 scan flops of its own and 40,491 in all on 32 chains of 1,262 to 1,269 (T12), each entered through a gate with `scan_en` beside its `scan_in` pin, through one tile chain and a gate with `scan_en` onto its port, shift simulated through all 32 (T12); no control output unknown after reset at either level (0 of 15,949 samples at the top, T12) | R3, T12 |
+| modes | func and shift, full scan, clock gating | tile: 2,218 scan flops in two chains of 1,109, shift simulated through both (R3, M3, B1); top: 4,995 scan flops of its own and 40,483 in all on 32 chains of 1,262 to 1,269, each entered through a gate with `scan_en` beside its `scan_in` pin, through one tile chain and a gate with `scan_en` onto its port, shift simulated through all 32 (B1); no control output unknown after reset at either level (0 of 15,949 samples at the top, B1) | R3, B1 |
 | triplets | 16 to 32, nearest 28,000 cells a tile | 16 (31,313 cells synthesized, 38,505 at 24) | S1, S2 at 45b2660 |
-| cells | about 464,000 placed (plan corrected to 493,420 synthesized, R3 and T10) | 521,211 routed (16 x 30,832 + 27,899, taps and fill aside); the top's 27,899 are 11,471 logic, 5,029 flops and clock gates, 1,749 clock buffers (862 of them leaf pads), 6,542 hold buffers, 2,199 repeaters, 813 port buffers, 96 scan cells (M3: 27,856; T10: 26,020) (`scripts/cell_kinds.tcl`); the two-band top synthesizes to 16,503 cells (T10: 13,772) | R3, T12 |
+| cells | about 464,000 placed (plan corrected to 493,420 synthesized, R3 and T10) | 521,310 routed (16 x 30,833 + 27,982, taps and fill aside, as flat timing links them); the top's 27,982 are 11,435 logic, 5,021 flops and clock gates, 1,797 clock buffers (911 of them leaf pads), 6,674 hold buffers, 2,146 repeaters, 813 port buffers, 96 scan cells (T12: 27,899; M3: 27,856) (`scripts/cell_kinds.tcl`); the two-band top synthesizes to 16,459 cells (T10: 13,772) | R3, B1 |
 | tile outline | 2:1 at 58% starting utilization | die 117.720 x 59.940 um (7,056.1 um2), core 2.000:1 at 57.3%; M1 had 119.934 x 61.020 um before the triplet change | R3 |
-| top outline | about 2.5:1, channels of 10 um at most | die 608.256 x 262.440 um (159,631 um2), 2.32:1, two bands of 65.88 um, gaps of 1.07 to 1.12 um between tiles carrying no cell; the ratio is under 2.5:1 because the bands are as wide as their pins need; no clock net has wire in a gap between tiles (`make check-floorplan LEVEL=top`, T12; M3 had 4 shorts of one there) | T12 (ea869a1) |
-| edges | buses and ring on the south edge, interleaved; tile pins facing the spine | 846 pins on the south edge: 321 below band 0, 320 below band 1, 205 between them with `clk` at the middle and `rx_valid` beside it (moved from band 0's west end in T12); every tile's pin edge on its band (`make check-floorplan LEVEL=top`, 20 of 20) | T12 |
+| top outline | about 2.5:1, channels of 10 um at most | die 608.3 x 261.9 um (159,302 um2), 2.32:1, two bands of 65.99 um, gaps of 1.07 to 1.12 um between tiles carrying no cell; the ratio is under 2.5:1 because the bands are as wide as their pins need; no clock net has wire in a gap between tiles (`make check-floorplan LEVEL=top`, B1; M3 had 4 shorts of one there) | B1 |
+| edges | buses and ring on the south edge, interleaved; tile pins facing the spine | 846 pins on the south edge: 321 below band 0, 320 below band 1, 205 between them with `clk` at the middle and `rx_valid` beside it (moved from band 0's west end in T12); every tile's pin edge on its band (`make check-floorplan LEVEL=top`, 20 of 20) | T12, B1 |
 | layers | tile to M6, top to M7, M8 and M9 grid only | tile routes M2 to M6, supply pins M6; top routes M2 to M7, supply pins M9 only | M1, T11 |
-| Vt mix | SLVT at most 25% of cells at each level | tile 4.8% (R3, M3); top 9.0% of the standard cells (T12, as M3) | R3, T12 |
-| IR drop | 3% per rail (2% top, 1% tile) | tile 0.46% VDD, 0.48% VSS (sign-off, R3 and M3); top 1.59% VDD, 1.29% VSS (sign-off, T12; M3 1.64% and 1.27%); fed at M9 bumps 50 um apart per rail | R3, T12 |
-| power | from the sustained workload | tile 22.03 mW at TT (R3, M3); top 387.3 mW with the sixteen tiles (sign-off, T12; M3 387.6 mW) | R3, T12 |
+| Vt mix | SLVT at most 25% of cells at each level | tile 4.8% (R3, M3, B1); top 8.7% of the standard cells (B1; T12 and M3 9.0%) | R3, B1 |
+| IR drop | 3% per rail (2% top, 1% tile) | tile 0.46% VDD, 0.48% VSS (sign-off, R3, M3 and B1); top 1.60% VDD, 1.34% VSS (sign-off, B1; T12 1.59% and 1.29%); split 0.480% tile + 1.602% top = 2.082% (`make ir-split`, B1); fed at M9 bumps 50 um apart per rail | R3, B1 |
+| power | from the sustained workload | tile 22.03 mW at TT (R3, M3, B1); top 387.3 mW with the sixteen tiles (sign-off, B1; T12 387.3 mW) | R3, B1 |
 | slice placement | registers in bit order, within 2 um, on the routed tile | 34 of 34 groups in order and in place | R3 |
-| clock trees | built from a plan, latency matched across the levels | tile: 218.9 to 272.6 ps at SS (mean 238.6, skew 53.7 ps), 137.9 to 172.2 ps at FF (mean 152.6). Top on sign-off's parasitics (`make clock-report LEVEL=top`): tiles' flops 7.8 ps before the top's registers at SS and 9.2 ps after at FF (target 10 ps, met; T12 -13.2 and +4.2 ps); spread between tiles 16.4 and 16.3 ps (target 20 ps, met); port registers within 20 ps of the mean at FF (worst +15.2 ps) and 287 of 931 over at SS (worst +29.0 ps, missed; T12 4 over at FF); sign-off's clock group passes | R3, T13 |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (R3; again in M3, 27 passed, `--record`, 28 with `--release`, on this machine's rebuild, 28 passed, T13's tile, 28 passed, and the clean run C1's tile at 7b20335 with `--record`, 27 passed). Top not signed off: T13's sign-off with every group ends SIGNOFF FAIL with 27 passed; failed electrical and routing only on their pending rows, under which nothing fails (removed), and record (setup +6.7 ps against M3's recorded -22.0 ps); 0 slew pins, 0 router markers, drc, lvs, slack, clocks, ir, power, equiv, bench, gatesim, mutants and coverage pass (T12: 18 slew pins, 1 marker). No `--release` run at the top | R3, C1 (7b20335); T13 (85d6e67) |
-| flat timing | boundary hold margin 25 ps at FF, both modes | met in every case (func, shift, scan_free at SS and FF): spine-to-tile hold at FF 25.0 ps with 0 endpoints under 25 ps (T12 +23.7 ps with 2 under; M3 39), tile-to-spine 29.2 ps, scan into the tiles 28.9 ps; flat setup at SS +6.7 ps, flat hold at SS +8.5 ps in func and shift, with the port budgets counted from the top's reference register as sign-off counts them. The margin into the tiles has nothing to spare; its cause, the tile views' checks without the tile's derates, is fixed for the clean run (`runs/clean-run.rst`, V13) | T13's sign-off netlists and parasitics (85d6e67), `make flat-timing` at 7e16cd5 (F13) |
-| hand-off | views of both levels, handoff-check at 0 failed or each failure listed | `make handoff-check` on T12's databases: 288 passed, 0 failed at both levels, no optimistic error; listed pessimistic: `scan_en` setup in shift 13.6 ps (SS) and 12.7 ps (FF), and the top's func `scan_in` checks, which the views carry and sign-off does not time (doc/integration.rst, Hand-off views); M3's views had 12 failed | T12's databases at 38ff5b8 |
+| clock trees | built from a plan, latency matched across the levels | tile: 218.9 to 272.6 ps at SS (mean 238.6, skew 53.7 ps), 137.9 to 172.2 ps at FF (mean 152.5). Top on sign-off's parasitics (`make clock-report LEVEL=top`, B1): tiles' flops 4.0 ps before the top's registers at SS and 9.4 ps after at FF (target 10 ps, met); spread between tiles 17.8 and 18.9 ps (target 20 ps, met); port registers within 20 ps of the mean at SS (worst +17.9 ps) and 18 of 923 over at FF (worst +21.5 ps at `u_band_0/tx_fields[74]`, missed; T13 287 over at SS, worst +29.0 ps); sign-off's clock group passes | R3, B1 |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (R3; again in M3, T13 and B1, 27 passed with `--record`, 28 with `--release` in M3). Top SIGNOFF PASS in B1 with `--record`: 29 passed (not applicable: frozen, antenna, rebuilt, faults, record); 0 slew pins, 0 router markers, drc, lvs, slack, clocks, ir, power, equiv, bench, gatesim, mutants and coverage pass. No `--release` run at the top | R3, B1 (2b93e1d) |
+| flat timing | boundary hold margin 25 ps at FF, both modes | met in every case (func, shift, scan_free at SS and FF, 62 checks): spine-to-tile hold at FF 29.6 ps (T13 25.0 ps), tile-to-spine 28.0 ps, scan into the tiles 31.6 ps, 0 endpoints under 25 ps; flat setup at SS +15.9 ps, flat hold +7.4 ps at SS and +9.0 ps at FF, with the port budgets counted from the top's reference register as sign-off counts them | B1's sign-off netlists and parasitics (2b93e1d, `make flat-timing`) |
+| hand-off | views of both levels, handoff-check at 0 failed or each failure listed | `make handoff-check` on T12's databases: 288 passed, 0 failed at both levels, no optimistic error; listed pessimistic: `scan_en` setup in shift 13.6 ps (SS) and 12.7 ps (FF), and the top's func `scan_in` checks, which the views carry and sign-off does not time (doc/integration.rst, Hand-off views); M3's views had 12 failed ; no hand-off has been written from B1's databases | T12's databases at 38ff5b8 |
 
 Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
 
@@ -97,7 +94,7 @@ read_slang, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make. Only
 | `make check-floorplan LEVEL=tile` (or `top`), `make check-clock-gaps-bad`, `make ir-split` | floorplan and scan targets of a level's database, at the top also that no clock net has wire in a gap between tiles (the bad target adds such a wire and must fail); the IR split between the levels from both sign-off reports |
 | `make handoff` | GDS, LEF, SS/TT/FF Liberty (a late and an early view per corner), netlist, SPEF of each corner and SDC of each mode of both levels in `build/handoff` |
 | `make handoff-check`, `make handoff-check-bad` | each view as chip integration reads it (LEF pins against the netlist, Liberty with the netlist, the top's port timing in a wrapper against sign-off's, by port and group, with no optimistic error allowed); the checks must fail on broken views |
-| `make signoff` | rebuilds both levels to GDS, ECO included, and runs `signoff run` on each, the own checks and flat timing, four rows of stages at a time (about 9 h on 15 cores with two top ECO passes, so it spans two sessions, outside CI). Each stage (synthesis, floorplan, placement, clock tree, global route, detailed route and final report at each level, each top ECO pass and its report, the views, each sign-off run and own check) is kept when its inputs' content, thread count, tool versions and the stages before it are unchanged (`scripts/stage.py`, stamps in `build/stages`), so a stopped run resumes in a fresh clone with the build folder back; the summary gives each stage's wall time and whether it was built or kept. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` from that run |
+| `make signoff` | rebuilds both levels to GDS, ECO included, and runs `signoff run` on each, the own checks and flat timing, four rows of stages at a time (2 h 46 min on this machine's 15 cores in B1, outside CI). Each stage (synthesis, floorplan, placement, clock tree, global route, detailed route and final report at each level, each top ECO pass and its report, the views, each sign-off run and own check) is kept when its inputs' content, thread count, tool versions and the stages before it are unchanged (`scripts/stage.py`, stamps in `build/stages`), so a stopped run resumes in a fresh clone with the build folder back; the summary gives each stage's wall time and whether it was built or kept. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` from that run |
 | `make signoff-dry` | names each stage of `make signoff` KEEP or STALE, and why, without running any |
 | `signoff run signoff/nlc_top.toml` | sign-off of the top; `signoff/nlc_tile.toml` for the tile |
 
