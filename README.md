@@ -49,7 +49,7 @@ their reasons, in the plan (RTL freeze).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 889 ps at SS, hold at SS and FF, both modes, 27/8 ps uncertainty, 5% OCV | tile: setup +15.9 ps SS (TNS 0), +240.6 ps TT, +280.4 ps FF; hold +26.9 ps SS, +16.0 ps TT, +8.1 ps FF (func and shift). Top: setup +26.7 ps SS (`ring_req_out_ready` into the request output buffer), +117.6 ps TT, +167.9 ps FF, shift +6.87 ns at SS; hold +7.4 ps SS (a `ring_ret_in_data` input), +7.5 ps TT, +9.4 ps FF in func, +9.3 ps FF in shift (T13: setup +6.7 ps, hold +8.5 ps at SS; M3: setup -22.0 ps and hold -7.6 ps at SS). Worst paths in `runs/b1_worst_paths.txt` | tile R3 at 416655c, again in M2, M3, T13 and B1; top B1 (2b93e1d, sign-off) |
+| clock | 889 ps at SS, hold at SS and FF, both modes, 27/8 ps uncertainty, 5% OCV | tile: setup +15.9 ps SS (TNS 0), +240.6 ps TT, +280.4 ps FF; hold +26.9 ps SS (+20.3 ps in shift), +16.0 ps TT, +8.1 ps FF (func and shift). Top: setup +26.7 ps SS (`ring_req_out_ready` into the request output buffer), +117.6 ps TT, +167.9 ps FF, shift +6.87 ns at SS; hold +7.4 ps SS (a `ring_ret_in_data` input), +7.5 ps TT, +9.4 ps FF in func, +9.3 ps FF in shift (T13: setup +6.7 ps, hold +8.5 ps at SS; M3: setup -22.0 ps and hold -7.6 ps at SS). Worst paths in `runs/b1_worst_paths.txt` | tile R3 at 416655c, again in M2, M3, T13 and B1; top B1 (2b93e1d, sign-off) |
 | throughput | 8 symbols per polarization per cycle | 8 | sign-off bench, both levels, R3 and T11 |
 | latency | constant, at most 22 cycles | 18, constant | sign-off bench, both levels, R3 and T11 |
 | modes | func and shift, full scan, clock gating | tile: 2,218 scan flops in two chains of 1,109, shift simulated through both (R3, M3, B1); top: 4,995 scan flops of its own and 40,483 in all on 32 chains of 1,262 to 1,269, each entered through a gate with `scan_en` beside its `scan_in` pin, through one tile chain and a gate with `scan_en` onto its port, shift simulated through all 32 (B1); no control output unknown after reset at either level (0 of 15,949 samples at the top, B1) | R3, B1 |
