@@ -107,7 +107,9 @@ where the plan's text had fallen behind the design, the text was corrected.
      - high
      - No time-out. The framing state is reset only by the ring reset,
        ``ring_rst_n``, common to all nodes and asserted at power-on. A block
-       reset waits for a packet boundary, however long.
+       reset closes the return input at its packet boundary, however long
+       that takes, and the request input at once, and the rest of a cut
+       request packet follows after the reset.
      - bench runs ``test=reset_cases`` (request output held low through the
        block reset), ``test=ring_reset`` and ``test=reset_alone``
    * - S3
