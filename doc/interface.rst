@@ -165,11 +165,10 @@ and that register is full, the next word for this node waits at the head of
 the request input buffer, and so do the words behind it, forwarded ones
 included. A forwarded word can therefore leave before the packet that holds
 the decoder and the word in its register. ``ring_req_in_ready`` falls once
-the buffer is full. A
-forwarded word at the head does not wait for the decoder. It leaves whenever
-the request output buffer has room, whether the decoder is held or not. A
-forwarded word that waits for room in the request output buffer holds the
-consumed packets behind it in the same way.
+the buffer is full. A forwarded word at the head does not wait for the
+decoder. It leaves whenever the request output buffer has room, whether the
+decoder is held or not. A forwarded word that waits for room in the request
+output buffer holds the consumed packets behind it in the same way.
 
 Register map
 ------------
