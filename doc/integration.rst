@@ -531,6 +531,13 @@ short of sign-off's figure. In ``func`` the top's views keep the
 mode. The chip therefore sees setup and hold checks at ``scan_in`` in func
 that the macro does not need.
 
+On B1's databases the same check gave 282 passed and 6 failed, none of them
+optimistic. The view's func setup at ``scan_in`` comes 12.7 ps short of
+sign-off's figure at SS, and its setup at ``ring_ret_in_data`` 56.2 ps
+short at SS and 27.6 ps at FF, in func and in shift. Both are over the
+10 ps allowed and not listed, and the cause of the second has not been
+looked into. The views of 1.0 were not written again from B1.
+
 Tile router report
 ------------------
 

@@ -66,7 +66,7 @@ their reasons, in the plan (RTL freeze).
 | clock trees | built from a plan, latency matched across the levels | tile: 218.9 to 272.6 ps at SS (mean 238.6, skew 53.7 ps), 137.9 to 172.2 ps at FF (mean 152.5). Top on sign-off's parasitics (`make clock-report LEVEL=top`, B1): tiles' flops 4.0 ps before the top's registers at SS and 9.4 ps after at FF (target 10 ps, met); spread between tiles 17.8 and 18.9 ps (target 20 ps, met); port registers within 20 ps of the mean at SS (worst +17.9 ps) and 18 of 923 over at FF (worst +21.5 ps at `u_band_0/tx_fields[74]`, missed; T13 287 over at SS, worst +29.0 ps); sign-off's clock group passes | R3, B1 |
 | sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (R3; again in M3, T13 and B1, 27 passed with `--record`, 28 with `--release` in M3). Top SIGNOFF PASS in B1 with `--record`: 29 passed (not applicable: frozen, antenna, rebuilt, faults, record); 0 slew pins, 0 router markers, drc, lvs, slack, clocks, ir, power, equiv, bench, gatesim, mutants and coverage pass. No `--release` run at the top | R3, B1 (2b93e1d) |
 | flat timing | boundary hold margin 25 ps at FF, both modes | met in every case (func, shift, scan_free at SS and FF, 62 checks): spine-to-tile hold at FF 29.6 ps (T13 25.0 ps), tile-to-spine 28.0 ps, scan into the tiles 31.6 ps, 0 endpoints under 25 ps; flat setup at SS +15.9 ps, flat hold +7.4 ps at SS and +9.0 ps at FF, with the port budgets counted from the top's reference register as sign-off counts them | B1's sign-off netlists and parasitics (2b93e1d, `make flat-timing`) |
-| hand-off | views of both levels, handoff-check at 0 failed or each failure listed | `make handoff-check` on T12's databases: 288 passed, 0 failed at both levels, no optimistic error; listed pessimistic: `scan_en` setup in shift 13.6 ps (SS) and 12.7 ps (FF), and the top's func `scan_in` checks, which the views carry and sign-off does not time (doc/integration.rst, Hand-off views); M3's views had 12 failed ; no hand-off has been written from B1's databases | T12's databases at 38ff5b8 |
+| hand-off | views of both levels, handoff-check at 0 failed or each failure listed | `make handoff-check` on T12's databases: 288 passed, 0 failed at both levels, no optimistic error; listed pessimistic: `scan_en` setup in shift 13.6 ps (SS) and 12.7 ps (FF), and the top's func `scan_in` checks, which the views carry and sign-off does not time (doc/integration.rst, Hand-off views); M3's views had 12 failed . On B1's databases (`make handoff handoff-check` at 2b93e1d): 282 passed, 6 failed, none optimistic; the six are pessimistic beyond the 10 ps allowed and not listed: func setup at `scan_in` at SS (view 12.7 ps short of sign-off) and setup at `ring_ret_in_data` (56.2 ps short at SS, 27.6 ps at FF, in func and in shift), a miss whose cause has not been looked into; `make handoff-check-bad` was not run on them | T12's databases at 38ff5b8; B1 (2b93e1d) |
 
 Run records are in `runs/`, with the table of runs in `runs/runs.rst`.
 
