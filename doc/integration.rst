@@ -536,7 +536,8 @@ optimistic. The view's func setup at ``scan_in`` comes 12.7 ps short of
 sign-off's figure at SS, and its setup at ``ring_ret_in_data`` 56.2 ps
 short at SS and 27.6 ps at FF, in func and in shift. Both are over the
 10 ps allowed and not listed, and the cause of the second has not been
-looked into. The views of 1.0 were not written again from B1.
+looked into. These views were written for the check only, and the hand-off
+of release 1.0 stands until the next release.
 
 Tile router report
 ------------------
