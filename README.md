@@ -24,7 +24,9 @@ is in reset and answers every read that it has accepted (the interface,
 Block reset). The own checks and flat timing pass, with spine-to-tile hold
 at 29.6 ps against the 25 ps margin at FF. One own target is missed: 18 of
 the 923 port registers come more than 20 ps from the mean clock arrival at
-FF (worst +21.5 ps), and the row stays in `signoff/pending`.
+FF (worst +21.5 ps), and the row stays in `signoff/pending`. The hand-off
+check on B1's databases finds no optimistic error but six pessimistic ones
+over its 10 ps allowance (Targets and results, hand-off).
 
 C1, the clean run started in the session before, was lost with its build
 folder when the machine was replaced, after its top's first ECO pass
