@@ -65,7 +65,7 @@
       "+test=reset_cases",
       "+test=ring_stall,merge_stall",
       "+test=commit_wait,commit_ahead,reset_alone,reset_arrival,reset_return_frame",
-      "+test=error_saturation,address_range"
+      "+test=error_saturation,address_range,register_fields"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1157,12 +1157,54 @@ def reset_read_waiting():
     return sc.trim(e + 40)
 
 
+# Unused bits of the configuration registers read as zero and ignore writes (Enns-NLC interface, Register map).
+# Each round writes all eight shadow registers, reads them back, commits and reads the committed copy, with
+# traffic sliced at the new level. LEVEL's written word always has bit 9 set, so a slicer level that kept it
+# would read back wrong and slice against a threshold above every input.
+
+def register_fields():
+    sc = Scenario("register_fields", 1500, 122)
+    rng = sc.rng
+    masks = m.register_masks()
+    full = 0xFFFFFFFF
+    sc.traffic(11, 100, 0.9)
+    sc.configure(random_config(rng), 16, commit_at=40)
+
+    def round_at(e, words, single):
+        if single:
+            for offset in reversed(range(m.SHADOW_COUNT)):
+                sc.send(m.write_packet(m.ADDRESS_LEVEL + offset, [words[offset]]), e)
+        else:
+            sc.send(m.write_packet(m.ADDRESS_LEVEL, words), e)
+        assert sc.node.bank.shadow == [word & mask for word, mask in zip(words, masks)]
+        sc.send(m.read_packet(m.ADDRESS_LEVEL, m.SHADOW_COUNT), e)
+        effective = sc.commit(sc.ring_free + 8)
+        sc.send(m.read_packet(m.ADDRESS_COMMITTED, m.SHADOW_COUNT), effective + 2)
+        stop = sc.ring_free + 300
+        sc.traffic(effective - 10, stop, 0.9)
+        return stop
+
+    # fields random, every unused bit set; level 64 slices the traffic at plus or minus 128
+    fields = random_config(rng, level=64).registers()
+    e = round_at(100, [field | (full & ~mask) for field, mask in zip(fields, masks)], False)
+
+    # fields random, unused bits random with bit 9 set, one register a packet
+    fields = random_config(rng, level=rng.randrange(100, 160)).registers()
+    words = [field | (rng.getrandbits(32) & ~mask) for field, mask in zip(fields, masks)]
+    words[0] |= 0x200
+    e = round_at(e, words, True)
+
+    # every bit set: each field reads all ones, MAP1 of a 16-triplet block reads zero
+    e = round_at(e, [full] * m.SHADOW_COUNT, False)
+    return sc.trim(e + 40)
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     for builder in (workload, gaps, block_reset, reset_pulse, ring_reset, commit, ring, extremes, reset_cases,
                     ring_stall, merge_stall, error_saturation, address_range, commit_wait, commit_ahead,
                     reset_alone, reset_arrival, reset_return_frame, reset_read_taken, reset_slow_write,
-                    reset_read_waiting):
+                    reset_read_waiting, register_fields):
         sc = builder()
         tx = sc.write()
         beats = sum(1 for valid, _ in tx if valid)
