@@ -44,7 +44,10 @@ T11, the two-band top's first build, is in `runs/two-band-top.rst`; the
 one-band top's passes are in `runs/closure-fourth-pass.rst` (T10),
 `runs/closure-third-pass.rst`, `runs/top-second-pass.rst` (T8) and
 `runs/signoff-rebuild.rst` (M1). Each open item stands in `signoff/pending`
-with its figure and cause. The RTL changes since the freeze are listed, with
+with its figure and cause. The bench case `register_fields`, which writes
+every unused bit of the configuration registers and reads it back as zero,
+came after B1; it is in `runs/register-fields.rst`, with its failure on a
+slicer level one bit wider. The RTL changes since the freeze are listed, with
 their reasons, in the plan (RTL freeze).
 
 ## Targets and results
