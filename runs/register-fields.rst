@@ -65,3 +65,38 @@ What the case does not cover: the cases are generated at ``TRIPLETS`` = 16
 only. So the map masks of other triplet counts, where ``MAP1`` holds fields,
 are not exercised. The read-only registers are outside this case: writes to
 ``ID``, ``STATUS`` and ``ERRORS`` with random data are in the case ``ring``.
+
+The clean run B2
+----------------
+
+The machine was replaced again before this case, so the build folder was
+empty. B2 is a clean ``make signoff SIGNOFF_ARGS=--record`` in a fresh
+clone. It was started at 690479f. The clone was moved to 8bf861b, the
+commit with the new case, during the tile's detailed route. The two
+commits differ only in the case, its record and the bench list of the
+design file, and no tile flow stage reads any of them. Every stage from the
+top's synthesis on, and both sign-off runs and all own checks, started
+after the move and ran at 8bf861b. The RTL, constraints and flow scripts
+are those of B1.
+Thread counts were those of ``make signoff`` (tile 12, top 10, sign-off
+jobs 4 and 8). The whole run took 4 h 45 min on this machine, about 1.7
+times B1's 2 h 46 min: tile route 22:54 (B1 10:23), top route 57:58 (B1
+32:39) and top sign-off 45:30 (B1 29:02).
+
+B2 repeats B1 exactly, as runs at fixed thread counts do:
+
+- Tile: SIGNOFF PASS, 27 passed, with every figure that it writes to
+  ``runs/signoff.csv`` equal to B1's (setup +15.9 ps, power 22.03 mW).
+- Top: SIGNOFF PASS, 29 passed, with every figure equal to B1's
+  (setup +26.7 ps and hold +7.4 ps at SS, power 387.3 mW). The bench (15
+  of 15) and the gate-level bench (24 of 24) each ran the new case, which
+  passed.
+- ``runs/signoff.csv`` came out byte for byte as B1 left it.
+- The own checks match B1: 32 chains of 1,262 to 1,269 flops (40,483 in
+  all), the IR split at 0.480% + 1.602% = 2.082%, and the clock report with
+  the same one miss (18 of 923 port registers over 20 ps at FF, worst
+  +21.5 ps at ``u_band_0/tx_fields[74]``).
+- Flat timing passes all 62 checks, with the same margins: spine-to-tile
+  hold 29.6 ps, tile-to-spine 28.0 ps and scan into the tiles 31.6 ps at FF.
+- ``make signoff`` exits with an error, because its summary has one FAIL
+  row: the clock report, on that miss, which stays in ``signoff/pending``.

@@ -691,3 +691,14 @@ records named, and in ``runs/signoff.csv``.
      - 0 markers, drc clean
      - SIGNOFF PASS at both levels (27 and 29 passed); 27,982 cells and 16 tiles
      - block-reset
+   * - B2
+     - 690479f (tile flow), 8bf861b (top flow and sign-off)
+     - tile and top, bench case register_fields
+     - clean make signoff from an empty build folder: GDS, ECO, sign-off, own checks, flat timing
+     - +26.7 (sign-off, top SS); tile +15.9
+     - 0
+     - +7.4 (sign-off, top SS), +9.4 (FF)
+     - 0
+     - 0 markers, drc clean
+     - SIGNOFF PASS at both levels (27 and 29 passed); every figure as in B1
+     - register-fields

@@ -44,9 +44,12 @@ T11, the two-band top's first build, is in `runs/two-band-top.rst`; the
 one-band top's passes are in `runs/closure-fourth-pass.rst` (T10),
 `runs/closure-third-pass.rst`, `runs/top-second-pass.rst` (T8) and
 `runs/signoff-rebuild.rst` (M1). Each open item stands in `signoff/pending`
-with its figure and cause. The bench case `register_fields`, which writes
-every unused bit of the configuration registers and reads it back as zero,
-came after B1; it is in `runs/register-fields.rst`, with its failure on a
+with its figure and cause. The bench case `register_fields` came after
+B1. It writes every unused bit of the configuration registers and reads it
+back as zero. B2, a clean `make signoff SIGNOFF_ARGS=--record` at 8bf861b
+on the next replacement machine, ran both levels' sign-off with the case
+and repeated every figure of B1. So the table's B1 figures stand for B2 too.
+Both are in `runs/register-fields.rst`, with the case's failure on a
 slicer level one bit wider. The RTL changes since the freeze are listed, with
 their reasons, in the plan (RTL freeze).
 
@@ -69,7 +72,7 @@ their reasons, in the plan (RTL freeze).
 | power | from the sustained workload | tile 22.03 mW at TT (R3, M3, B1); top 387.3 mW with the sixteen tiles (sign-off, B1; T12 387.3 mW) | R3, B1 |
 | slice placement | registers in bit order, within 2 um, on the routed tile | 34 of 34 groups in order and in place | R3 |
 | clock trees | built from a plan, latency matched across the levels | tile: 218.9 to 272.6 ps at SS (mean 238.6, skew 53.7 ps), 137.9 to 172.2 ps at FF (mean 152.5). Top on sign-off's parasitics (`make clock-report LEVEL=top`, B1): tiles' flops 4.0 ps before the top's registers at SS and 9.4 ps after at FF (target 10 ps, met); spread between tiles 17.8 and 18.9 ps (target 20 ps, met); port registers within 20 ps of the mean at SS (worst +17.9 ps) and 18 of 923 over at FF (worst +21.5 ps at `u_band_0/tx_fields[74]`, missed; T13 287 over at SS, worst +29.0 ps); sign-off's clock group passes | R3, B1 |
-| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (R3; again in M3, T13 and B1, 27 passed with `--record`, 28 with `--release` in M3). Top SIGNOFF PASS in B1 with `--record`: 29 passed (not applicable: frozen, antenna, rebuilt, faults, record); 0 slew pins, 0 router markers, drc, lvs, slack, clocks, ir, power, equiv, bench, gatesim, mutants and coverage pass. No `--release` run at the top | R3, B1 (2b93e1d) |
+| sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (R3; again in M3, T13 and B1, 27 passed with `--record`, 28 with `--release` in M3). Top SIGNOFF PASS in B1 with `--record`: 29 passed (not applicable: frozen, antenna, rebuilt, faults, record); 0 slew pins, 0 router markers, drc, lvs, slack, clocks, ir, power, equiv, bench, gatesim, mutants and coverage pass. No `--release` run at the top. B2 repeats B1 with the bench case `register_fields` (bench 15 of 15, gate-level bench 24 of 24) | R3, B1 (2b93e1d), B2 (8bf861b) |
 | flat timing | boundary hold margin 25 ps at FF, both modes | met in every case (func, shift, scan_free at SS and FF, 62 checks): spine-to-tile hold at FF 29.6 ps (T13 25.0 ps), tile-to-spine 28.0 ps, scan into the tiles 31.6 ps, 0 endpoints under 25 ps; flat setup at SS +15.9 ps, flat hold +7.4 ps at SS and +9.0 ps at FF, with the port budgets counted from the top's reference register as sign-off counts them | B1's sign-off netlists and parasitics (2b93e1d, `make flat-timing`) |
 | hand-off | views of both levels, handoff-check at 0 failed or each failure listed | `make handoff-check` on T12's databases: 288 passed, 0 failed at both levels, no optimistic error; listed pessimistic: `scan_en` setup in shift 13.6 ps (SS) and 12.7 ps (FF), and the top's func `scan_in` checks, which the views carry and sign-off does not time (doc/integration.rst, Hand-off views); M3's views had 12 failed . On B1's databases (`make handoff handoff-check` at 2b93e1d): 282 passed, 6 failed, none optimistic; the six are pessimistic beyond the 10 ps allowed and not listed: func setup at `scan_in` at SS (view 12.7 ps short of sign-off) and setup at `ring_ret_in_data` (56.2 ps short at SS, 27.6 ps at FF, in func and in shift), a miss whose cause has not been looked into; `make handoff-check-bad` was not run on them | T12's databases at 38ff5b8; B1 (2b93e1d) |
 
@@ -99,7 +102,7 @@ read_slang, Verilator, Icarus Verilog, KLayout, Python 3 and GNU make. Only
 | `make check-floorplan LEVEL=tile` (or `top`), `make check-clock-gaps-bad`, `make ir-split` | floorplan and scan targets of a level's database, at the top also that no clock net has wire in a gap between tiles (the bad target adds such a wire and must fail); the IR split between the levels from both sign-off reports |
 | `make handoff` | GDS, LEF, SS/TT/FF Liberty (a late and an early view per corner), netlist, SPEF of each corner and SDC of each mode of both levels in `build/handoff` |
 | `make handoff-check`, `make handoff-check-bad` | each view as chip integration reads it (LEF pins against the netlist, Liberty with the netlist, the top's port timing in a wrapper against sign-off's, by port and group, with no optimistic error allowed); the checks must fail on broken views |
-| `make signoff` | rebuilds both levels to GDS, ECO included, and runs `signoff run` on each, the own checks and flat timing, four rows of stages at a time (2 h 46 min on this machine's 15 cores in B1, outside CI). Each stage (synthesis, floorplan, placement, clock tree, global route, detailed route and final report at each level, each top ECO pass and its report, the views, each sign-off run and own check) is kept when its inputs' content, thread count, tool versions and the stages before it are unchanged (`scripts/stage.py`, stamps in `build/stages`), so a stopped run resumes in a fresh clone with the build folder back; the summary gives each stage's wall time and whether it was built or kept. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` from that run |
+| `make signoff` | rebuilds both levels to GDS, ECO included, and runs `signoff run` on each, the own checks and flat timing, four rows of stages at a time (2 h 46 min on 15 cores in B1, 4 h 45 min in B2 on a slower machine of the same kind, outside CI). Each stage (synthesis, floorplan, placement, clock tree, global route, detailed route and final report at each level, each top ECO pass and its report, the views, each sign-off run and own check) is kept when its inputs' content, thread count, tool versions and the stages before it are unchanged (`scripts/stage.py`, stamps in `build/stages`), so a stopped run resumes in a fresh clone with the build folder back; the summary gives each stage's wall time and whether it was built or kept. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` from that run |
 | `make signoff-dry` | names each stage of `make signoff` KEEP or STALE, and why, without running any |
 | `signoff run signoff/nlc_top.toml` | sign-off of the top; `signoff/nlc_tile.toml` for the tile |
 
